@@ -1,0 +1,81 @@
+include = "signoff/vsa_tile.limits.toml"
+design = "designs/vsa_tile.json"
+
+[files]
+synth = "build/vsa_tile/1_synth.v"
+odb = "build/vsa_tile/6_final.odb"
+gds = "build/vsa_tile/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/vsa_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vsa_tile.sdc"]
+
+# MACROS
+# The tile holds no SRAM. These models serve the top's RTL, which the bench
+# around the tile simulates.
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# PORT BUDGETS
+# The chain hop is one cycle from a chain_out register through the channel and the next tile's
+# adder. 0.911 ns after uncertainty is split as 0.161 ns out of the register, 0.200 ns of channel
+# and clock offset between tiles, and 0.550 ns from the chain_in pin through the adder.
+[[timing.port]]
+name = "chain_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.361]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = "chain_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.750]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+# Every other functional port is registered at the tile edge, so the band gets most of the cycle.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after synthesis"
+
+# FAULTS
+[[fault]]
+name = "chain_pin_shifted"
+build = "DATABASE=build/vsa_tile/3_place.odb OUTPUT=build/vsa_tile/3_place.odb openroad -no_init -exit tests/cases/floorplan/shift_chain_pin.tcl"
+command = "make check-floorplan-tile"
+says = "MISSED  chain_in and chain_out matched"
+needs = ["build/vsa_tile/3_place.odb"]
