@@ -465,7 +465,10 @@ module vsa_tb;
       $display("block %0d: %0d keys, first beat at cycle %0d", b, list_length(b),
                results.beat_cycle[8 * 64 * b] - job_start_cycle);
 
-    probe_cycles = memory.request_cycle[probe_rows + 2 * chunk] - memory.request_cycle[probe_rows];
+    // Block 0's first key request waits for both probe passes, the selection
+    // and the first merge, so the figure covers all three.
+    probe_cycles = memory.request_cycle[probe_rows + 2 * chunk + (chunk < 64 ? chunk : 64)]
+                   - memory.request_cycle[probe_rows];
     $display("FIGURE probe_cycles %0d", probe_cycles);
     if (blocks < 6) begin
       fail($sformatf("workload has %0d blocks, the period needs blocks 4 and 5", blocks));

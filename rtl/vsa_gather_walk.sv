@@ -1,0 +1,73 @@
+// Walks the job's fixed row order, one row a step.
+module vsa_gather_walk (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        restart,
+  input  logic        step,
+  input  logic [12:0] n,
+  input  logic [8:0]  list_len,       // list of the current block
+  output logic        is_probe,
+  output logic        is_key,
+  output logic        is_query,
+  output logic        is_krow,
+  output logic        is_vrow,
+  output logic [13:0] count,          // position in the segment
+  output logic [11:0] key,            // probe key, wraps at N
+  output logic [12:0] row,            // next query row of the Q segment
+  output logic [6:0]  block,
+  output logic        segment_last
+);
+
+  // SEGMENT SIZES
+  logic [6:0]  probe_rows;
+  logic [13:0] probe_keys;
+
+  assign probe_rows = (n >= 13'd64) ? 7'd64 : n[6:0];
+  assign probe_keys = {n, 1'b0};
+
+  always_comb begin
+    segment_last = 1'b0;
+    if (is_probe) segment_last = (count[6:0] == probe_rows - 7'd1);
+    if (is_key) segment_last = (count == probe_keys - 14'd1);
+    if (is_query) segment_last = (row == n - 13'd1) || (row[5:0] == 6'd63);
+    if (is_krow || is_vrow) segment_last = (count[8:0] == list_len - 9'd1);
+  end
+
+  // STEP
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      is_probe <= 1'b0;
+      is_key <= 1'b0;
+      is_query <= 1'b0;
+      is_krow <= 1'b0;
+      is_vrow <= 1'b0;
+    end else if (restart) begin
+      is_probe <= 1'b1;
+      is_key <= 1'b0;
+      is_query <= 1'b0;
+      is_krow <= 1'b0;
+      is_vrow <= 1'b0;
+    end else if (step && segment_last) begin
+      is_probe <= 1'b0;
+      is_key <= is_probe;
+      is_query <= is_key || (is_vrow && row != n);
+      is_krow <= is_query;
+      is_vrow <= is_krow;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      count <= '0;
+      key <= '0;
+      row <= '0;
+      block <= '0;
+    end else if (step) begin
+      count <= segment_last ? 14'd0 : count + 14'd1;
+      if (is_key) key <= (key == n[11:0] - 12'd1) ? 12'd0 : key + 12'd1;
+      if (is_query) row <= row + 13'd1;
+      if (is_vrow && segment_last) block <= block + 7'd1;
+    end
+  end
+
+endmodule
