@@ -65,6 +65,16 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 8
 
+# OWN BENCH
+# The tile's unit bench drives the ports in ways the top never does (a load
+# and a swap in one cycle, chain_in off its cycle) and checks chain_out_valid.
+[[extra_bench]]
+top = "vsa_tile_tb"
+files = ["tb/models/ICGx1_ASAP7_75t_R.v", "tests/tile/vsa_tile_tb.sv"]
+timescale = "1ps/1ps"
+plusargs = ["+test=chain +seed=1", "+test=accumulate +seed=1", "+test=accumulate +seed=2", "+test=ties +seed=1",
+            "+test=backpressure +seed=1", "+test=reset +seed=1", "+test=reset +seed=2"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
