@@ -24,7 +24,8 @@
       "+test=rst_cross",
       "+test=rst_apb",
       "+test=res_stall",
-      "+test=apb"
+      "+test=apb",
+      "+test=long"
     ]
   },
   "spec": "doc/interface.rst",

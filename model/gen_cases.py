@@ -161,6 +161,42 @@ def build_ranking(seed, n, half):
     return quantize(queries), quantize(keys), quantize(values)
 
 
+def build_fine_diagonals(seed, n, low_offset, high_offset):
+    """The last probe row sees at least 1,024 keys at P = 1, so its
+    contributions come in steps of 4 units and bit 2 of a diagonal sum is
+    live. Row N - 2 adds 8,192 to the offsets low_offset and high_offset,
+    and the last row adds 8 and 12, so the two codes differ by one."""
+    rng = random.Random(seed)
+    last = n - 1
+    second = n - 2
+    queries = [[0.0] * model.DIMS for _ in range(n)]
+    keys = [[0.0] * model.DIMS for _ in range(n)]
+
+    # last row: flat on dimension 2
+    queries[last][2] = 1.0
+    keys[last - low_offset][2] = -8.0
+    keys[last - high_offset][2] = -7.5
+
+    # row N - 2: its own key and two keys at P = 2^-8 on dimension 3
+    queries[second][3] = 1.0
+    for j in range(n):
+        keys[j][3] = -16.0
+    keys[second][3] = 0.0
+    keys[second - low_offset][3] = -8.0
+    keys[second - high_offset][3] = -8.0
+
+    # other probe rows: their own key only, one dimension each
+    for r in range(model.PROBE_ROWS - 2):
+        p = n - model.PROBE_ROWS + r
+        queries[p][4 + r] = 1.0
+        for j in range(n):
+            keys[j][4 + r] = -16.0
+        keys[p][4 + r] = 0.0
+
+    values = gaussian_rows(rng, n, 1.0)
+    return quantize(queries), quantize(keys), quantize(values)
+
+
 # CASE TABLE
 
 CASES = [
@@ -182,6 +218,9 @@ CASES = [
     dict(name="short_100", n=100, nv=8, ns=6, lead=128,
          bases=(0x5000_0000, 0x5100_0000, 0x5200_0000),
          build=lambda: build_structured(106, 100, 5, 5)),
+    dict(name="short_80", n=80, nv=0, ns=2, lead=128,
+         bases=(0xE000_0000, 0xE000_2800, 0xE000_5080),
+         build=lambda: build_structured(113, 80, 4, 4)),
     dict(name="sel_edges", n=256, nv=0, ns=1, lead=128,
          bases=(0x6000_0000, 0x6000_8000, 0x6001_0000),
          build=lambda: build_structured(107, 256, 6, 8)),
@@ -197,6 +236,9 @@ CASES = [
     dict(name="lead_small", n=128, nv=16, ns=8, lead=4,
          bases=(0xC000_0000, 0xC000_4000, 0xC000_8000),
          build=lambda: build_structured(111, 128, 8, 6)),
+    dict(name="fine_diag", n=1040, nv=0, ns=2, lead=128,
+         bases=(0xD000_0000, 0xD100_0080, 0xD200_0000),
+         build=lambda: build_fine_diagonals(112, 1040, 20, 40)),
 ]
 
 
@@ -237,6 +279,14 @@ def check_case(case, result):
         row = probe.rows.index(case["n"] - 2)
         far = model.fp32_round(int(q_units[case["n"] - 2] @ k_units[case["n"] - 1]))
         assert model.ceil_score(far) > probe.row_max[row] + 20
+    if name == "fine_diag":
+        sums = probe.diagonal_sums
+        codes = probe.diagonal_codes
+        assert probe.row_sum[-1] >= 1 << 19
+        assert (int(sums[20]), int(sums[40])) == (8200, 8204)
+        assert codes[40] == codes[20] + 1
+        assert sorted(codes[1:], reverse=True)[2] < codes[20]
+        assert result.slashes == [0, 40]
 
 
 def assert_disjoint(case):

@@ -20,9 +20,11 @@ module vsa_tb;
   localparam real RESET_MIN_NS = 40.0;     // 8 cycles of pclk
   localparam int RESET_GRACE_EDGES = 4;    // rst_n passes a synchronizer before the port logic
   localparam int IDLE_LIMIT = 50000;       // clk cycles without any transfer
+  localparam real SLOW_PERIOD_NS = 12.0;   // clk below pclk, 2.4 pclk periods
 
   // CLOCKS AND RESETS
   real  period_ns = 0.941;
+  real  nominal_period_ns;
   real  pclk_period_ns = 5.0;
   real  pclk_phase_ns = 1.337;
   logic clk = 1'b0;
@@ -32,6 +34,7 @@ module vsa_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    nominal_period_ns = period_ns;
     fork
       forever #(period_ns / 2.0) clk = ~clk;
       begin
@@ -423,6 +426,21 @@ module vsa_tb;
       fail($sformatf("case %s stopped at request %0d, waiting for %0d", case_name, memory.request_index, count));
   endtask
 
+  // requests of a long probe, which arrive one every 64 cycles
+  task automatic follow_requests(int count);
+    while (memory.request_index < count && cycle - memory.last_request_cycle < 20000)
+      @(posedge clk);
+    if (memory.request_index < count)
+      fail($sformatf("case %s stopped at request %0d, waiting for %0d", case_name, memory.request_index, count));
+  endtask
+
+  // job stopped by rst_n
+  task automatic abort_job();
+    pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
+    expect_status(STATE_IDLE);
+    repeat (300) @(posedge clk);
+  endtask
+
   // pending start settled
   task automatic settle_start();
     logic [31:0] value;
@@ -727,6 +745,45 @@ module vsa_tb;
     finish_job();
   endtask
 
+  // Block 1's list is the first to show the chosen slash, so the job is
+  // stopped once its key requests have been checked.
+  task automatic test_fine_diag();
+    int requests;
+
+    load_case("fine_diag");
+    configure();
+    start_job();
+    requests = first_key_request(1) + list_length(1);
+    follow_requests(requests);
+    $display("case %s: %0d requests and %0d beats checked, block 1 lists %0d keys", case_name,
+             memory.request_index, results.beat_index, list_length(1));
+    abort_job();
+  endtask
+
+  task automatic test_long();
+    int requests;
+
+    // pass-1 keys past 2,048 at the largest N, random rows
+    case_name = "long";
+    case_config = '{32'd4096, 32'd64, 32'd64, 32'd128, 32'h2000_0000, 32'h4000_0080, 32'h6000_0000};
+    chunk = 4096;
+    lead = 128;
+    probe_rows = 64;
+    blocks = 64;
+    memory.load_probe_walk(chunk, case_config[4], case_config[5], case_config[6]);
+    results.beat_count = 0;
+    configure();
+    start_job();
+    requests = probe_rows + 2048 + 64;
+    follow_requests(requests);
+    $display("case long: %0d requests checked, up to key %0d of pass 1", memory.request_index,
+             memory.request_index - probe_rows - 1);
+    abort_job();
+
+    // a full job after the abort
+    run_case("short_40");
+  endtask
+
   task automatic test_apb();
     logic [11:0] unmapped [6] = '{12'h00C, 12'h02C, 12'h030, 12'h100, 12'hFFC, 12'h012};
     logic [11:0] config_registers [7] = '{ADDR_CHUNK_LEN, ADDR_NUM_VERT, ADDR_NUM_SLASH, ADDR_LEAD, ADDR_Q_BASE,
@@ -848,6 +905,26 @@ module vsa_tb;
     finish_job();
     apb_write(ADDR_NUM_VERT, 32'd7);
     check_read(ADDR_NUM_VERT, 32'd7);
+
+    // Starts with clk slower than pclk. The clocks are asynchronous, so the
+    // start handshake must not depend on their ratio.
+    configure();
+    period_ns = SLOW_PERIOD_NS;
+    for (int i = 0; i < 6; i++) begin
+      repeat (i) @(posedge pclk);
+      start_job();
+      for (int reads = 0; reads < 50; reads++) begin
+        read_status(value);
+        if (!value[2])
+          break;
+      end
+      if (value[2]) begin
+        fail($sformatf("start %0d with clk at %.1f ns still pending after 50 STATUS reads", i, period_ns));
+        finish_run();
+      end
+      finish_job();
+    end
+    period_ns = nominal_period_ns;
   endtask
 
   // MAIN
@@ -887,11 +964,13 @@ module vsa_tb;
         run_case("ns_full");
         run_case("ties");
         run_case("ranking");
+        test_fine_diag();
       end
       "short": begin
         run_case("short_1");
         run_case("short_40");
         run_case("short_100");
+        run_case("short_80");
       end
       "lead_small": test_lead_small();
       "gaps": test_gaps();
@@ -900,6 +979,7 @@ module vsa_tb;
       "rst_apb": test_rst_apb();
       "res_stall": test_res_stall();
       "apb": test_apb();
+      "long": test_long();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

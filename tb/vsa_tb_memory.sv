@@ -73,6 +73,25 @@ module vsa_tb_memory (
     request_count = requests;
   endtask
 
+  // Random rows and the probe requests of both passes, for jobs that are
+  // stopped before their first block.
+  task automatic load_probe_walk(int rows_in_case, logic [31:0] q, logic [31:0] k, logic [31:0] v);
+    int probe_rows;
+    probe_rows = rows_in_case < 64 ? rows_in_case : 64;
+    for (int row = 0; row < 3 * rows_in_case; row++)
+      for (int i = 0; i < 128; i++)
+        rows[row][8 * i +: 8] = 8'($urandom_range(255)) & 8'hBF;
+    for (int r = 0; r < probe_rows; r++)
+      expected[r] = q + 32'(128 * (rows_in_case - probe_rows + r));
+    for (int j = 0; j < 2 * rows_in_case; j++)
+      expected[probe_rows + j] = k + 32'(128 * (j % rows_in_case));
+    chunk = rows_in_case;
+    q_base = q;
+    k_base = k;
+    v_base = v;
+    request_count = probe_rows + 2 * rows_in_case;
+  endtask
+
   task automatic restart();
     request_index = 0;
     last_request_cycle = cycle;
