@@ -1,0 +1,63 @@
+if {![info exists SIGNOFF_MODE]} {
+  set SIGNOFF_MODE [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+}
+set mode $SIGNOFF_MODE
+if {$mode ni {func shift}} {
+  error "vsa_tile.sdc: unknown mode $mode"
+}
+
+# CLOCKS
+set period [dict get {func 941 shift 10000} $mode]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+# scan_en is held by case analysis in each mode, so the flops' scan multiplexers
+# and the clock gates' test enables are timed only in the mode that uses them.
+set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# ENVIRONMENT
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 8 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set chain_inputs [get_ports {chain_in_valid chain_in_sum[*]}]
+set chain_outputs [get_ports {chain_out_valid chain_out_sum[*]}]
+set edge_inputs [get_ports {rst_n scan_en scan_in[*] opnd_* pv_* norm_* out_ready}]
+set edge_outputs [get_ports {out_valid out_data[*] scan_out[*]}]
+
+if {$mode eq "func"} {
+  # A chain hop is one cycle of 941 ps less 30 ps uncertainty, from the chain_out
+  # register of one tile through the channel into the next tile's adder:
+  #   161 ps  chain_out clock to Q, port buffer and pin (chain_out output delay 750)
+  #   200 ps  channel crossing of up to 10 um and the clock offset between tiles
+  #   550 ps  chain_in pin through the adder to the chain_out register
+  # so chain_in arrives 161 + 200 = 361 ps after the clock.
+  set_input_delay {*}$outside -max 361 $chain_inputs
+  set_output_delay {*}$outside -max 750 $chain_outputs
+
+  # Every other functional port is registered at the tile edge. The band
+  # registers get 650 ps to reach the tile pins, and the out beat registers
+  # leave 650 ps for the band, which keeps 261 ps for the wire between pin and
+  # register inside the tile.
+  set_input_delay {*}$outside -max 650 $edge_inputs
+  set_output_delay {*}$outside -max 650 $edge_outputs
+} else {
+  set_input_delay {*}$outside -max 4000 [concat $chain_inputs $edge_inputs]
+  set_output_delay {*}$outside -max 4000 [concat $chain_outputs $edge_outputs]
+}
+set_input_delay {*}$outside -min 0 [concat $chain_inputs $edge_inputs]
+set_output_delay {*}$outside -min 0 [concat $chain_outputs $edge_outputs]

@@ -1,0 +1,243 @@
+source flow/setup.tcl
+
+read_verilog $level_dir/1_synth.v
+link_design $level
+read_sdc $::env(SDC)
+
+# SCAN FLOPS
+source flow/scan_replace.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc find_macro {master pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] instances of $master match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+# TILES
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "vsa_tile"} {
+    regexp {([0-9]+)} [$inst getName] -> index
+    dict set tiles $index $inst
+  }
+}
+if {[dict size $tiles] != 8} {
+  error "floorplan: [dict size $tiles] tiles found"
+}
+set tile_master [[dict get $tiles 0] getMaster]
+set tile_width [microns [$tile_master getWidth]]
+set tile_height [microns [$tile_master getHeight]]
+
+# BAND MACROS
+# West to east, in pairs whose pin edges face a shared channel: the first of a
+# pair is mirrored so that its pins, which the kit puts on the west edge, face
+# east. The key positions RAM stands alone with its pins to the west.
+set band_order {
+  {fakeram7_256x256 *u_vbuf_3*} {fakeram7_256x256 *u_kbuf_3*}
+  {fakeram7_256x256 *u_kbuf_0*} {fakeram7_256x256 *u_vbuf_0*}
+  {fakeram7_256x256 *u_qrow*} {fakeram7_256x256 *u_colsum*}
+  {fakeram7_256x256 *u_diagsum*} {fakeregfile_128x64 *u_rowstat_0*}
+  {fakeregfile_128x64 *u_rowstat_1*} {fakeram7_256x32 *u_sel*}
+  {fakeram7_256x32 *u_keypos*}
+  {fakeram7_256x256 *u_kbuf_1*} {fakeram7_256x256 *u_vbuf_1*}
+  {fakeram7_256x256 *u_kbuf_2*} {fakeram7_256x256 *u_vbuf_2*}
+}
+set band_groups {2 2 2 2 2 1 2 2}
+set band {}
+set macro_width 0.0
+set band_height 0.0
+foreach entry $band_order {
+  set inst [find_macro {*}$entry]
+  lappend band $inst
+  set macro_width [expr {$macro_width + [microns [[$inst getMaster] getWidth]]}]
+  set band_height [expr {max($band_height, [microns [[$inst getMaster] getHeight]])}]
+}
+
+# DIE SIZE
+# Tile rows sit 9.72 um (36 rows) from the band. The north row leaves a 30 um
+# column at the east for the keep-out and the turn of the score chain, and a
+# column at the west for the APB, reset and scan logic beside the west pins.
+# The band spans the same width, with 2.16 um between macros back to back and
+# the rest shared out among the pin channels. A strip of 16 rows along the
+# north and south edges holds the port buffers of the result and memory
+# ports, whose wires cross the tile rows on M7.
+set margin 2.16
+set channel 9.72
+set edge_strip 4.32
+set tile_gap 8.64
+set keepout 30.0
+set west_column 32.4
+set row_width [expr {4 * $tile_width + 3 * $tile_gap}]
+set die_width [expr {ceil(($west_column + $row_width + $keepout + $margin) / 0.432) * 0.432}]
+set die_height [expr {2 * $margin + 2 * $edge_strip + 2 * $tile_height + 2 * $channel + $band_height}]
+set die_height [expr {ceil($die_height / 2.16) * 2.16}]
+puts [format "floorplan: tile %.3f x %.3f um, die %.3f x %.3f um" $tile_width $tile_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# TILE PLACEMENT
+# North row west to east in R0, south row east to west in R180, so tile 4
+# lies under tile 3 and the chain pins of both rows face the band.
+set south_y [expr {$margin + $edge_strip}]
+set band_y [expr {$south_y + $tile_height + $channel}]
+set north_y [expr {$band_y + $band_height + $channel}]
+for {set column 0} {$column < 4} {incr column} {
+  set x [expr {$west_column + $column * ($tile_width + $tile_gap)}]
+  place_inst -name [[dict get $tiles $column] getName] -location [list $x $north_y] -orientation R0 -status FIRM
+  place_inst -name [[dict get $tiles [expr {7 - $column}]] getName] -location [list $x $south_y] -orientation R180 -status FIRM
+}
+
+# BAND PLACEMENT
+set back_gap 2.16
+set band_start $west_column
+set band_end [expr {$west_column + $row_width}]
+set pin_channels [llength $band_groups]
+set pin_channel [expr {($band_end - $band_start - $macro_width - ($pin_channels - 1) * $back_gap) / $pin_channels}]
+puts [format "floorplan: band pin channels %.2f um" $pin_channel]
+set x $band_start
+set position 0
+foreach size $band_groups {
+  set members [lrange $band $position [expr {$position + $size - 1}]]
+  incr position $size
+  if {$size == 1} {
+    set x [expr {$x + $pin_channel}]
+    set orientations {R0}
+  } else {
+    set orientations {MY R0}
+  }
+  foreach inst $members orientation $orientations {
+    set width [microns [[$inst getMaster] getWidth]]
+    set height [microns [[$inst getMaster] getHeight]]
+    set y [expr {$band_y + ($band_height - $height) / 2.0}]
+    set y [expr {round($y / 0.27) * 0.27}]
+    set origin_x [expr {round($x / 0.054) * 0.054}]
+    place_inst -name [$inst getName] -location [list $origin_x $y] -orientation $orientation -status FIRM
+    set x [expr {$x + $width}]
+    if {$orientation eq "MY"} {
+      set x [expr {$x + $pin_channel}]
+    }
+  }
+  set x [expr {$x + $back_gap}]
+}
+
+# KEEP-OUT
+# The cluster's droop monitor sits in the northeast 30 x 30 um, with no cells
+# and no routing below M6.
+set keepout_box [list [expr {round(($die_width - $keepout) * $dbu)}] [expr {round(($die_height - $keepout) * $dbu)}] \
+  [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
+odb::dbBlockage_create $block {*}$keepout_box
+foreach layer {M1 M2 M3 M4 M5} {
+  odb::dbObstruction_create $block [[$db getTech] findLayer $layer] {*}$keepout_box
+}
+
+# Rows are cut short at the keep-out, since its rails could not be connected.
+lassign $keepout_box keepout_left keepout_bottom
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keepout_bottom || [$box xMax] <= $keepout_left} {
+    continue
+  }
+  set site [$row getSite]
+  lassign [$row getOrigin] row_x row_y
+  set sites [expr {($keepout_left - $row_x) / [$site getWidth]}]
+  set name [$row getName]
+  set orientation [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $row_x $row_y $orientation HORIZONTAL $sites [$site getWidth]
+}
+
+# PINS
+source flow/pins_$level.tcl
+
+
+# TAPS
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 2 -halo_width_y 2
+
+# RETURN CONTROL
+# rret_valid arrives 500 ps into the cycle and steps the return counters in
+# the same cycle, so the gather unit's flops and the counters it drives are
+# placed in rows in the gap between south-row tiles above their pins, clear
+# of the halos. Global placement keeps them there and pulls their logic
+# after them. Its region fences diverged on a gap this narrow.
+set return_cells [odb::dbGroup_create $block return_control]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_gather\.|(keys|rows|blocks|probe)_landed|rret_ready_reg|greq_(valid|addr))} [$inst getName]]} {
+    lappend flops $inst
+  }
+}
+set taps {}
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    if {[$box xMax] > round($gap_low * $dbu) && [$box xMin] < round($gap_high * $dbu)} {
+      lappend taps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= round($gap_low * $dbu) && [$box xMax] <= round($gap_high * $dbu) && [$box yMin] >= round($south_y * $dbu)} {
+    lappend rows [list [$box yMin] [$row getOrient] [$row getSite] [$box xMin] [$box xMax]]
+  }
+}
+set rows [lsort -integer -index 0 $rows]
+set row_index 0
+set x [lindex $rows 0 3]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
+  set width [[$inst getMaster] getWidth]
+  while 1 {
+    if {$row_index >= [llength $rows]} {
+      error "floorplan: the return control does not fit in its gap"
+    }
+    lassign [lindex $rows $row_index] y orientation site left right
+    set site_width [$site getWidth]
+    set x [expr {$left + (($x - $left + $site_width - 1) / $site_width) * $site_width}]
+    if {$x + $width > $right} {
+      incr row_index
+      set x [lindex $rows $row_index 3]
+      continue
+    }
+    set clash 0
+    foreach tap $taps {
+      lassign $tap tap_left tap_bottom tap_right tap_top
+      if {$tap_bottom == $y && $tap_left < $x + $width && $tap_right > $x} {
+        set clash 1
+        set x $tap_right
+      }
+    }
+    if {!$clash} {
+      break
+    }
+  }
+  $inst setOrient $orientation
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  $return_cells addInst $inst
+  set x [expr {$x + $width}]
+}
+puts "floorplan: [llength $flops] return control flops placed in rows [lindex $rows 0 0] to [lindex $rows $row_index 0]"
+
+write_db $level_dir/2_1_floorplan.odb

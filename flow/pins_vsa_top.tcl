@@ -1,0 +1,76 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
+
+proc macro_span {patterns} {
+  set low {}
+  set high {}
+  foreach inst [$::block getInsts] {
+    foreach pattern $patterns {
+      if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend low [$box xMin]
+        lappend high [$box xMax]
+      }
+    }
+  }
+  return [list [expr {double([tcl::mathfunc::min {*}$low]) / $::dbu}] [expr {double([tcl::mathfunc::max {*}$high]) / $::dbu}]]
+}
+
+# WEST EDGE
+# Clocks, resets, APB and scan enter beside the band, with clk at its middle
+# where the trunk along the band starts.
+foreach inst [$block getInsts] {
+  if {[string match fakeram7_256x256 [[$inst getMaster] getName]]} {
+    set band_low [expr {double([[$inst getBBox] yMin]) / $dbu}]
+    set band_high [expr {double([[$inst getBBox] yMax]) / $dbu}]
+    break
+  }
+}
+set clock_y [expr {round((($band_low + $band_high) / 2.0 - 0.012) / 0.048) * 0.048 + 0.012}]
+place_pin -pin_name clk -layer M4 -location [list 0 $clock_y] -pin_size {0.240 0.024} -force_to_die_boundary
+set_io_pin_constraint -pin_names [get_ports {rst_n pclk presetn apb_* scan_*}] -region left:$band_low-$band_high
+
+# SOUTH EDGE
+# Read return bits of bank b enter below the bank's K and V buffers, and the
+# rest of the memory port below the middle of the band.
+for {set bank 0} {$bank < 4} {incr bank} {
+  lassign [macro_span [list *u_kbuf_$bank* *u_vbuf_$bank*]] low high
+  set bits {}
+  for {set bit [expr {256 * $bank}]} {$bit < 256 * ($bank + 1)} {incr bit} {
+    lappend bits [get_ports "rret_data\[$bit\]"]
+  }
+  set_io_pin_constraint -pin_names $bits -region bottom:$low-$high
+}
+
+# The request and return handshakes enter at the foot of the gap between
+# south-row tiles nearest the middle of the band, where the return control
+# is fenced.
+lassign [macro_span {*u_qrow* *u_keypos*}] low high
+set middle [expr {($low + $high) / 2.0}]
+set south_tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "vsa_tile" && [$inst getOrient] eq "R180"} {
+    set box [$inst getBBox]
+    lappend south_tiles [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+  }
+}
+set south_tiles [lsort -real -index 0 $south_tiles]
+set return_gap {}
+for {set index 1} {$index < [llength $south_tiles]} {incr index} {
+  set gap [list [lindex $south_tiles [expr {$index - 1}] 1] [lindex $south_tiles $index 0]]
+  set distance [expr {abs(([lindex $gap 0] + [lindex $gap 1]) / 2.0 - $middle)}]
+  if {$return_gap eq "" || $distance < $best} {
+    set return_gap $gap
+    set best $distance
+  }
+}
+lassign $return_gap gap_low gap_high
+set_io_pin_constraint -pin_names [get_ports {rret_valid rret_ready greq_*}] -region bottom:$gap_low-$gap_high
+
+# NORTH EDGE
+# Results leave across the north edge, clear of the keep-out.
+set_io_pin_constraint -pin_names [get_ports res_*] -region top:0-[expr {$die_width - 30.0}]
+
+place_pins -hor_layers M4 -ver_layers M7 -min_distance 2 -min_distance_in_tracks
