@@ -78,7 +78,8 @@ First round
      - minor
      - Offset 0 is one of the ``NS`` slashes, ``NS`` is 1 to 128 and ``NV``
        0 to 128; other values are refused over APB.
-     - bench runs on the cases ``sel_edges`` and ``ns_full``; ``test=apb``
+     - bench run ``test=select`` (cases ``sel_edges`` and ``ns_full``) and
+       ``test=apb``
    * - R8
      - A synchronous reset does not reach flops behind a closed clock gate
        (the stream FIFO while ``res_ready`` is low), so old beats appear after
@@ -140,7 +141,8 @@ Second round
      - Sums are exact 28-bit integers (LSB 2^-21), stored once as a 16-bit
        code with a 5-bit exponent and 11-bit fraction that sorts as an
        integer, truncated.
-     - case ``ranking`` in the bench; model test at N = 4,096
+     - bench run ``test=select`` (cases ``ranking`` and ``fine_diag``); model
+       test at N = 4,096
    * - S3
      - K requests issued early wait under ``rret_ready`` while the last query
        cannot start because ``res_ready`` is low, so a cluster that writes
@@ -163,4 +165,5 @@ Second round
      - serious
      - Every N from 1 to 4,096: rows and list keys are clipped at N - 1,
        probe rows at negative positions are left out, N results are returned.
-     - cases ``short_1``, ``short_40``, ``short_100``
+     - bench run ``test=short`` (cases ``short_1``, ``short_40``,
+       ``short_80``, ``short_100``)

@@ -27,9 +27,10 @@ Clocks and resets
 -----------------
 
 * ``clk`` at 1.0625 GHz and ``pclk`` at 200 MHz are asynchronous. The
-  crossing assumes ``pclk`` is slower than ``clk`` by at least a factor of
-  two, so that a reset reaches the core's half of the crossing before the APB
-  registers change.
+  reset handling of the crossing assumes that three ``clk`` periods are
+  shorter than two ``pclk`` periods, so that a reset reaches the core's half
+  of the crossing before the APB registers change. Starts and status work at
+  any ratio (the testbench also runs ``clk`` at 12 ns).
 * Each reset must be held low for at least 8 cycles of the slower clock (40
   ns at the nominal ``pclk``). Either may be asserted alone at any time.
 * Port budgets count from the mean clock arrival at the engine's port

@@ -290,7 +290,8 @@ address     name            access  reset     fields
 0x028       ``V_BASE``      RW      0         bits 31:7; bits 6:0 read 0
 ==========  ==============  ======  ========  ==========================================
 
-Unused field bits read 0. An access completes with ``apb_pslverr`` high and
+Unused field bits read 0. Bits 6:0 of a base register are ignored on a
+write. An access completes with ``apb_pslverr`` high and
 changes nothing when it
 
 * reads or writes an address not in the table, or writes ``ID`` or ``STATUS``;
@@ -443,5 +444,11 @@ the first of them has left on ``out_*``. The first beat is offered at most
 ``DIV_CYCLES`` = 240 cycles after both ``pv_last`` and ``norm_valid`` of a
 query have been given and the output buffer is free.
 
-**Reset.** While ``rst_n`` is low, ``chain_out_valid`` and ``out_valid`` are
-low and the tile holds no finished query.
+**Reset.** ``rst_n`` is registered once inside the tile, so
+``chain_out_valid`` and ``out_valid`` are low from the second cycle in which
+``rst_n`` is low, and the tile then holds no finished query. Inputs are taken
+again from the second cycle in which ``rst_n`` is high.
+
+**Half rate.** With ``LANES`` = 8, ``opnd_stream_valid`` and ``pv_valid`` are
+high in the first of the two cycles of an operand only, and
+``opnd_held_swap`` is never given in the second.

@@ -1,0 +1,29 @@
+Runs
+====
+
+One row per run that decided something. Slack is the worst at SS (setup) or
+FF (hold) with ideal clocks, 5% derates on cells and nets, 10% on the SRAMs,
+and 30 ps (setup) or 8 ps (hold) of uncertainty, as the flow's placement
+report gives it. Routing figures are empty until the flow routes. SRAM timing
+rests on the kit's typical-only model, so every top-level slack is an
+estimate.
+
+==========  ==========  ================  =========  ==========  =========  ========  =====  ==================
+run         level       stage reached     WNS (ps)   TNS (ps)    hold (ps)  overflow  DRC    cell area (um2)
+==========  ==========  ================  =========  ==========  =========  ========  =====  ==================
+synth-1     vsa_tile    synthesis                                                            3,931 (31,385 cells)
+synth-1     vsa_top     synthesis                                                            7,181 (51,032 cells)
+place-1     vsa_top     detailed place    -85.4      -886.2                                  9,038
+place-2     vsa_top     detailed place    -57.8      -631.3                                  not kept
+place-3     vsa_tile    detailed place    -0.3       -0.7        -0.1                        4,454 (63.3%)
+place-3     vsa_top     detailed place    -23.3      -184.1      -12.0                       9,376 (77.4%)
+==========  ==========  ================  =========  ==========  =========  ========  =====  ==================
+
+Records:
+
+* *First synthesis and the lane count* (``synthesis.rst``)
+* *Block period of the sustained workload* (``block_period.rst``)
+* *Placement of both levels* (``placement.rst``)
+
+The layout pictures of the placed levels are ``vsa_tile_place.png`` and
+``vsa_top_place.png``.

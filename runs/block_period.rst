@@ -1,0 +1,45 @@
+Block period of the sustained workload
+======================================
+
+The first complete top level passed every bench run but missed the block
+period. The workload run (``+test=workload``, case ``workload``, 120-cycle
+round trip) printed::
+
+   FIGURE block_cycles 18271
+
+against the limit of 17,200. Changing the memory round trip from 1 to 200
+cycles moved it by less than 250 cycles, so memory latency was not the
+cause. A block of 64 queries with 256 keys took about 285 cycles a query
+instead of 256.
+
+Diagnosis
+---------
+
+A query may start only while fewer than two started queries have not yet
+left the tiles, because a tile holds at most two finished queries. The result
+collection took the tiles one at a time, eight 32-bit beats each, so a query
+left the tiles 64 cycles after its first beat. From its start, a query then
+needed about 548 cycles to leave (256 keys, 30 cycles to the last P·V update,
+185 cycles of division and 72 of collection), which with two credits gives
+274 cycles a query. Raising the credit to three corrupted results, because
+in blocks with short lists a third query finished while two were still held.
+
+Fix
+---
+
+``vsa_result`` now gives every tile its own 256-bit assembly register, so all
+eight tiles hand over a query in eight cycles. The stream still leaves in tile
+order through one output register. A query counts as taken when every tile
+has handed it over, which a tile can do at most one query ahead of the
+slowest tile.
+
+========================  =======  =======
+figure                    before   after
+========================  =======  =======
+``bench_block_cycles``    18,271   16,907
+result collection cells   1,121    about 3,400 (estimate from the flop count)
+========================  =======  =======
+
+The change costs 1,792 flops at the top, which is part of why the top's own
+logic is over its size estimate (see *Runs*). All twelve bench runs pass after
+it, and the unit bench of ``vsa_result`` passes on three seeds.

@@ -20,17 +20,16 @@ listed in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 941 ps at SS, 0.63 V, 100 C | placed, see below | |
-| tile setup slack after placement (SS, 5% derates, 30 ps uncertainty) | no worse than -47 ps | TILE_WNS | runs: tile placement |
-| top setup slack after placement | no worse than -47 ps | TOP_WNS | runs: top placement |
+| tile setup slack after placement (SS, 5% derates, 30 ps uncertainty) | no worse than -47 ps | -0.3 ps | runs, place-3 |
+| top setup slack after placement | no worse than -47 ps | -23.3 ps | runs, place-3 |
 | block period, full 256-key lists | 17,200 cycles | 16,907 cycles | bench `+test=workload` |
 | probe, selection and first merge, N = 384 | reported | 51,502 cycles | bench `+test=workload` |
-| K read to score buffer | 20 cycles | 17 cycles | design schedule (band 15, FP32 2) |
-| tile cells (LANES = 16) | about 28,000 | 31,385 synthesized, TILE_CELLS placed | runs: synthesis |
-| top cells of its own | about 16,000 | 51,009 synthesized | runs: synthesis |
-| tile utilization | 60% | TILE_UTIL | runs: tile placement |
-| SLVT share | 35% at most | TILE_SLVT (tile), TOP_SLVT (top) | placement summaries |
-| mutants (tile, top) | 85% / 70% | pass at both levels | `signoff run --only mutants` |
+| K read to score buffer | 20 cycles | 17 cycles | band schedule (15) and FP32 conversion (2), counted in simulation |
+| tile cells (LANES = 16) | about 28,000 | 31,385 synthesized, 33,229 placed | runs, synth-1 and place-3 |
+| top cells of its own | about 16,000 | 51,032 synthesized (open: over the size bar) | runs, synth-1 |
+| tile utilization | 60% | 63.3% (placed) | runs, place-3 |
+| SLVT share | 35% at most | 0.1% (tile), 0.3% (top), placed | placement summaries |
+| mutants caught, all / control | 85% / 70% | tile 93% / 85%, top 29 of 30 / 19 of 20 | `signoff run --only mutants` |
 | clock insertion and skew, IR drop, DRC, LVS, hand-off views | see *Plan* | not run yet | |
 
 `LANES` is 16: the tile synthesizes to 31,385 cells at 16 lanes and 20,340 at
@@ -68,3 +67,24 @@ once the bench passes, `signoff run --early` on each level, the tile's flow
 through placement, the floorplan check (and that check failing on a shifted
 chain pin), and the model's tests. It ends with a line
 `N passed, N failed, N skipped`.
+
+## Open items
+
+Every check that is not met yet has a row in `signoff/pending` with its
+reason. The main ones:
+
+- Clock trees, routing, GDS, the tile's released views from a routed tile,
+  and the checks that need them (timing with parasitics, clocks, power, IR
+  drop, DRC, LVS) are not built yet.
+- The top's own logic is 48,106 cells by the size check's count, over the
+  48,000 that the locked limit allows and about three times the
+  requirements' estimate.
+- The locked limits plan 56,000 cells for the tile and 32,000 for the top,
+  twice the requirements' estimates. This is recorded as a project row in
+  `signoff/pending`; the limits are kept as locked.
+- Two mutants survive at the top: one changes only the selection's run time
+  at NS = 1, which the interface does not bound, and one is equivalent (its
+  register is read only when its input has not changed).
+- The scan shift simulation, the four-state reset simulation, flat timing
+  across the hierarchy and the remaining own checks are not written yet.
+- Coverage runs from RTL freeze on; the RTL is not frozen.
