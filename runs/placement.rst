@@ -55,6 +55,16 @@ The worst paths of place-3 run inside the gather unit's request side
 (``u_gather.request_count`` to ``request_key_index``, -23.3 ps), which
 timing repair after the clock tree is expected to close.
 
+Early sign-off
+--------------
+
+``signoff run --early`` passes on both placed databases (lock, taps, sdc,
+constrained, exceptions). On the top it read::
+
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          21 of 21 items passed
+   figures: timed_endpoints=72702 exceptions=7 excepted_endpoints=480
+
 Not checked at this stage
 -------------------------
 
