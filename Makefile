@@ -167,3 +167,4 @@ clean-top:
 	rm -rf $(TOP_DIR)
 
 -include ci.mk
+-include checks.mk

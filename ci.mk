@@ -16,8 +16,8 @@ CI_TOP_DATABASE := $(TOP_DIR)/1_synth.v
 CI_TOP_BUILD := top-synth
 endif
 
-CI_FLOW_STEPS := tile-place tile-early floorplan-tile floorplan-fault top-build top-early
-CI_BENCH_STEPS := tile-bench top-bench tile-mutants top-mutants model
+CI_FLOW_STEPS := tile-place tile-early floorplan-tile floorplan-fault scan-tile top-build top-early
+CI_BENCH_STEPS := tile-bench top-bench tile-mutants top-mutants model reset-x
 ifeq ($(CI_TOP_PLACE),1)
 CI_FLOW_STEPS += floorplan-top
 endif
@@ -65,6 +65,7 @@ ci-flow:
 	  ! LEVEL=vsa_tile DATABASE=$(CI_DIR)/floorplan_shifted.odb \
 	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CI_DIR)/floorplan_shifted.log 2>&1 && \
 	  grep '^MISSED  chain_in and chain_out matched' $(CI_DIR)/floorplan_shifted.log)
+	@$(call ci_step,scan-tile,$(call ci_passed,tile-place) && $(MAKE) --no-print-directory check-scan-tile)
 	@$(call ci_step,top-build,$(MAKE) --no-print-directory $(CI_TOP_BUILD))
 	@$(call ci_step,top-early,$(call ci_passed,top-build) && \
 	  $(SIGNOFF) run signoff/vsa_top.toml -j $(CI_CORES) --early $(CI_TOP_DATABASE) --out $(CI_DIR)/vsa_top.early)
@@ -97,3 +98,4 @@ ci-bench:
 	@$(call ci_mutants,vsa_tile,tile-mutants)
 	@$(call ci_mutants,vsa_top,top-mutants)
 	@$(call ci_step,model,$(PYTEST_PYTHON) -m pytest -q -p no:cacheprovider model)
+	@$(call ci_step,reset-x,$(MAKE) --no-print-directory check-reset-x)

@@ -61,6 +61,8 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
     make tile-place           # synthesis, floorplan, grid and placement of the tile
     make top-place            # the same for the top, after the tile's views
     make ci                   # the test command that CI runs
+    make check-scan-tile      # scan shift through every chain (also check-scan-top)
+    make check-reset-x        # four-state reset simulation of both levels
 
 `make ci` runs `signoff run --only lock,design,bench` on each level, mutants
 once the bench passes, `signoff run --early` on each level, the tile's flow
@@ -85,6 +87,12 @@ reason. The main ones:
 - Two mutants survive at the top: one changes only the selection's run time
   at NS = 1, which the interface does not bound, and one is equivalent (its
   register is read only when its input has not changed).
-- The scan shift simulation, the four-state reset simulation, flat timing
-  across the hierarchy and the remaining own checks are not written yet.
+- Of the project's own checks, the scan shift simulation (every tile chain,
+  the top's chains 8 to 15 and the chain order through the tiles) and the
+  four-state reset simulation are written and pass on the placed netlists.
+  At the top, the reset simulation runs on the design as Yosys elaborates
+  it, because Icarus 13 stops on the band's structure literals. Flat timing
+  across the hierarchy, clock insertion and skew, IR split, channel and
+  keep-out checks after routing, and Liberty against flat timing are not
+  written yet.
 - Coverage runs from RTL freeze on; the RTL is not frozen.
