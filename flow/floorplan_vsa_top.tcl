@@ -44,7 +44,7 @@ set tile_width [microns [$tile_master getWidth]]
 set tile_height [microns [$tile_master getHeight]]
 
 # BAND MACROS
-# West to east, in pairs whose pin edges face a shared channel: the first of a
+# West to east, in pairs whose pin edges face a shared channel. The first of a
 # pair is mirrored so that its pins, which the kit puts on the west edge, face
 # east. The key positions RAM stands alone with its pins to the west.
 set band_order {
@@ -167,7 +167,6 @@ foreach row [$block getRows] {
 # PINS
 source flow/pins_$level.tcl
 
-
 # TAPS
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
@@ -175,15 +174,16 @@ tapcell -distance 25 \
   -halo_width_x 2 -halo_width_y 2
 
 # RETURN CONTROL
-# rret_valid arrives 500 ps into the cycle and steps the return counters in
-# the same cycle, so the gather unit's flops and the counters it drives are
-# placed in rows in the gap between south-row tiles above their pins, clear
-# of the halos. Global placement keeps them there and pulls their logic
-# after them. Its region fences diverged on a gap this narrow.
+# rret_valid arrives 500 ps into the cycle and steps the return walk and the
+# counters in the same cycle, so the flops of the return side are placed in
+# rows in the gap between south-row tiles above their pins, clear of the
+# halos. Global placement keeps them there and pulls their logic after them.
+# Its region fences diverged on a gap this narrow. The request side stays
+# free, because it is fed from the merge in the middle of the band.
 set return_cells [odb::dbGroup_create $block return_control]
 set flops {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(u_gather\.|(keys|rows|blocks|probe)_landed|rret_ready_reg|greq_(valid|addr))} [$inst getName]]} {
+  if {[regexp {^(u_gather\.(in_flight|outstanding|return_|u_return_walk\.)|(keys|rows|blocks|probe)_landed|rret_ready_reg)} [$inst getName]]} {
     lappend flops $inst
   }
 }

@@ -3,9 +3,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # WORST PATHS
-report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports.setup.rpt
-report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $reports.endpoints.rpt
-report_checks -path_delay max -from [all_registers] -to [all_registers -data_pins] -group_path_count 10 -digits 1 > $reports.internal.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $reports.setup.rpt
+report_checks -path_delay max -group_path_count 200 -sort_by_slack -format end -digits 1 > $reports.endpoints.rpt
+report_checks -path_delay max -from [all_registers] -to [all_registers -data_pins] -group_path_count 10 -sort_by_slack -digits 1 > $reports.internal.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.electrical.rpt
 
