@@ -140,6 +140,12 @@ utilization its core is about 7,700 um2, for example 115 x 67 um. The tile's
 long side faces the band, so the 128-bit operand buses and the P·V inputs
 enter along 115 um.
 
+After the first synthesis the flow sizes the tile from its measured area
+(3,931 um2 before scan and repair) for 60%, which gives a die of 111.5 x
+67.0 um. The top's die follows from two rows of four tiles, the band and the
+channels: 536.5 x 250.6 um, 2.14 times as wide as tall (run place-4 in
+*Runs*).
+
 Floorplan
 ---------
 

@@ -17,6 +17,7 @@ place-1     vsa_top     detailed place    -85.4      -886.2                     
 place-2     vsa_top     detailed place    -57.8      -631.3                                  not kept
 place-3     vsa_tile    detailed place    -0.3       -0.7        -0.1                        4,454 (63.3%)
 place-3     vsa_top     detailed place    -23.3      -184.1      -12.0                       9,376 (77.4%)
+place-4     vsa_top     detailed place    +1.4       0.0         -11.6                       9,347 (77.4%)
 ==========  ==========  ================  =========  ==========  =========  ========  =====  ==================
 
 Records:

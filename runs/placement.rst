@@ -43,17 +43,37 @@ tiles just above the return pins, and lets global placement pull their
 logic after them. The request side stays free, because the merge unit in
 the band feeds it.
 
-====================  ========  ========
-figure                place-2   place-3
-====================  ========  ========
-WNS (ps)              -57.8     -23.3
-TNS (ps)              -631.3    -184.1
-failing endpoints     not kept  24
-====================  ========  ========
+In place-3 the request side of the gather unit had been pinned with the
+return side, and its worst path (``u_gather.request_count`` to
+``request_key_index``, about 25 logic levels) then missed by 23 ps. For
+place-4 only the return side is pinned, and the request side is left to the
+placer next to the merge unit that feeds it.
 
-The worst paths of place-3 run inside the gather unit's request side
-(``u_gather.request_count`` to ``request_key_index``, -23.3 ps), which
-timing repair after the clock tree is expected to close.
+====================  ========  ========  ========
+figure                place-2   place-3   place-4
+====================  ========  ========  ========
+WNS (ps)              -57.8     -23.3     +1.4
+TNS (ps)              -631.3    -184.1    0.0
+failing endpoints     not kept  24        0
+====================  ========  ========  ========
+
+Other fixes found on the way to place-4:
+
+* Chains 8 to 14 ended at the east edge while their pins are on the west,
+  which cost 85 ps on ``scan_out`` in the functional mode. Chains whose pins
+  share an edge now run out and back.
+* ``scan_en`` reached over 14,000 scan-enable pins unbuffered, because
+  repair skips nets held by case analysis. The case analysis is lifted while
+  that net is repaired.
+* One tie cell drove 161 loads across the die (the sign bit of ``pv_p`` to
+  all eight tiles). Each load now gets its own tie cell.
+* Rows inside the northeast keep-out could not get supply rails, so the rows
+  are cut short at the keep-out.
+
+The next-deepest paths are the request walk (above) and the softmax's
+``u_rowstat.exponent_raise`` to ``prob_scaled`` (+1.9 ps). The cleaner fix
+for the return path is in the RTL: registering ``rret_valid`` at the port and
+letting the ``LEAD`` credit absorb the extra cycle.
 
 Early sign-off
 --------------
@@ -68,8 +88,12 @@ constrained, exceptions). On the top it read::
 Not checked at this stage
 -------------------------
 
-* ``scan_en`` is left unbuffered until the clock-tree stage, so the placement
-  report shows its slew far over the limit on every scan flop. The slew and
-  capacitance checks are not judged before the clock tree.
+* 16 slew violations remain at the top (up to 349 ps against 320 ps). The
+  slew and capacitance checks are not judged before the clock tree.
+* The SRAM band's pin channels are 7.18 um wide, each shared by two facing
+  walls of 523 pins. Global routing has not been tried, and this is the main
+  routing risk.
+* The tile's views are written from the placed tile with ideal clocks, good
+  enough to place the top and not for sign-off.
 * Hold is reported with ideal clocks only.
 * The top's utilization of 77% counts the macros; no routing was tried.

@@ -21,14 +21,14 @@ listed in `signoff/pending`.
 | target | limit | measured | run |
 |---|---|---|---|
 | tile setup slack after placement (SS, 5% derates, 30 ps uncertainty) | no worse than -47 ps | -0.3 ps | runs, place-3 |
-| top setup slack after placement | no worse than -47 ps | -23.3 ps | runs, place-3 |
+| top setup slack after placement | no worse than -47 ps | +1.4 ps | runs, place-4 |
 | block period, full 256-key lists | 17,200 cycles | 16,907 cycles | bench `+test=workload` |
 | probe, selection and first merge, N = 384 | reported | 51,502 cycles | bench `+test=workload` |
 | K read to score buffer | 20 cycles | 17 cycles | band schedule (15) and FP32 conversion (2), counted in simulation |
 | tile cells (LANES = 16) | about 28,000 | 31,385 synthesized, 33,229 placed | runs, synth-1 and place-3 |
 | top cells of its own | about 16,000 | 51,032 synthesized (open: over the size bar) | runs, synth-1 |
 | tile utilization | 60% | 63.3% (placed) | runs, place-3 |
-| SLVT share | 35% at most | 0.1% (tile), 0.3% (top), placed | placement summaries |
+| SLVT share | 35% at most | 0.1% (tile), 0.2% (top), placed | placement summaries |
 | mutants caught, all / control | 85% / 70% | tile 93% / 85%, top 29 of 30 / 19 of 20 | `signoff run --only mutants` |
 | clock insertion and skew, IR drop, DRC, LVS, hand-off views | see *Plan* | not run yet | |
 
