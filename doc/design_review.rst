@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work, each
 finding with a failing case worked through by hand. A second round of cases
 came later from reading the plan and the requirements. The table keeps every
 finding, the fix in the plan or the reason for none, and the test or run that
-covers it. Bench runs are named by their plusargs (see the testbench notes in
-``tb/README.rst``).
+covers it. Bench runs are named by their plusargs, as in *Top-level
+testbench*.
 
 First round
 -----------

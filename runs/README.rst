@@ -22,9 +22,9 @@ place-4     vsa_top     detailed place    +1.4       0.0         -11.6          
 
 Records:
 
-* *First synthesis and the lane count* (``synthesis.rst``)
-* *Block period of the sustained workload* (``block_period.rst``)
-* *Placement of both levels* (``placement.rst``)
+* *First synthesis and the lane count*
+* *Block period of the sustained workload*
+* *Placement of both levels*
 
 The layout pictures of the placed levels are ``vsa_tile_place.png`` and
 ``vsa_top_place.png``.
