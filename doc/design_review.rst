@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, each
-finding with a failing case worked through by hand. A second round of cases
-came later from reading the plan and the requirements. The table keeps every
+The plan was reviewed against the requirements before design work, and
+every finding comes with a concrete failing case. A second round of cases
+came later from the plan and the requirements, with nothing run. The table keeps every
 finding, the fix in the plan or the reason for none, and the test or run that
 covers it. Bench runs are named by their plusargs, as in *Top-level
 testbench*.
