@@ -17,7 +17,7 @@ CI_TOP_BUILD := top-synth
 endif
 
 CI_FLOW_STEPS := tile-place tile-early floorplan-tile floorplan-fault scan-tile top-build top-early
-CI_BENCH_STEPS := tile-bench top-bench tile-mutants top-mutants model reset-x
+CI_BENCH_STEPS := tile-bench top-bench tile-mutants top-mutants tile-coverage top-coverage model reset-x
 ifeq ($(CI_TOP_PLACE),1)
 CI_FLOW_STEPS += floorplan-top
 endif
@@ -97,5 +97,7 @@ ci-bench:
 	@$(call ci_step,top-bench,$(SIGNOFF) run signoff/vsa_top.toml -j $(CI_CORES) --only $(BENCH_CHECKS) --out $(CI_DIR)/vsa_top.bench)
 	@$(call ci_mutants,vsa_tile,tile-mutants)
 	@$(call ci_mutants,vsa_top,top-mutants)
+	@$(call ci_step,tile-coverage,$(SIGNOFF) run signoff/vsa_tile.toml -j $(CI_CORES) --only coverage --out $(CI_DIR)/vsa_tile.coverage)
+	@$(call ci_step,top-coverage,$(SIGNOFF) run signoff/vsa_top.toml -j $(CI_CORES) --only coverage --out $(CI_DIR)/vsa_top.coverage)
 	@$(call ci_step,model,$(PYTEST_PYTHON) -m pytest -q -p no:cacheprovider model)
 	@$(call ci_step,reset-x,$(MAKE) --no-print-directory check-reset-x)

@@ -197,6 +197,39 @@ def build_fine_diagonals(seed, n, low_offset, high_offset):
     return quantize(queries), quantize(keys), quantize(values)
 
 
+def build_wide(seed, n):
+    """Scores near 2^19, where the FP32 step is 2^-5 or 2^-4, so the
+    rounding moves probabilities. Dimensions 16 to 47 give every key of a
+    group of 16 the same large base, which rises by 65,536 from one group to
+    the next. Dimensions 48 up spread the scores of a group by a few units,
+    and dimensions 0 to 15 are small and fill the low bits of the exact sum."""
+    rng = random.Random(seed)
+    signs = [rng.choice((-1.0, 1.0)) for _ in range(model.DIMS)]
+    queries = []
+    keys = []
+    for row in range(n):
+        level = 256.0 + 32.0 * (row // model.GROUP_SLOTS % 4)
+        query = [rng.gauss(0.0, 0.05) for _ in range(16)]
+        key = [rng.gauss(0.0, 0.05) for _ in range(16)]
+        query += [64.0 * signs[d] for d in range(16, 48)]
+        key += [level * signs[d] for d in range(16, 48)]
+        query += [rng.gauss(0.0, 0.5) for _ in range(48, model.DIMS)]
+        key += [rng.gauss(0.0, 1.0) for _ in range(48, model.DIMS)]
+        queries.append(query)
+        keys.append(key)
+    values = gaussian_rows(rng, n, 1.0)
+    return quantize(queries), quantize(keys), quantize(values)
+
+
+def build_trim(seed, n, diagonals):
+    """Many verticals and a few distant diagonals, so the last blocks have
+    more candidates than a list holds and a slash band is cut."""
+    rng = random.Random(seed)
+    verticals = random_verticals(rng, n, 100)
+    queries, keys, values = structured(rng, n, verticals, diagonals)
+    return quantize(queries), quantize(keys), quantize(values)
+
+
 # CASE TABLE
 
 CASES = [
@@ -239,6 +272,12 @@ CASES = [
     dict(name="fine_diag", n=1040, nv=0, ns=2, lead=128,
          bases=(0xD000_0000, 0xD100_0080, 0xD200_0000),
          build=lambda: build_fine_diagonals(112, 1040, 20, 40)),
+    dict(name="wide", n=64, nv=8, ns=4, lead=128,
+         bases=(0x0100_0000, 0x0100_2000, 0x0100_4000),
+         build=lambda: build_wide(114, 64)),
+    dict(name="trim", n=320, nv=128, ns=8, lead=128,
+         bases=(0xF000_0000, 0xF000_A000, 0xF001_4000),
+         build=lambda: build_trim(115, 320, {1: 6.0, 40: 8.0, 80: 8.0, 120: 8.0, 160: 8.0, 200: 8.0, 240: 8.0})),
 ]
 
 
@@ -287,6 +326,40 @@ def check_case(case, result):
         assert codes[40] == codes[20] + 1
         assert sorted(codes[1:], reverse=True)[2] < codes[20]
         assert result.slashes == [0, 40]
+    if name == "wide":
+        q_units = model.decode_rows(case["mem"][0])
+        k_units = model.decode_rows(case["mem"][1])
+        scores = (q_units @ k_units.T)[np.tril_indices(case["n"])]
+        onto_integer, between = rounded_up(scores)
+        assert onto_integer > 0 and between > 0, (onto_integer, between)
+        assert any(model.MAX_SHIFT in query.shifts for query in result.queries.values())
+    if name == "trim":
+        cut = cut_bands(result, case["n"])
+        assert any(room > 1 and band - room > 1 for _, _, room, band in cut), cut
+
+
+def cut_bands(result, n):
+    """Blocks whose list takes part of a slash band and leaves the rest."""
+    cut = []
+    for block in range(len(result.lists)):
+        low, last = model.block_rows(block, n)
+        chosen = set(j for j in result.verticals if j <= last)
+        for offset in result.slashes:
+            band = [j for j in range(low - offset, last - offset + 1) if j >= 0 and j not in chosen]
+            room = model.LIST_MAX - len(chosen)
+            if 0 < room < len(band):
+                cut.append((block, offset, room, len(band)))
+            chosen.update(band[:max(room, 0)])
+    return cut
+
+
+def rounded_up(scores):
+    """Exact scores that FP32 rounds upwards, split by whether they land on an integer."""
+    exact = np.asarray(scores, dtype=np.int64)
+    rounded = model.fp32_round_array(exact)
+    up = rounded > exact
+    whole = rounded % (1 << model.SCORE_FRACTION) == 0
+    return int(np.sum(up & whole)), int(np.sum(up & ~whole))
 
 
 def assert_disjoint(case):

@@ -316,7 +316,7 @@ def case_inputs(name):
     return config, case["build"]()
 
 
-@pytest.mark.parametrize("name", ["short_1", "short_40", "short_100", "masked"])
+@pytest.mark.parametrize("name", ["short_1", "short_40", "short_100", "masked", "wide", "trim"])
 def test_model_against_scalar_reference(name):
     config, (q_codes, k_codes, v_codes) = case_inputs(name)
     result = model.run(config, q_codes, k_codes, v_codes)

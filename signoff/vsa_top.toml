@@ -82,3 +82,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
 
+
+# COVERAGE
+[[coverage.exclude]]
+module = "vsa_config_cdc"
+text = ["default: state_step = STATE_IDLE"]
+reason = "state_gray has no reset, but its next value is always idle, busy or done, so the unused code can only be a power-up value, which no bench run sets"
+
+[[coverage.exclude]]
+module = "vsa_merge_build"
+text = ["default: begin"]
+reason = "the state register resets to B_IDLE and every arm assigns a named state, so the one unused code of the enumeration never occurs"
+
+[[coverage.exclude]]
+module = "vsa_select"
+text = ["default: begin"]
+reason = "the state register resets to S_IDLE and every arm assigns a named state, so the six unused codes of the enumeration never occur"
+
+[[coverage.exclude]]
+module = "vsa_probe_reduce"
+text = ["column_sum[28] ?", "diag_sum[28] ?"]
+reason = "a column or diagonal sum gets at most 64 contributions, each below 2^22 because a probe row with P = 1 has a row sum of at least 512, so the sum stays below 2^28 and never saturates"
+
+[[coverage.exclude]]
+module = "vsa_tile_div"
+text = ["norm_count == 2'd2 ?"]
+reason = "the top starts a query only while fewer than two started queries are still in the tiles, so a tile starts dividing its waiting query before the next running sum arrives. The tile's own coverage run, whose bench drives the tile alone, reaches this arm."

@@ -958,12 +958,16 @@ module vsa_tb;
 
     case (test)
       "workload": test_workload();
-      "masked": run_case("masked");
+      "masked": begin
+        run_case("masked");
+        run_case("wide");
+      end
       "select": begin
         run_case("sel_edges");
         run_case("ns_full");
         run_case("ties");
         run_case("ranking");
+        run_case("trim");
         test_fine_diag();
       end
       "short": begin
