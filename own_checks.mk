@@ -1,0 +1,129 @@
+# OWN PHYSICAL CHECKS
+# Targets that the sign-off command does not measure. Each reads the newest
+# stage database of a level, or DATABASE=FILE with LEVEL=NAME, and never
+# rebuilds it.
+CHECKS_DIR ?= $(BUILD)/checks
+CHECK_THREADS ?= 3
+CHECK_LEVELS = $(or $(LEVEL),vsa_tile vsa_top)
+CHECK_OPENROAD = $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS)
+IR_TILE_REPORT ?= $(BUILD)/signoff/vsa_tile/report.json
+IR_TOP_REPORT ?= $(BUILD)/signoff/vsa_top/report.json
+LATENCY_TEST ?= gaps
+
+# The newest file is taken, not the latest stage, because a rerun of an early
+# stage leaves the later databases of the run before it in place.
+PLACED_STAGES := 6_final 6_1_eco 5_2_route 5_1_grt 4_cts 3_place
+TREE_STAGES := 6_final 6_1_eco 5_2_route 5_1_grt 4_cts
+newest_db = $(or $(DATABASE),$(strip $(let found,$(wildcard $(foreach stage,$(2),$(BUILD)/$(1)/$(stage).odb)),\
+  $(if $(found),$(firstword $(shell ls -t $(found)))))))
+placed_db = $(call newest_db,$(1),$(PLACED_STAGES))
+tree_db = $(call newest_db,$(1),$(TREE_STAGES))
+
+# A missing database fails the level, and the other levels still run.
+# Arguments: database, level, script, what the database must hold
+db_check = { test -n "$(1)" || { echo "FAIL  $(2): no $(4) database in $(BUILD)/$(2)"; false; }; } && \
+  echo "$(3) on $(1)" && $(CHECK_OPENROAD) -db $(1) scripts/$(3)
+
+# Arguments: database, level, corner
+clock_check = { test -n "$(1)" || { echo "FAIL  $(2) at $(3): no database with a clock tree in $(BUILD)/$(2)"; false; }; } && \
+  echo "check_clocks.tcl on $(1) at $(3)" && \
+  CORNER=$(3) SDC=constraints/$(2).sdc LIB_SS="$($(2)_LIB_SS)" LIB_FF="$($(2)_LIB_FF)" THREADS=$(CHECK_THREADS) \
+  $(CHECK_OPENROAD) -db $(1) scripts/check_clocks.tcl
+
+.PHONY: check-own check-util check-channels check-keepout check-clocks check-slvt check-ir check-latency \
+        check-own-faults check-util-fault check-channels-fault check-keepout-fault check-clocks-fault \
+        check-slvt-fault check-ir-fault check-latency-fault
+
+check-own: check-util check-channels check-keepout check-clocks check-slvt check-ir check-latency
+
+check-util:
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS),$(call db_check,$(call placed_db,$(level)),$(level),check_util.tcl,placed) || status=1;) \
+	exit $$status
+
+check-slvt:
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS),$(call db_check,$(call placed_db,$(level)),$(level),check_slvt.tcl,placed) || status=1;) \
+	exit $$status
+
+check-channels:
+	@$(call db_check,$(call placed_db,vsa_top),vsa_top,check_channels.tcl,placed)
+
+check-keepout:
+	@$(call db_check,$(call placed_db,vsa_top),vsa_top,check_keepout.tcl,placed)
+
+# Both corners run even when the first fails.
+check-clocks:
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS),$(foreach corner,ss ff,$(call clock_check,$(call tree_db,$(level)),$(level),$(corner)) || status=1;)) \
+	exit $$status
+
+check-ir:
+	$(PYTHON_EXE) scripts/check_ir.py $(IR_TILE_REPORT) $(IR_TOP_REPORT)
+
+check-latency:
+	$(PYTHON_EXE) scripts/check_latency.py --out $(CHECKS_DIR)/latency --test $(LATENCY_TEST) --jobs $(CHECK_THREADS)
+
+# EXPECTED FAILURES
+# Each bad input is made from a good one by a script, report or RTL patch in
+# tests/cases/checks. The named item must pass on the good input and fail on
+# the bad one, and the check must exit with an error on the bad one.
+# Arguments: fault name, good database
+fault_edit = mkdir -p $(CHECKS_DIR) && \
+  { test -n "$(2)" || { echo "fault $(1): no database to edit"; exit 1; }; } && \
+  DATABASE=$(2) OUTPUT=$(CHECKS_DIR)/$(1).odb $(CHECK_OPENROAD) tests/cases/checks/$(1).tcl \
+    > $(CHECKS_DIR)/$(1).edit.log 2>&1 || { tail -5 $(CHECKS_DIR)/$(1).edit.log; exit 1; }
+
+# Arguments: fault name, good output, bad output, item
+fault_verdict = grep -q '^PASS  $(4):' $(2) || { echo "fault $(1): '$(4)' does not pass on the good input"; exit 1; }; \
+  grep '^FAIL  $(4):' $(3) || { echo "fault $(1): '$(4)' does not fail on the bad input"; exit 1; }; \
+  echo "fault $(1): caught"
+
+# Arguments: fault name, script, good database, item, environment
+fault_run = $(5) $(CHECK_OPENROAD) -db $(3) scripts/$(2) > $(CHECKS_DIR)/$(1).good.log 2>&1; \
+  ! $(5) $(CHECK_OPENROAD) -db $(CHECKS_DIR)/$(1).odb scripts/$(2) > $(CHECKS_DIR)/$(1).bad.log 2>&1 \
+    || { echo "fault $(1): the check passed on the bad database"; exit 1; }; \
+  $(call fault_verdict,$(1),$(CHECKS_DIR)/$(1).good.log,$(CHECKS_DIR)/$(1).bad.log,$(4))
+
+check-own-faults: check-util-fault check-channels-fault check-keepout-fault check-clocks-fault check-slvt-fault \
+  check-ir-fault check-latency-fault
+
+check-util-fault:
+	@$(call fault_edit,util_tall_core,$(call placed_db,vsa_tile))
+	@$(call fault_run,util_tall_core,check_util.tcl,$(call placed_db,vsa_tile),vsa_tile core utilization)
+
+check-slvt-fault:
+	@$(call fault_edit,slvt_swap,$(call placed_db,vsa_tile))
+	@$(call fault_run,slvt_swap,check_slvt.tcl,$(call placed_db,vsa_tile),vsa_tile SLVT share)
+
+check-channels-fault:
+	@$(call fault_edit,channel_wide,$(call placed_db,vsa_top))
+	@$(call fault_run,channel_wide,check_channels.tcl,$(call placed_db,vsa_top),u_sel.u_macro to u_keypos.u_macro)
+
+check-keepout-fault:
+	@$(call fault_edit,keepout_intrusion,$(call placed_db,vsa_top))
+	@$(call fault_run,keepout_intrusion,check_keepout.tcl,$(call placed_db,vsa_top),cells in the keep-out)
+
+# The delay chain is judged at the fast corner, where the good tree is
+# furthest inside its limits.
+check-clocks-fault:
+	@$(call fault_edit,clock_delay_chain,$(call tree_db,vsa_tile))
+	@$(call fault_run,clock_delay_chain,check_clocks.tcl,$(call tree_db,vsa_tile),clk skew in the tile at ff,\
+	  CORNER=ff SDC=constraints/vsa_tile.sdc LIB_FF="$(vsa_tile_LIB_FF)" THREADS=$(CHECK_THREADS))
+
+check-ir-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON_EXE) scripts/check_ir.py tests/cases/checks/ir_tile_within.json tests/cases/checks/ir_top_within.json \
+	  > $(CHECKS_DIR)/ir_tile_over.good.log 2>&1; \
+	! $(PYTHON_EXE) scripts/check_ir.py tests/cases/checks/ir_tile_over.json tests/cases/checks/ir_top_within.json \
+	  > $(CHECKS_DIR)/ir_tile_over.bad.log 2>&1 || { echo "fault ir_tile_over: the check passed"; exit 1; }; \
+	$(call fault_verdict,ir_tile_over,$(CHECKS_DIR)/ir_tile_over.good.log,$(CHECKS_DIR)/ir_tile_over.bad.log,VDD static IR drop through the hierarchy)
+
+check-latency-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON_EXE) scripts/check_latency.py --out $(CHECKS_DIR)/latency --test $(LATENCY_TEST) --jobs $(CHECK_THREADS) \
+	  > $(CHECKS_DIR)/latency_four_stages.good.log 2>&1; \
+	! $(PYTHON_EXE) scripts/check_latency.py --out $(CHECKS_DIR)/latency_four_stages \
+	  --patch tests/cases/checks/latency_four_stages.patch --test $(LATENCY_TEST) --jobs $(CHECK_THREADS) \
+	  > $(CHECKS_DIR)/latency_four_stages.bad.log 2>&1 || { echo "fault latency_four_stages: the check passed"; exit 1; }; \
+	$(call fault_verdict,latency_four_stages,$(CHECKS_DIR)/latency_four_stages.good.log,$(CHECKS_DIR)/latency_four_stages.bad.log,K buffer read to score buffer)
