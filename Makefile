@@ -46,7 +46,7 @@ TILE_DIR := $(BUILD)/vsa_tile
 TOP_DIR := $(BUILD)/vsa_top
 TILE_VIEWS := $(TILE_DIR)/views
 TILE_VIEW_FILES := $(TILE_VIEWS)/vsa_tile.lef $(TILE_VIEWS)/vsa_tile_ss.lib $(TILE_VIEWS)/vsa_tile_tt.lib \
-  $(TILE_VIEWS)/vsa_tile_ff.lib
+  $(TILE_VIEWS)/vsa_tile_ff.lib $(TILE_VIEWS)/vsa_tile.gds
 
 # LEVEL SETTINGS
 vsa_tile_MACRO_LEFS :=
@@ -58,6 +58,9 @@ vsa_tile_VIEWS :=
 vsa_tile_TOP_LAYER := M6
 vsa_tile_SCAN_GROUPS := clk {0 1 2 3 4 5 6 7}
 vsa_tile_PLACE_DENSITY := 0.68
+vsa_tile_HOLD_MARGIN := 10
+vsa_tile_CTS_SCRIPT := flow/cts.tcl
+vsa_tile_GRT_SCRIPT := flow/global_route.tcl
 
 vsa_top_MACRO_LEFS := $(SRAM_LEFS) $(TILE_VIEWS)/vsa_tile.lef
 vsa_top_LIB_SS := $(STD_LIB_SS) $(SRAM_LIBS) $(TILE_VIEWS)/vsa_tile_ss.lib
@@ -68,22 +71,38 @@ vsa_top_VIEWS := $(TILE_VIEWS)/vsa_tile.lef $(TILE_VIEWS)/vsa_tile_ss.lib $(TILE
 vsa_top_TOP_LAYER := M7
 vsa_top_SCAN_GROUPS := clk {8 9 10 11 12 13 14} pclk 15
 vsa_top_PLACE_DENSITY := 0.68
+vsa_top_HOLD_MARGIN := 5
+vsa_top_CTS_SCRIPT := flow/cts_top.tcl
+vsa_top_GRT_SCRIPT := flow/global_route_top.tcl
 
 FLOW_COMMON := flow/setup.tcl flow/rc.tcl
+STD_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+STD_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+vsa_tile_GDS :=
+vsa_top_GDS := $(TILE_VIEWS)/vsa_tile.gds
 
-.PHONY: all tile-synth tile-floorplan tile-pdn tile-place tile-views \
-        top-synth top-floorplan top-pdn top-place clean-tile clean-top FORCE
-all: top-place
+.PHONY: all tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-route tile-final tile-views \
+        top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final clean-tile clean-top FORCE
+all: top-final tile-views
 
 tile-synth: $(TILE_DIR)/1_synth.v
 tile-floorplan: $(TILE_DIR)/2_1_floorplan.odb
 tile-pdn: $(TILE_DIR)/2_2_pdn.odb
 tile-place: $(TILE_DIR)/3_place.odb
+tile-cts: $(TILE_DIR)/4_cts.odb
+tile-grt: $(TILE_DIR)/5_1_grt.odb
+tile-route: $(TILE_DIR)/5_2_route.odb
+tile-final: $(TILE_DIR)/6_final.odb
 tile-views: $(TILE_VIEW_FILES)
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
 top-pdn: $(TOP_DIR)/2_2_pdn.odb
 top-place: $(TOP_DIR)/3_place.odb tile-views
+top-cts: $(TOP_DIR)/4_cts.odb
+top-grt: $(TOP_DIR)/5_1_grt.odb
+top-route: $(TOP_DIR)/5_2_route.odb
+top-final: $(TOP_DIR)/6_final.odb
 
 # CONTENT KEYS
 # Each stage reruns when the hash of its inputs and of the previous stage's
@@ -98,7 +117,8 @@ endef
 define level_rules
 $(1)_ENV = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SDC=constraints/$(1).sdc \
   LIB_SS="$$($(1)_LIB_SS)" LIB_FF="$$($(1)_LIB_FF)" MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
-  TOP_LAYER=$$($(1)_TOP_LAYER) SCAN_GROUPS="$$($(1)_SCAN_GROUPS)" PLACE_DENSITY=$$($(1)_PLACE_DENSITY)
+  TOP_LAYER=$$($(1)_TOP_LAYER) SCAN_GROUPS="$$($(1)_SCAN_GROUPS)" PLACE_DENSITY=$$($(1)_PLACE_DENSITY) \
+  HOLD_MARGIN=$$($(1)_HOLD_MARGIN)
 
 $(BUILD)/$(1)/1_synth.key: FORCE
 	$$(call key_recipe,$$(DONT_USE_CELLS) $$(ABC_PERIOD) $$(LIB_MAP) $$($(1)_BLACKBOXES),$$($(1)_RTL) flow/synth.tcl)
@@ -135,7 +155,7 @@ $(BUILD)/$(1)/3_1_place_global.odb: $(BUILD)/$(1)/3_1_place_global.key | $(BUILD
 	  || { tail -20 $(BUILD)/$(1)/3_1_place_global.log; exit 1; }
 
 $(BUILD)/$(1)/3_place.key: $(BUILD)/$(1)/3_1_place_global.key FORCE
-	$$(call key_recipe,,$$(FLOW_COMMON) flow/place_detail.tcl flow/report.tcl scripts/layout_image.py constraints/$(1).sdc,$$<)
+	$$(call key_recipe,,$$(FLOW_COMMON) flow/place_detail.tcl constraints/$(1).sdc,$$<)
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.key | $(BUILD)/$(1)/3_1_place_global.odb
 	@echo "$(1): $$(@F)"
@@ -143,17 +163,64 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.key | $(BUILD)/$(1)/3_1_place_g
 	  || { tail -20 $(BUILD)/$(1)/3_place.log; exit 1; }
 	@$$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/3_place.png $$($(1)_MACRO_LEFS)
 	@cat $(BUILD)/$(1)/3_place.summary
-endef
 
+$(BUILD)/$(1)/4_cts.key: $(BUILD)/$(1)/3_place.key FORCE
+	$$(call key_recipe,$$($(1)_HOLD_MARGIN),$$(FLOW_COMMON) $$($(1)_CTS_SCRIPT) constraints/$(1).sdc,$$<)
+
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.key | $(BUILD)/$(1)/3_place.odb
+	@echo "$(1): $$(@F)"
+	@$$($(1)_ENV) $$(OPENROAD) -no_init -exit $$($(1)_CTS_SCRIPT) > $(BUILD)/$(1)/4_cts.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/4_cts.log; exit 1; }
+	@cat $(BUILD)/$(1)/4_cts.summary
+
+$(BUILD)/$(1)/5_1_grt.key: $(BUILD)/$(1)/4_cts.key FORCE
+	$$(call key_recipe,,$$(FLOW_COMMON) $$($(1)_GRT_SCRIPT) constraints/$(1).sdc,$$<)
+
+$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/5_1_grt.key | $(BUILD)/$(1)/4_cts.odb
+	@echo "$(1): $$(@F)"
+	@$$($(1)_ENV) $$(OPENROAD) -no_init -exit $$($(1)_GRT_SCRIPT) > $(BUILD)/$(1)/5_1_grt.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/5_1_grt.log; exit 1; }
+	@cat $(BUILD)/$(1)/5_1_grt.summary
+
+$(BUILD)/$(1)/5_2_route.key: $(BUILD)/$(1)/5_1_grt.key FORCE
+	$$(call key_recipe,,$$(FLOW_COMMON) flow/detail_route.tcl,$$<)
+
+$(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.key | $(BUILD)/$(1)/5_1_grt.odb
+	@echo "$(1): $$(@F)"
+	@$$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/detail_route.tcl > $(BUILD)/$(1)/5_2_route.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/5_2_route.log; exit 1; }
+	@grep -E "Total number of violations|DRC" $(BUILD)/$(1)/5_2_route.log | tail -2
+
+$(BUILD)/$(1)/6_1_eco.key: $(BUILD)/$(1)/5_2_route.key FORCE
+	$$(call key_recipe,,$$(FLOW_COMMON) flow/eco.tcl flow/extract.tcl constraints/$(1).sdc,$$<)
+
+$(BUILD)/$(1)/6_1_eco.odb: $(BUILD)/$(1)/6_1_eco.key | $(BUILD)/$(1)/5_2_route.odb
+	@echo "$(1): $$(@F)"
+	@$$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/eco.tcl > $(BUILD)/$(1)/6_1_eco.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/6_1_eco.log; exit 1; }
+	@grep "^eco:" $(BUILD)/$(1)/6_1_eco.log
+
+$(BUILD)/$(1)/6_final.key: $(BUILD)/$(1)/6_1_eco.key FORCE
+	$$(call key_recipe,$$($(1)_GDS),$$(FLOW_COMMON) flow/final.tcl scripts/stream_gds.py,$$<)
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.key | $(BUILD)/$(1)/6_1_eco.odb
+	@echo "$(1): $$(@F)"
+	@$$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/final.tcl > $(BUILD)/$(1)/6_final.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/6_final.log; exit 1; }
+	@$$(PYTHON_EXE) scripts/stream_gds.py $(1) $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.gds \
+	  "$$(STD_LEFS) $$($(1)_MACRO_LEFS)" "$$(STD_GDS) $$($(1)_GDS)" 'fake.*' > $(BUILD)/$(1)/6_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/6_gds.log; exit 1; }
+	@$$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.png $$($(1)_MACRO_LEFS)
+	@cat $(BUILD)/$(1)/6_final.summary
+endef
 $(eval $(call level_rules,vsa_tile))
 $(eval $(call level_rules,vsa_top))
 
 # TILE VIEWS
-# The top is placed against views of the placed tile until the tile is routed.
-$(TILE_VIEWS)/vsa_tile.key: $(TILE_DIR)/3_place.key FORCE
-	$(call key_recipe,,$(FLOW_COMMON) flow/views.tcl,$<)
+$(TILE_VIEWS)/vsa_tile.key: $(TILE_DIR)/6_final.key FORCE
+	$(call key_recipe,,$(FLOW_COMMON) flow/views.tcl constraints/vsa_tile_views.sdc,$<)
 
-$(TILE_VIEW_FILES) &: $(TILE_VIEWS)/vsa_tile.key | $(TILE_DIR)/3_place.odb
+$(TILE_VIEW_FILES) &: $(TILE_VIEWS)/vsa_tile.key | $(TILE_DIR)/6_final.odb
 	@echo "vsa_tile: views"
 	@for corner in ss tt ff; do \
 	  $(vsa_tile_ENV) LIB_TT="$(STD_LIB_TT)" CORNERS=$$corner $(OPENROAD) -no_init -exit flow/views.tcl > $(TILE_VIEWS)/views_$$corner.log 2>&1 \
@@ -168,3 +235,6 @@ clean-top:
 
 -include ci.mk
 -include checks.mk
+-include own_checks.mk
+-include flat.mk
+-include signoff.mk

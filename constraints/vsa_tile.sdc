@@ -16,9 +16,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# scan_en is held by case analysis in each mode, so the flops' scan multiplexers
-# and the clock gates' test enables are timed only in the mode that uses them.
-set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
+# scan_en is held at 0 in functional mode, so the scan multiplexers and the
+# clock gates' test enables are not timed there. In shift mode it is free, and
+# both the shift paths and the enable's own paths are timed at the shift clock.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
@@ -43,10 +46,12 @@ if {$mode eq "func"} {
   # A chain hop is one cycle of 941 ps less 30 ps uncertainty, from the chain_out
   # register of one tile through the channel into the next tile's adder:
   #   161 ps  chain_out clock to Q, port buffer and pin (chain_out output delay 750)
-  #   200 ps  channel crossing of up to 10 um and the clock offset between tiles
-  #   550 ps  chain_in pin through the adder to the chain_out register
-  # so chain_in arrives 161 + 200 = 361 ps after the clock.
-  set_input_delay {*}$outside -max 361 $chain_inputs
+  #   150 ps  channel crossing of up to 10 um and the clock offset between tiles
+  #   600 ps  chain_in pin through the adder to the chain_out register
+  # so chain_in arrives 161 + 150 = 311 ps after the clock. Each tile's budget
+  # also carries the 5% derate on its own tree, about 30 ps, which the flat
+  # hop counts once.
+  set_input_delay {*}$outside -max 311 $chain_inputs
   set_output_delay {*}$outside -max 750 $chain_outputs
 
   # Every other functional port is registered at the tile edge. The band

@@ -20,9 +20,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# scan_en is held by case analysis in each mode, so the flops' scan multiplexers
-# and the clock gates' test enables are timed only in the mode that uses them.
-set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
+# scan_en is held at 0 in functional mode, so the scan multiplexers and the
+# clock gates' test enables are not timed there. In shift mode it is free, and
+# both the shift paths and the enable's own paths are timed at the shift clock.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay

@@ -195,6 +195,12 @@ Clocks
   sit on one branch within 30 ps of their mean. The integration notes give
   their insertion delay.
 * SRAM clock pins hang on the register tree, not on a separate macro tree.
+* A chain hop is one cycle. The tile constraints give 161 ps from the
+  ``chain_out`` register to the tile pin, 150 ps to the channel and the clock
+  offset between neighbouring tiles, and 600 ps from the ``chain_in`` pin
+  through the adder to the next ``chain_out`` register, with 30 ps of
+  uncertainty on top. Each tile's budget also carries the 5% derate on its
+  own tree, which flat timing of the hop counts only once.
 * ``pclk`` clocks only the APB registers and its half of the crossing.
 
 Resets and the crossing

@@ -25,7 +25,7 @@ buffer_ports -outputs -buffer_cell BUFx4f_ASAP7_75t_L
 # every flop unbuffered.
 unset_case_analysis [get_ports scan_en]
 repair_design
-set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # SETUP REPAIR

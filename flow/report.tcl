@@ -1,4 +1,6 @@
-set reports $level_dir/3_place
+if {![info exists reports]} {
+  set reports $level_dir/3_place
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -17,6 +19,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[string match FILLER* $name]} {
+    continue
+  }
   set used_area [expr {$used_area + $area}]
   if {[$master isBlock]} {
     dict incr counts macros
@@ -26,6 +31,7 @@ foreach inst [$block getInsts] {
     dict incr counts taps
     continue
   }
+
   dict incr counts cells
   set cell_area [expr {$cell_area + $area}]
   if {[string match *_SL $name]} {

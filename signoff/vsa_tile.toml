@@ -32,12 +32,12 @@ model = ["tb/models/fakeregfile_128x64.v"]
 
 # PORT BUDGETS
 # The chain hop is one cycle from a chain_out register through the channel and the next tile's
-# adder. 0.911 ns after uncertainty is split as 0.161 ns out of the register, 0.200 ns of channel
-# and clock offset between tiles, and 0.550 ns from the chain_in pin through the adder.
+# adder. 0.911 ns after uncertainty is split as 0.161 ns out of the register, 0.150 ns of channel
+# and clock offset between tiles, and 0.600 ns from the chain_in pin through the adder.
 [[timing.port]]
 name = "chain_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.361]
+input_ns = [0.0, 0.311]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 8
 
