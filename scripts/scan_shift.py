@@ -240,7 +240,10 @@ def main():
     arguments = parser.parse_args()
     repository = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     level = arguments.level
-    netlist = arguments.netlist or os.path.join(repository, "build", level, "3_place.v")
+    # The routed netlist is read once the level has one.
+    stages = [os.path.join(repository, "build", level, name) for name in ("6_final.v", "3_place.v")]
+    netlist = arguments.netlist or next((path for path in stages if os.path.exists(path)), stages[-1])
+    print(f"scan_shift: netlist {netlist}")
     directory = os.path.abspath(arguments.out or os.path.join(repository, "build/ownchecks", f"scan_{level}"))
     if not os.path.exists(netlist):
         sys.exit(f"scan_shift: FAIL, no netlist {netlist}")
