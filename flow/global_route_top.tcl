@@ -8,12 +8,14 @@ set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # ROUTING RESOURCES
-# M2 and M3 carry the cells' pin access, so the router is told they are
-# fuller than they look.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-$top_layer 0.15
-global_route -congestion_iterations 50 -congestion_report_file $level_dir/5_1_grt.congestion.rpt -verbose
+# The band is placed at 78% and overflows with the tile's adjustments, so the
+# top reserves less of M2 and M3. Routing goes on past the overflow that
+# remains, and the detailed router and its markers settle it.
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-$top_layer 0.1
+global_route -congestion_iterations 20 -allow_congestion \
+  -congestion_report_file $level_dir/5_1_grt.congestion.rpt -verbose
 
 # REPAIR ON ROUTED WIRES
 estimate_parasitics -global_routing

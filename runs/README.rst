@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. Slack is the worst at SS (setup) or
 FF (hold) with ideal clocks, 5% derates on cells and nets, 10% on the SRAMs,
 and 30 ps (setup) or 8 ps (hold) of uncertainty, as the flow's placement
-report gives it. Routing figures are empty until the flow routes. SRAM timing
+report gives it. Routing figures are empty for runs that stop before routing. SRAM timing
 rests on the kit's typical-only model, so every top-level slack is an
 estimate.
 
@@ -18,6 +18,8 @@ place-2     vsa_top     detailed place    -57.8      -631.3                     
 place-3     vsa_tile    detailed place    -0.3       -0.7        -0.1                        4,454 (63.3%)
 place-3     vsa_top     detailed place    -23.3      -184.1      -12.0                       9,376 (77.4%)
 place-4     vsa_top     detailed place    +1.4       0.0         -11.6                       9,347 (77.4%)
+route-1     vsa_tile    GDS, views        -26.6      -332.4      +7.2        0         0      4,883 (69.3%)
+route-1     vsa_top     global route      -194.9     -321.9      open        yes                10,256 (78.1%)
 ==========  ==========  ================  =========  ==========  =========  ========  =====  ==================
 
 Records:
@@ -25,6 +27,10 @@ Records:
 * *First synthesis and the lane count*
 * *Block period of the sustained workload*
 * *Placement of both levels*
+* *Clock trees, routing and GDS (route-1)*
 
 The layout pictures of the placed levels are ``vsa_tile_place.png`` and
-``vsa_top_place.png``.
+``vsa_top_place.png``, and of the routed tile ``vsa_tile_route.png``. The
+route-1 tile figures come from its whole sign-off run (extracted, SS for
+setup and FF for hold), the top's from the flow's report after the clock
+tree, since its global routing did not finish without overflow.
