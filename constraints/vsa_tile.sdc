@@ -40,26 +40,36 @@ set outside [at_mean_arrival clk]
 set chain_inputs [get_ports {chain_in_valid chain_in_sum[*]}]
 set chain_outputs [get_ports {chain_out_valid chain_out_sum[*]}]
 set edge_inputs [get_ports {rst_n scan_en scan_in[*] opnd_* pv_* norm_* out_ready}]
+set gate_inputs [get_ports {opnd_held_load opnd_held_swap opnd_stream_valid pv_valid out_ready}]
 set edge_outputs [get_ports {out_valid out_data[*] scan_out[*]}]
 
 if {$mode eq "func"} {
   # A chain hop is one cycle of 941 ps less 30 ps uncertainty, from the chain_out
   # register of one tile through the channel into the next tile's adder:
-  #   161 ps  chain_out clock to Q, port buffer and pin (chain_out output delay 750)
-  #   150 ps  channel crossing of up to 10 um and the clock offset between tiles
+  #   191 ps  chain_out clock to Q, QN inverter, port buffer and pin
+  #           (chain_out output delay 720)
+  #   120 ps  channel crossing of up to 10 um and the clock offset between
+  #           tiles, which the plan keeps within 20 ps
   #   600 ps  chain_in pin through the adder to the chain_out register
-  # so chain_in arrives 161 + 150 = 311 ps after the clock. Each tile's budget
+  # so chain_in arrives 191 + 120 = 311 ps after the clock. Each tile's budget
   # also carries the 5% derate on its own tree, about 30 ps, which the flat
   # hop counts once.
   set_input_delay {*}$outside -max 311 $chain_inputs
-  set_output_delay {*}$outside -max 750 $chain_outputs
+  set_output_delay {*}$outside -max 720 $chain_outputs
 
-  # Every other functional port is registered at the tile edge. The band
+  # The other functional ports are registered at the tile edge. The band
   # registers get 650 ps to reach the tile pins, and the out beat registers
   # leave 650 ps for the band, which keeps 261 ps for the wire between pin and
   # register inside the tile.
   set_input_delay {*}$outside -max 650 $edge_inputs
   set_output_delay {*}$outside -max 650 $edge_outputs
+
+  # Five inputs reach a clock gate's enable without a register: the held and
+  # shadow load strobes, opnd_stream_valid, pv_valid and out_ready. A gate's
+  # clock arrives up to 130 ps before the mean and its enable needs 70 ps of
+  # setup, so the band drives these from registers with 550 ps, which replaces
+  # their 650 ps above.
+  set_input_delay {*}$outside -max 550 $gate_inputs
 } else {
   set_input_delay {*}$outside -max 4000 [concat $chain_inputs $edge_inputs]
   set_output_delay {*}$outside -max 4000 [concat $chain_outputs $edge_outputs]

@@ -140,11 +140,12 @@ utilization its core is about 7,700 um2, for example 115 x 67 um. The tile's
 long side faces the band, so the 128-bit operand buses and the P·V inputs
 enter along 115 um.
 
-After the first synthesis the flow sizes the tile from its measured area
-(3,931 um2 before scan and repair) for 60%, which gives a die of 111.5 x
-67.0 um. The top's die follows from two rows of four tiles, the band and the
-channels: 536.5 x 250.6 um, 2.14 times as wide as tall (run place-4 in
-*Runs*).
+After the first synthesis the flow sized the tile from its measured area
+for 60%. Scan, the clock tree and hold repair then took the routed tile to
+69.3% (route-1 in *Runs*), so the flow now sizes the core for 54% of the
+cell area after scan replacement (4,240 um2), which gives a die of 112.8 x
+73.4 um, 57% at placement and 62% routed (route-2). The top's die follows
+from two rows of four tiles, the band and the channels.
 
 Floorplan
 ---------
@@ -195,8 +196,8 @@ Clocks
   sit on one branch within 30 ps of their mean. The integration notes give
   their insertion delay.
 * SRAM clock pins hang on the register tree, not on a separate macro tree.
-* A chain hop is one cycle. The tile constraints give 161 ps from the
-  ``chain_out`` register to the tile pin, 150 ps to the channel and the clock
+* A chain hop is one cycle. The tile constraints give 191 ps from the
+  ``chain_out`` register to the tile pin, 120 ps to the channel and the clock
   offset between neighbouring tiles, and 600 ps from the ``chain_in`` pin
   through the adder to the next ``chain_out`` register, with 30 ps of
   uncertainty on top. Each tile's budget also carries the 5% derate on its

@@ -8,9 +8,13 @@ read_sdc $::env(SDC)
 source flow/scan_replace.tcl
 
 # CORE SIZE
-# The core is sized for 60% utilization from the cells after scan
-# replacement. Its aspect of 1.72 lets four tiles, three channels and the turn
-# column span a die about twice as wide as tall around the 84 um SRAM band.
+# The core is sized from the cells after scan replacement so that the routed
+# tile ends near 60%. In route-1 the tile was sized for 60% here, placement
+# reached 63.3% and the routed tile 69.3% (cell area 4,240 um2 after scan,
+# 4,883 routed), so the core is now sized for 54%, which gives about 57%
+# placed and 62% routed. Its aspect of 1.55 keeps the long side at about
+# 112 um, so four tiles, three channels and the turn column span a die about
+# twice as wide as tall around the 84 um SRAM band.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -18,8 +22,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set utilization 0.60
-set aspect 1.72
+set utilization 0.54
+set aspect 1.55
 set core_area [expr {$cell_area / $utilization}]
 
 # Die width is kept to a multiple of 0.432 um (sites, M1, M3 and M5 tracks) and

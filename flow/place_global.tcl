@@ -26,6 +26,10 @@ source flow/scan_stitch.tcl
 source flow/pins_$level.tcl
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -routability_driven -density $density
+# With the default net weights of up to 1.9 the timing-driven placement of
+# the tile diverged (GPL-0307) once the chain and clock-gate budgets were
+# tightened; a cap of 1.5 converged.
+global_placement -timing_driven -routability_driven -density $density \
+  -timing_driven_net_weight_max 1.5
 
 write_db $level_dir/3_1_place_global.odb

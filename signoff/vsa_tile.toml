@@ -32,7 +32,7 @@ model = ["tb/models/fakeregfile_128x64.v"]
 
 # PORT BUDGETS
 # The chain hop is one cycle from a chain_out register through the channel and the next tile's
-# adder. 0.911 ns after uncertainty is split as 0.161 ns out of the register, 0.150 ns of channel
+# adder. 0.911 ns after uncertainty is split as 0.191 ns out of the register, 0.120 ns of channel
 # and clock offset between tiles, and 0.600 ns from the chain_in pin through the adder.
 [[timing.port]]
 name = "chain_in_*"
@@ -44,11 +44,46 @@ load_ff = 8
 [[timing.port]]
 name = "chain_out_*"
 modes = ["func"]
-output_ns = [0.0, 0.750]
+output_ns = [0.0, 0.720]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 8
 
-# Every other functional port is registered at the tile edge, so the band gets most of the cycle.
+# Five inputs feed a clock gate's enable directly, whose clock is early, and get 0.550 ns.
+[[timing.port]]
+name = "opnd_held_load"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = "opnd_held_swap"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = "opnd_stream_valid"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = "pv_valid"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = "out_ready"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
