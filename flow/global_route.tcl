@@ -16,11 +16,13 @@ set_global_routing_layer_adjustment M4-$top_layer 0.15
 global_route -congestion_iterations 50 -congestion_report_file $level_dir/5_1_grt.congestion.rpt -verbose
 
 # REPAIR ON ROUTED WIRES
-# Extracted wires came out slower than the global-route estimate, and a
-# BUFx10 with 76 loads reached 341 ps of slew against 320, so slew is
-# repaired with a margin.
+# Extracted wires came out slower than the global-route estimate: a
+# placement buffer (BUFx10) with 76 to 80 accumulator loads reached 341 ps
+# of slew against 320 in route-1, and 332 ps in route-2 with a 15 ps slew
+# margin. Slew is repaired with the margin and fanout is capped at 40.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
+set_max_fanout 40 [current_design]
 repair_design -slew_margin 15
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
