@@ -61,6 +61,7 @@ vsa_tile_PLACE_DENSITY := 0.68
 vsa_tile_HOLD_MARGIN := 10
 vsa_tile_CTS_SCRIPT := flow/cts.tcl
 vsa_tile_GRT_SCRIPT := flow/global_route.tcl
+vsa_tile_ROUTE_SCRIPT := flow/detail_route.tcl
 
 vsa_top_MACRO_LEFS := $(SRAM_LEFS) $(TILE_VIEWS)/vsa_tile.lef
 vsa_top_LIB_SS := $(STD_LIB_SS) $(SRAM_LIBS) $(TILE_VIEWS)/vsa_tile_ss.lib
@@ -74,6 +75,7 @@ vsa_top_PLACE_DENSITY := 0.68
 vsa_top_HOLD_MARGIN := 5
 vsa_top_CTS_SCRIPT := flow/cts_top.tcl
 vsa_top_GRT_SCRIPT := flow/global_route_top.tcl
+vsa_top_ROUTE_SCRIPT := flow/detail_route_top.tcl
 
 FLOW_COMMON := flow/setup.tcl flow/rc.tcl
 STD_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -183,11 +185,11 @@ $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/5_1_grt.key | $(BUILD)/$(1)/4_cts.odb
 	@cat $(BUILD)/$(1)/5_1_grt.summary
 
 $(BUILD)/$(1)/5_2_route.key: $(BUILD)/$(1)/5_1_grt.key FORCE
-	$$(call key_recipe,,$$(FLOW_COMMON) flow/detail_route.tcl,$$<)
+	$$(call key_recipe,,$$(FLOW_COMMON) $$($(1)_ROUTE_SCRIPT),$$<)
 
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.key | $(BUILD)/$(1)/5_1_grt.odb
 	@echo "$(1): $$(@F)"
-	@$$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/detail_route.tcl > $(BUILD)/$(1)/5_2_route.log 2>&1 \
+	@$$($(1)_ENV) $$(OPENROAD) -no_init -exit $$($(1)_ROUTE_SCRIPT) > $(BUILD)/$(1)/5_2_route.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/5_2_route.log; exit 1; }
 	@grep -E "Total number of violations|DRC" $(BUILD)/$(1)/5_2_route.log | tail -2
 

@@ -8,13 +8,15 @@ set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # ROUTING RESOURCES
-# The band is placed at 78% and overflows with the tile's adjustments, so the
-# top reserves less of M2 and M3. Routing goes on past the overflow that
-# remains, and the detailed router and its markers settle it.
+# The band overflows with the tile's adjustments, so the top reserves less of
+# M2 and M3. In route-1 the router's extra iterations ran for over an hour
+# without clearing the overflow, so the top takes five and goes on with the
+# overflow that remains; the detailed router and its markers show what is
+# left.
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-$top_layer 0.1
-global_route -congestion_iterations 20 -allow_congestion \
+global_route -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $level_dir/5_1_grt.congestion.rpt -verbose
 
 # REPAIR ON ROUTED WIRES
@@ -29,10 +31,12 @@ global_route -end_incremental -congestion_report_file $level_dir/5_1_grt.congest
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 
-# Hold is not repaired at the top yet. With the tree as built, the SRAM clock
-# pins arrive about 100 ps after their data registers and the branches spread
-# over 150 ps, so repair took 18,000 buffers and cost 300 ps of setup. The
-# misses stay open until the tree is rebuilt.
+# Setup from scan_en counts only in shift mode, at its slow clock, so it is
+# left out here while hold is repaired with the enable free.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/5_1_grt.congestion.rpt

@@ -20,6 +20,9 @@ place-3     vsa_top     detailed place    -23.3      -184.1      -12.0          
 place-4     vsa_top     detailed place    +1.4       0.0         -11.6                       9,347 (77.4%)
 route-1     vsa_tile    GDS, views        -26.6      -332.4      +7.2        0         0      4,883 (69.3%)
 route-1     vsa_top     global route      -194.9     -321.9      open        yes                10,256 (78.1%)
+route-2     vsa_tile    GDS, sign-off     +11.5      0.0         +5.1        0          0      4,893 (62.5%)
+place-5     vsa_top     global place      -536.3     -34,151.4                               not kept
+route-2     vsa_top     clock tree        -283.7     -26,779.4   repaired                       11,527 (79.1%)
 ==========  ==========  ================  =========  ==========  =========  ========  =====  ==================
 
 Records:
@@ -28,9 +31,11 @@ Records:
 * *Block period of the sustained workload*
 * *Placement of both levels*
 * *Clock trees, routing and GDS (route-1)*
+* *Tile sign-off and the top's own clock tree (route-2)*
 
 The layout pictures of the placed levels are ``vsa_tile_place.png`` and
-``vsa_top_place.png``, and of the routed tile ``vsa_tile_route.png``. The
+``vsa_top_place.png`` (route-2 placement), and of the routed tile
+``vsa_tile_route.png`` (route-2). The
 route-1 tile figures come from its whole sign-off run (extracted, SS for
 setup and FF for hold), the top's from the flow's report after the clock
 tree, since its global routing did not finish without overflow.

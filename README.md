@@ -12,12 +12,12 @@ with 15 SRAMs, in ASAP7 at 1.0625 GHz.
 
 ![routed tile](runs/vsa_tile_route.png)
 
-The design is **not signed off**. Both levels run from RTL to GDS with the
-committed flow (run route-1), and the tile's LEF, GDS and Liberty views at
-SS, TT and FF are written from its routed database. The whole sign-off of
-the tile leaves three items open. The top misses timing by a wide margin
-because of its clock tree and the density of its band, as listed below and
-in `signoff/pending`.
+The design is **not signed off**. The tile runs from RTL to GDS with the
+committed flow and passes its whole sign-off run (SIGNOFF PASS, run
+route-2); its LEF, GDS and Liberty views at SS, TT and FF are written from
+its routed database. The top reaches its clock tree (run route-2) and
+misses timing and clock skew by a wide margin; it has no routed database,
+GDS or sign-off run yet, as listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -25,22 +25,22 @@ Figures are from run route-1 unless another run is named (see `runs/`).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| tile setup slack, routed, SS | 0 ps | -26.6 ps (chain_out outputs), -12.1 ps (out_ready) | `signoff run`, vsa_tile |
-| tile hold slack, routed, FF | 0 ps | +7.2 ps | `signoff run`, vsa_tile |
-| tile slew | 0.32 ns | 0.341 ns on 22 pins (FF) | `signoff run`, vsa_tile |
-| tile clock insertion / skew, SS | 350 ps / 80 ps | 223.0 ps / 53.4 ps | `make check-clocks` |
-| tile port registers from their mean | 47 ps | 20.1 ps | `signoff run`, vsa_tile |
-| tile utilization | 60% | 69.3% (63.3% placed) | `make check-util` |
-| tile static IR drop | 0.5% | 0.44% (VDD), 0.30% (VSS) | `signoff run`, vsa_tile |
-| tile DRC, LVS, antennas, routing | clean | clean | `signoff run`, vsa_tile |
-| tile power, workload | reported | 11.4 mW | `signoff run`, vsa_tile |
-| top setup slack after the clock tree, SS | 0 ps | -194.9 ps (rret_valid into a clock gate) | run route-1, flow report |
-| top hold | 0 ps | not repaired (trial: -107 ps after 18,421 buffers) | run route-1 |
-| clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 818.8 ps / 287.0 ps (placement estimate) | `make check-clocks` |
+| tile setup slack, routed, SS | 0 ps | +11.5 ps | `signoff run`, vsa_tile, route-2 (SIGNOFF PASS) |
+| tile hold slack, routed, FF | 0 ps | +5.1 ps | `signoff run`, vsa_tile, route-2 |
+| tile slew | 0.32 ns | 0.311 ns (SS) | `signoff run`, vsa_tile, route-2 |
+| tile clock insertion / skew, SS | 350 ps / 80 ps | 219.7 ps / 55.2 ps | `make check-clocks`, route-2 |
+| tile port registers from their mean | 47 ps | 12.9 ps | `signoff run`, vsa_tile, route-2 |
+| tile utilization | 60% | 62.5% (57.1% placed) | `make check-util`, route-2 |
+| tile static IR drop | 0.5% | 0.29% (VDD), 0.26% (VSS) | `signoff run`, vsa_tile, route-2 |
+| tile DRC, LVS, antennas, routing | clean | clean | `signoff run`, vsa_tile, route-2 |
+| tile power, workload | reported | 11.2 mW | `signoff run`, vsa_tile, route-2 |
+| top setup slack after the clock tree, SS | 0 ps | -283.7 ps after hold repair (placement estimate) | run route-2, flow report |
+| top hold | 0 ps | repaired with 15,790 buffers (placement estimate) | run route-2 |
+| clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 676.2 ps / 243.1 ps (placement estimate) | `make check-clocks`, route-2 |
 | top channels (tiles, band, SRAMs) | 10 um | 2.1 to 9.7 um | `make check-channels` |
 | keep-out, cells and supply below M6 | none | none (signal wiring not judged, top not routed) | `make check-keepout` |
-| top routing, DRC, LVS, IR, views' flat timing | see *Plan* | not reached: global routing overflowed | run route-1 |
-| SLVT share | 35% at most | 2.9% (tile), 6.9% (top after the clock tree) | `make check-slvt` |
+| top routing, DRC, LVS, IR, views' flat timing | see *Plan* | not reached: global routing overflowed in route-1, route-2 ends at the clock tree | runs route-1, route-2 |
+| SLVT share | 35% at most | 2.8% (tile), 6.1% (top after the clock tree) | `make check-slvt`, route-2 |
 | block period, full 256-key lists | 17,200 cycles | 16,907 cycles | bench `+test=workload` |
 | probe, selection and first merge, N = 384 | reported | 51,502 cycles | bench `+test=workload` |
 | K read to score buffer | 20 cycles | 17 cycles | `make check-latency` |
@@ -107,15 +107,14 @@ with a line `N passed, N failed, N skipped`.
 Every check that is not met has a row in `signoff/pending` with its figure.
 The main ones:
 
-- The top's clock tree: the builder puts the clock gates and tiles on a
-  shallow macro tree and the registers on a deep one, so the registers
-  spread from 344 to 860 ps and the insertion through the hierarchy is
-  818.8 ps against 595. Hold is left unrepaired until the tree is rebuilt
-  as a trunk along the band, and global routing of the top overflowed in
-  the band's centre. The top has no routed database yet.
-- The tile misses setup by 26.6 ps on the `chain_out` outputs and 12.1 ps
-  from `out_ready`, slew by 21 ps on 22 pins, and its utilization is 69.3%
-  against 60%. The port budgets and a slew margin are the fixes.
+- The top's clock tree (route-2): the clock gates are split at their flops,
+  the tiles have a tree of their own and the SRAM clocks local buffers, but
+  the registers still span 433 to 676 ps, so the insertion through the
+  hierarchy is 676.2 ps against 595 and the skew 243.1 ps against 100
+  (placement estimate at SS). Hold repair took 15,790 buffers and left
+  setup at -283.7 ps. Global routing of the top overflowed in route-1 over
+  the band's centre and both tile rows, and was not run in route-2. The top
+  has no routed database yet.
 - The ECO stage only extracts and reports: repair on a routed database
   stops in this OpenROAD build (RSZ-0074, and a crash in the global
   router's callbacks at the first resize).
