@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 96000
 
 [timing]
 
@@ -89,3 +89,7 @@ macro_mw.fakeregfile_128x64 = 2.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 17200
+
+[[goal]]
+figure = "die_area_um2"
+max = 152000
