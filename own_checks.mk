@@ -31,7 +31,7 @@ clock_check = { test -n "$(1)" || { echo "FAIL  $(2) at $(3): no database with a
   $(CHECK_OPENROAD) -db $(1) scripts/check_clocks.tcl
 
 .PHONY: check-own check-util check-channels check-keepout check-clocks check-slvt check-ir check-latency \
-        check-own-faults check-util-fault check-channels-fault check-keepout-fault check-clocks-fault \
+        check-own-faults check-util-fault check-channels-fault check-channels-band-fault check-keepout-fault check-clocks-fault \
         check-slvt-fault check-ir-fault check-latency-fault
 
 check-own: check-util check-channels check-keepout check-clocks check-slvt check-ir check-latency
@@ -85,7 +85,7 @@ fault_run = $(5) $(CHECK_OPENROAD) -db $(3) scripts/$(2) > $(CHECKS_DIR)/$(1).go
     || { echo "fault $(1): the check passed on the bad database"; exit 1; }; \
   $(call fault_verdict,$(1),$(CHECKS_DIR)/$(1).good.log,$(CHECKS_DIR)/$(1).bad.log,$(4))
 
-check-own-faults: check-util-fault check-channels-fault check-keepout-fault check-clocks-fault check-slvt-fault \
+check-own-faults: check-util-fault check-channels-fault check-channels-band-fault check-keepout-fault check-clocks-fault check-slvt-fault \
   check-ir-fault check-latency-fault
 
 check-util-fault:
@@ -99,6 +99,10 @@ check-slvt-fault:
 check-channels-fault:
 	@$(call fault_edit,channel_wide,$(call placed_db,vsa_top))
 	@$(call fault_run,channel_wide,check_channels.tcl,$(call placed_db,vsa_top),u_kbuf_3.u_macro to u_kbuf_0.u_macro)
+
+check-channels-band-fault:
+	@$(call fault_edit,tile_band_wide,$(call placed_db,vsa_top))
+	@$(call fault_run,tile_band_wide,check_channels.tcl,$(call placed_db,vsa_top),u_tile_0 to the band)
 
 check-keepout-fault:
 	@$(call fault_edit,keepout_intrusion,$(call placed_db,vsa_top))

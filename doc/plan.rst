@@ -152,34 +152,112 @@ Floorplan
 
 .. code-block:: text
 
-   N    res_* pins across the north edge                          [keep-out 30 x 30]
+   N    edge strip: result port registers, res_* pins                 [keep-out 30 x 30]
         tile0 R0 -> tile1 R0 -> tile2 R0 -> tile3 R0 ---+
-        ======== channel <= 10 um ========               |  turn hop
-   W    SRAM band: V3 K3 K0 V0 | Q COL DIAG RS0 RS1 SEL KP | K1 V1 K2 V2
-        ======== channel <= 10 um ========               |
+        ---- gap 4.32 um ----                           |  turn hop
+        band strip: operand registers of the north row  |
+   W    V3 K3 | K0 V0 | Q COL | DIAG RS0/RS1 | SEL/KP | K1 V1 | K2 V2
+        band strip: operand registers of the south row  |
+        ---- gap 4.32 um ----                           |
         tile7 R180 <- tile6 R180 <- tile5 R180 <- tile4 R180 <-+
-   S    rret_* and greq_* pins across the south edge, grouped by bank
+   S    edge strip: return port registers, rret_* and greq_* pins, grouped by bank
 
-* Two rows of four tiles sit around the central SRAM band. The north row
-  runs west to east in R0. The south row runs east to west in R180, so the
-  chain turns back at the east end and every tile's "south" edge faces the
-  band.
-* Bank b feeds tiles 2b and 2b+1. K0/V0 and K3/V3 are in the west half of
-  the band, K1/V1 and K2/V2 in the east half, so every bank is next to both
-  of its tiles. Return bits ``[256b+255:256b]`` enter the south edge below
-  bank b's half.
-* The turn from tile 3 to tile 4 crosses the band in the east column. The
-  tile's chain pins sit near its south edge, so this hop is short. The east
-  column also keeps the tile rows out of the 30 x 30 um keep-out at the
-  northeast corner.
-* The keep-out carries a placement blockage and routing blockages on M1 to
-  M5. Gaps between tiles, and between the tile rows and the band, are at most
-  10 um.
-* The 15 macros are 11 x 33.25 um wide plus 4 x 8.36 um, about 400 um, which
-  leaves room for the band logic between them in a band of 460 to 480 um.
-  The die is about 540 x 270 um, twice as wide as tall.
-* Tiles route signals and supply on M1 to M6 and leave M7 to the top. The top
-  routes on M1 to M7 and leaves M8 and M9 to the cluster.
+* Two rows of four tiles sit around the central band. The north row runs
+  west to east in R0. The south row runs east to west in R180, so the chain
+  turns back at the east end and every tile's band-facing edge carries its
+  operand and chain pins.
+* The band holds the 15 SRAMs and the top's logic. SRAMs stand in columns.
+  A mirrored column and an unmirrored one face each other across a pin
+  region of about 20 um, which holds the logic at their pins: bank ``b``'s
+  K and V buffers share one region with its write data and read registers.
+  Back-to-back columns are 2.16 um apart. A strip of rows along the north
+  and south edges of the band holds the operand registers, along the tile
+  pins they drive.
+* Bank ``b`` feeds tiles ``2b`` and ``2b+1``. Banks 0 and 3 are in the west
+  half of the band, banks 1 and 2 in the east half, so every bank is next
+  to both of its tiles. Return bits ``[256b+255:256b]`` enter the south
+  edge below bank ``b``'s columns and are registered in the south edge
+  strip. Results leave across the north edge. APB, resets, clocks and scan
+  enter on the west edge beside the band, and the west column (41 um) holds
+  their logic.
+* The turn from tile 3 to tile 4 crosses the band in the east column, which
+  also keeps the tile rows out of the 30 x 30 um keep-out at the northeast
+  corner. The keep-out carries a placement blockage and routing blockages on
+  M1 to M5.
+* Tiles route on M1 to M6 and leave M7 to the top. The top routes on M1 to
+  M7 and leaves M8 and M9 to the cluster.
+
+Channels
+~~~~~~~~
+
+A channel is a gap that holds only wiring. The score chain's hop and the
+operands cross the channels between tiles and between the tile rows and the
+band, and each is at most 10 um. Inside the band a gap between two macros
+that holds only wiring is a channel too. A placement region that SRAM pin
+edges face is not a channel. The floorplan cuts the standard-cell rows out
+of every channel, so ``make check-channels`` can tell the two apart: it
+measures each tile-to-tile gap, each tile's gap to the nearest SRAM or row
+of the band across its width, each gap between SRAM columns that no pin
+edge faces or that has no rows, and each gap between stacked macros.
+
+==================================  ========  ======================
+gap                                 width     kind
+==================================  ========  ======================
+tile to tile                        8.64 um   channel
+tile row to band                    4.32 um   channel
+back-to-back SRAM columns           2.16 um   channel
+stacked register files              8.40 um   channel
+facing SRAM columns                 20.3 um   placement region
+==================================  ========  ======================
+
+Outline
+~~~~~~~
+
+The height is two tile rows (73.44 um each), the SRAM columns (84 um), two
+band strips of 10.80 um, two gaps of 4.32 um, two edge strips of 4.32 um
+and the core margin, 274.32 um in all. The width is the west column, four
+tiles with three gaps and the keep-out column, 550.37 um. The die is
+150,977 um2 against the 152,000 um2 of the requirements, and 2.0 to 1.
+
+In route-4 the top's logic (9,491 um2 of cells after placement) shared
+15,112 um2 of band rows with no strips, sat at 79% in the pin regions, and
+left the west column and the edge strips nearly empty. The band now has
+20,817 um2 of rows, so all of the top's logic placed there would fill it to
+45%, and the placer's target density is 0.60.
+
+Tracks
+~~~~~~
+
+We counted the tracks that each cut needs against those it has, with
+``scripts/track_budget.tcl``. Demand is the number of signal nets with pins
+on both sides of the cut, taken from the route-4 placement, since the new
+floorplan places no logic yet. Supply is the number of tracks of each
+layer along the cut, less those that macros and supply straps block, on the
+route-5 floorplan after the power grid.
+
+=============================  ======  ================================================
+cut                            nets    free tracks
+=============================  ======  ================================================
+across the south tile row      1,421   M7 7,587, M5 1,936, M3 2,756 (gaps and columns)
+across the north tile row      516     the same
+through a K or V column        2,173   M6 1,741 over the SRAM, M4 902 and M2 1,039
+                               (most)  in the strips, gaps and edge strips
+through the west pin region    157     M6 3,736, M4 3,964, M2 4,257
+=============================  ======  ================================================
+
+* Across the tile rows only M7 is free over the tiles. The south row
+  carries the 1,024 return bits and the request, the north row the 256
+  result bits. Both fit several times over.
+* The operands, 2,048 bits out to eight tiles, cross the 4.32 um gaps
+  vertically on M5 and M7 along each tile's 112.75 um edge, which has 2,349
+  M5 and 1,761 M7 tracks before the supply straps.
+* East-west traffic through the band is the tight cut. Over an SRAM only M6
+  is free, and the 1,024-bit query rows, the query broadcast to the tiles
+  and the probe's sums cross it. Route-4 needed up to 2,173 nets where it had
+  2,927 tracks in all (M6 1,561, M4 632, M2 734). The two band strips
+  and the taller die bring the supply to 3,682.
+* Each SRAM's pins (up to 525 on one edge of 84 um) enter a pin region on
+  M4, which has 1,750 tracks along that edge.
 
 Clocks
 ------

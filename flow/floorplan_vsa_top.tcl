@@ -44,7 +44,7 @@ set tile_width [microns [$tile_master getWidth]]
 set tile_height [microns [$tile_master getHeight]]
 
 # BAND MACROS
-# West to east, in columns whose pin edges face a shared channel. The first
+# West to east, in columns whose pin edges face a shared pin region. The first
 # column of a pair is mirrored so that its pins, which the kit puts on the
 # west edge, face east. The two row statistics files and the two 256x32 RAMs
 # are stacked in pairs, each pair one column as tall as the band, so that the
@@ -77,33 +77,36 @@ foreach column $band_order {
 }
 
 # DIE SIZE
-# Tile rows sit 8.64 um (32 rows) from the band. The north row leaves a 30 um column at the east for the
-# keep-out and the turn of the score chain, and a column at the west for the
-# APB, reset and scan logic beside the west pins.
-# The band spans the core from a column for the west pins to the east edge,
-# with 2.16 um between macros back to back and the rest shared out among the
-# pin channels. A strip of 16 rows along the
-# north and south edges holds the port buffers of the result and memory
-# ports, whose wires cross the tile rows on M7.
+# The band holds the SRAM columns and the top's logic: a strip of rows along
+# its north and south edges for the operand registers that drive the tile
+# pins, and the pin regions between facing SRAM columns for the bank logic.
+# The tile rows stand 4.32 um from the band and 8.64 um apart, and those gaps
+# carry wiring only. In route-4 the band had no strips, and the top's logic
+# sat at 79% in the pin regions with the west column and the edge strips
+# nearly empty. The west column takes the APB, reset and scan logic beside
+# the west pins, the edge strips the port registers beside the memory and
+# result pins. The die stays within the 152,000 um2 of the requirements.
 set margin 2.16
-set channel 8.64
 set edge_strip 4.32
+set band_gap 4.32
+set band_strip 10.80
 set tile_gap 8.64
 set keepout 30.0
-set west_column 32.4
+set west_column 41.04
 set row_width [expr {4 * $tile_width + 3 * $tile_gap}]
 set die_width [expr {ceil(($west_column + $row_width + $keepout + $margin) / 0.432) * 0.432}]
-# The channels are 8.64 um (route-2: 9.72), so that the band and the north
-# row start on multiples of 2.16 um: the SRAMs' pins (see BAND PLACEMENT) and
-# the north row's M4 pins then lie on the top's M4 tracks. With 9.72 um the
-# SRAMs, snapped to that grid, stood 1.08 um inside the band and the channel
-# to the north row measured 10.80 um (target at most 10 um); with the south
-# channel alone narrowed, the north row stood 24 nm off the tracks and the
-# detailed router found no access point for u_tile_0/chain_in_sum[0]
-# (DRT-0073).
-set die_height [expr {2 * $margin + 2 * $edge_strip + 2 * $tile_height + 2 * $channel + $band_height}]
+# Every height is a multiple of 2.16 um, so that the SRAMs' pins (see BAND
+# PLACEMENT) and the north row's M4 pins lie on the top's M4 tracks. In a
+# route-2 pass with 9.72 um channels the north row stood 24 nm off the
+# tracks and the detailed router found no access point for
+# u_tile_0/chain_in_sum[0] (DRT-0073).
+set die_height [expr {2 * $margin + 2 * $edge_strip + 2 * $tile_height + 2 * $band_gap + 2 * $band_strip + $band_height}]
 set die_height [expr {ceil($die_height / 2.16) * 2.16}]
-puts [format "floorplan: tile %.3f x %.3f um, die %.3f x %.3f um" $tile_width $tile_height $die_width $die_height]
+puts [format "floorplan: tile %.3f x %.3f um, die %.3f x %.3f um, %.0f um2" $tile_width $tile_height $die_width $die_height \
+  [expr {$die_width * $die_height}]]
+if {$die_width * $die_height > 152000} {
+  error "floorplan: the die exceeds 152,000 um2"
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -114,8 +117,8 @@ source $platform/openRoad/make_tracks.tcl
 # North row west to east in R0, south row east to west in R180, so tile 4
 # lies under tile 3 and the chain pins of both rows face the band.
 set south_y [expr {$margin + $edge_strip}]
-set band_y [expr {$south_y + $tile_height + $channel}]
-set north_y [expr {$band_y + $band_height + $channel}]
+set band_y [expr {$south_y + $tile_height + $band_gap + $band_strip}]
+set north_y [expr {$band_y + $band_height + $band_strip + $band_gap}]
 # The tile's pins sit on its M4 and M5 tracks, which are offset 12 nm from a
 # multiple of the 48 nm pitch. Turned by 180 degrees, they land 24 nm off the
 # top's tracks, and in route-2 the detailed router found no access point for
@@ -153,22 +156,22 @@ puts "floorplan: every tile signal pin on the top's M4 and M5 tracks"
 # BAND PLACEMENT
 # The band runs from a column for the west pins to the east edge of the core,
 # beyond the ends of the tile rows: the score chain's turn crosses the
-# easternmost RAM on M5 to M7, and the pin channels get the width of the west
+# easternmost RAM on M5 to M7, and the pin regions get the width of the west
 # and east columns.
 set back_gap 2.16
 set west_pins 8.64
 set band_start [expr {$margin + $west_pins}]
 set band_end [expr {$die_width - $margin}]
-set pin_channels [llength $band_groups]
-set pin_channel [expr {($band_end - $band_start - $macro_width - ($pin_channels - 1) * $back_gap) / $pin_channels}]
-puts [format "floorplan: band pin channels %.2f um" $pin_channel]
+set pin_regions [llength $band_groups]
+set pin_region [expr {($band_end - $band_start - $macro_width - ($pin_regions - 1) * $back_gap) / $pin_regions}]
+puts [format "floorplan: band pin regions %.2f um" $pin_region]
 set x $band_start
 set position 0
 foreach size $band_groups {
   set columns [lrange $band $position [expr {$position + $size - 1}]]
   incr position $size
   if {$size == 1} {
-    set x [expr {$x + $pin_channel}]
+    set x [expr {$x + $pin_region}]
     set orientations {R0}
   } else {
     set orientations {MY R0}
@@ -187,7 +190,7 @@ foreach size $band_groups {
     # they are on the top's M4 tracks (offset 12 nm) only where the macro's
     # origin is a multiple of 48 nm. In a first route-3 pass the band stood at
     # 89.64 um, 24 nm off, every SRAM pin needed an off-track stub, and in the
-    # Q buffer's channel the detailed router found no path (DRT-0255 on
+    # Q buffer's pin region the detailed router found no path (DRT-0255 on
     # u_qrow.u_macro/rd_out[11]). Each origin is put on the 48 nm pitch, above
     # the macro below it and inside the band. (Snapped to 2.16 um instead, the
     # two stacked 256x32 RAMs, which leave 0.24 um of the band spare, overlapped
@@ -218,7 +221,7 @@ foreach size $band_groups {
     }
     set x [expr {$x + $width}]
     if {$orientation eq "MY"} {
-      set x [expr {$x + $pin_channel}]
+      set x [expr {$x + $pin_region}]
     }
   }
   set x [expr {$x + $back_gap}]
@@ -243,6 +246,57 @@ foreach a $blocks {
   }
 }
 puts "floorplan: [llength $blocks] macros, none overlapping"
+
+# CHANNELS
+# The gaps between tiles and between the tile rows and the band carry wiring
+# only, so their rows are cut. Every row left between the tile rows belongs
+# to the band.
+proc cut_rows_box {x0 y0 x1 y1} {
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    lassign [$row getOrigin] row_x row_y
+    set row_end [$box xMax]
+    set name [$row getName]
+    set orientation [$row getOrient]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($x0 - $row_x) / $site_width}]
+    if {$left_sites > 0} {
+      odb::dbRow_create $::block ${name}_w $site $row_x $row_y $orientation HORIZONTAL $left_sites $site_width
+    }
+    set right_x [expr {$row_x + (($x1 - $row_x + $site_width - 1) / $site_width) * $site_width}]
+    set right_sites [expr {($row_end - $right_x) / $site_width}]
+    if {$right_sites > 0} {
+      odb::dbRow_create $::block ${name}_e $site $right_x $row_y $orientation HORIZONTAL $right_sites $site_width
+    }
+  }
+}
+
+foreach row {north south} {
+  set boxes {}
+  foreach column {0 1 2 3} {
+    set index [expr {$row eq "north" ? $column : 7 - $column}]
+    lappend boxes [[dict get $tiles $index] getBBox]
+  }
+  set boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $boxes]
+  set row_low [[lindex $boxes 0] xMin]
+  set row_high [[lindex $boxes end] xMax]
+  set gap [expr {round($band_gap * $dbu)}]
+  if {$row eq "north"} {
+    set edge [[lindex $boxes 0] yMin]
+    cut_rows_box $row_low [expr {$edge - $gap}] $row_high $edge
+  } else {
+    set edge [[lindex $boxes 0] yMax]
+    cut_rows_box $row_low $edge $row_high [expr {$edge + $gap}]
+  }
+  foreach west [lrange $boxes 0 end-1] east [lrange $boxes 1 end] {
+    cut_rows_box [$west xMax] [$west yMin] [$east xMin] [$west yMax]
+  }
+}
 
 # KEEP-OUT
 # The cluster's droop monitor sits in the northeast 30 x 30 um, with no cells
@@ -278,72 +332,5 @@ tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 2 -halo_width_y 2
-
-# RETURN CONTROL
-# rret_valid arrives 500 ps into the cycle and steps the return walk and the
-# counters in the same cycle, so the flops of the return side are placed in
-# rows in the gap between south-row tiles above their pins, clear of the
-# halos. Global placement keeps them there and pulls their logic after them.
-# Its region fences diverged on a gap this narrow. The request side stays
-# free, because it is fed from the merge in the middle of the band.
-set return_cells [odb::dbGroup_create $block return_control]
-set flops {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(u_gather\.(in_flight|outstanding|return_|u_return_walk\.)|(keys|rows|blocks|probe)_landed|rret_ready_reg)} [$inst getName]]} {
-    lappend flops $inst
-  }
-}
-set taps {}
-foreach inst [$block getInsts] {
-  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    if {[$box xMax] > round($gap_low * $dbu) && [$box xMin] < round($gap_high * $dbu)} {
-      lappend taps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-}
-set rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMin] >= round($gap_low * $dbu) && [$box xMax] <= round($gap_high * $dbu) && [$box yMin] >= round($south_y * $dbu)} {
-    lappend rows [list [$box yMin] [$row getOrient] [$row getSite] [$box xMin] [$box xMax]]
-  }
-}
-set rows [lsort -integer -index 0 $rows]
-set row_index 0
-set x [lindex $rows 0 3]
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
-  set width [[$inst getMaster] getWidth]
-  while 1 {
-    if {$row_index >= [llength $rows]} {
-      error "floorplan: the return control does not fit in its gap"
-    }
-    lassign [lindex $rows $row_index] y orientation site left right
-    set site_width [$site getWidth]
-    set x [expr {$left + (($x - $left + $site_width - 1) / $site_width) * $site_width}]
-    if {$x + $width > $right} {
-      incr row_index
-      set x [lindex $rows $row_index 3]
-      continue
-    }
-    set clash 0
-    foreach tap $taps {
-      lassign $tap tap_left tap_bottom tap_right tap_top
-      if {$tap_bottom == $y && $tap_left < $x + $width && $tap_right > $x} {
-        set clash 1
-        set x $tap_right
-      }
-    }
-    if {!$clash} {
-      break
-    }
-  }
-  $inst setOrient $orientation
-  $inst setLocation $x $y
-  $inst setPlacementStatus FIRM
-  $return_cells addInst $inst
-  set x [expr {$x + $width}]
-}
-puts "floorplan: [llength $flops] return control flops placed in rows [lindex $rows 0 0] to [lindex $rows $row_index 0]"
 
 write_db $level_dir/2_1_floorplan.odb

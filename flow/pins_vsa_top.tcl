@@ -45,8 +45,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
 }
 
 # The request and return handshakes enter at the foot of the gap between
-# south-row tiles nearest the middle of the band, where the return control
-# is placed.
+# south-row tiles nearest the middle of the band.
 lassign [macro_span {*u_qrow* *u_keypos*}] low high
 set middle [expr {($low + $high) / 2.0}]
 set south_tiles {}

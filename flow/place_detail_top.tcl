@@ -6,14 +6,6 @@ set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 estimate_parasitics -placement
 
-# Flops placed by hand in the floorplan may be resized and moved from here on.
-set return_cells [[ord::get_db_block] findGroup return_control]
-if {$return_cells ne "NULL"} {
-  foreach inst [$return_cells getInsts] {
-    $inst setPlacementStatus PLACED
-  }
-}
-
 # PORT BUFFERS AND ELECTRICAL REPAIR
 # Output ports drive the top's wire and 8 fF from their own buffer, so they
 # get a stronger cell than the inputs.

@@ -52,19 +52,54 @@ proc by_x {a b} {
   return [expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}]
 }
 
-# The band is the box around the SRAMs, and a tile belongs to the row on its side of it.
-set band_bottom [lindex [lsort -integer [lmap sram $srams {[$sram getBBox] yMin}]] 0]
-set band_top [lindex [lsort -integer -decreasing [lmap sram $srams {[$sram getBBox] yMax}]] 0]
+# BAND
+# The band is made of the SRAMs and the standard-cell rows between the two
+# tile rows. A tile belongs to the row on its side of the SRAMs, and its gap
+# to the band runs from its edge to the nearest SRAM or row across its width.
+set sram_bottom [lindex [lsort -integer [lmap sram $srams {[$sram getBBox] yMin}]] 0]
+set sram_top [lindex [lsort -integer -decreasing [lmap sram $srams {[$sram getBBox] yMax}]] 0]
 set north {}
 set south {}
 foreach tile $tiles {
-  if {[[$tile getBBox] yMin] >= $band_top} {
+  if {[[$tile getBBox] yMin] >= $sram_top} {
     lappend north $tile
-  } elseif {[[$tile getBBox] yMax] <= $band_bottom} {
+  } elseif {[[$tile getBBox] yMax] <= $sram_bottom} {
     lappend south $tile
   } else {
-    item "[$tile getName] beside the band" 0 "overlaps the band's rows" "north or south of the band"
+    item "[$tile getName] beside the band" 0 "overlaps the band's SRAMs" "north or south of the band"
   }
+}
+if {[llength $north] == 0 || [llength $south] == 0} {
+  item "$level tile rows" 0 "[llength $north] tiles north and [llength $south] south of the SRAMs" "a row on each side"
+  exit 1
+}
+set rows_low [lindex [lsort -integer [lmap tile $north {[$tile getBBox] yMin}]] 0]
+set rows_high [lindex [lsort -integer -decreasing [lmap tile $south {[$tile getBBox] yMax}]] 0]
+set band_boxes [lmap sram $srams {$sram getBBox}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $rows_high && [$box yMax] <= $rows_low} {
+    lappend band_boxes $box
+  }
+}
+
+proc band_gap {tile side} {
+  set tile_box [$tile getBBox]
+  set gap ""
+  foreach box $::band_boxes {
+    if {[$box xMax] <= [$tile_box xMin] || [$box xMin] >= [$tile_box xMax]} {
+      continue
+    }
+    if {$side eq "north"} {
+      set distance [expr {[$tile_box yMin] - [$box yMax]}]
+    } else {
+      set distance [expr {[$box yMin] - [$tile_box yMax]}]
+    }
+    if {$gap eq "" || $distance < $gap} {
+      set gap $distance
+    }
+  }
+  return $gap
 }
 
 # TILE TO TILE
@@ -77,17 +112,46 @@ foreach row [list $north $south] {
 
 # TILE TO BAND
 foreach tile $north {
-  channel "[$tile getName] to the band" [microns [expr {[[$tile getBBox] yMin] - $band_top}]]
+  channel "[$tile getName] to the band" [microns [band_gap $tile north]]
 }
 foreach tile $south {
-  channel "[$tile getName] to the band" [microns [expr {$band_bottom - [[$tile getBBox] yMax]}]]
+  channel "[$tile getName] to the band" [microns [band_gap $tile south]]
 }
 
 # SRAM TO SRAM
-# SRAMs whose x ranges overlap are stacked in one column. The channel between
-# two columns runs from the east edge of the western column to the west edge
-# of the eastern one, and inside a column from one macro's top to the next
-# one's bottom.
+# SRAMs whose x ranges overlap are stacked in one column. A gap between two
+# columns that an SRAM's pin edge faces, and that holds standard-cell rows,
+# is a placement region for the logic at those pins and no channel. Any
+# other gap between columns, and the gap between stacked macros, is a
+# channel.
+proc pin_sides {sram} {
+  set box [$sram getBBox]
+  set west 0
+  set east 0
+  foreach iterm [$sram getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
+      incr west
+    } else {
+      incr east
+    }
+  }
+  return [list $west $east]
+}
+
+proc rows_in {x0 x1 y0 y1} {
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set srams [lsort -command by_x $srams]
 set columns {}
 foreach sram $srams {
@@ -102,7 +166,19 @@ foreach sram $srams {
 foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
   set west_name [join [lmap sram [lindex $west 0] {$sram getName}] "+"]
   set east_name [join [lmap sram [lindex $east 0] {$sram getName}] "+"]
-  channel "$west_name to $east_name" [microns [expr {[lindex $east 1] - [lindex $west 2]}]]
+  set width [microns [expr {[lindex $east 1] - [lindex $west 2]}]]
+  set facing 0
+  foreach sram [lindex $west 0] {
+    incr facing [lindex [pin_sides $sram] 1]
+  }
+  foreach sram [lindex $east 0] {
+    incr facing [lindex [pin_sides $sram] 0]
+  }
+  if {$facing > 0 && [rows_in [lindex $west 2] [lindex $east 1] $sram_bottom $sram_top]} {
+    puts [format "INFO  %s to %s: placement region of %.2f um, %d SRAM pins facing it" $west_name $east_name $width $facing]
+  } else {
+    channel "$west_name to $east_name" $width
+  }
 }
 proc by_y {a b} {
   return [expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}]
