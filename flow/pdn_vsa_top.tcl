@@ -28,10 +28,13 @@ define_pdn_grid -name tiles -voltage_domains CORE -macro -cells vsa_tile -halo {
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SRAM GRID
-# The SRAMs' supply pins are M4 stripes, which the core M5 straps cross.
+# The SRAMs' supply pins are M4 stripes, which the macro grid's M5 straps
+# cross. At the core's 5.4 um pitch the 8.36 um register files got one or two
+# straps each, and route-4 read its worst drop (2.33%) at u_rowstat_1, so
+# the straps over the macros are at 2.16 um.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram7_256x256 fakeram7_256x32 fakeregfile_128x64} \
   -halo {2 2 2 2}
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 
