@@ -46,9 +46,12 @@ set_load 8 [all_outputs]
 # Configuration and status cross between clk and pclk as held data behind a
 # synchronized handshake. Each crossing is bounded at one clk period, so the
 # data settles before the synchronized qualifier can take it, and has no hold
-# check because the capture is never in the launch cycle.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 941
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 941
+# check because the capture is never in the launch cycle. The bound starts at
+# the launching registers, not at the clock, because scan_en is a port timed
+# against clk that also reaches the pclk flops' scan enables in shift mode,
+# where it is a shift-period path and no crossing.
+set_max_delay -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk] 941
+set_max_delay -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk] 941
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
