@@ -160,9 +160,14 @@ foreach inst [$block getInsts] {
   incr gates_split
 }
 puts "clock gates: $gates_split gates split, $gate_copies copies added"
-# The enables now reach every copy, so their nets are buffered again.
+# The enables and the scan enable now reach every copy, so their nets are
+# buffered again. repair_design leaves constant nets alone, so the case
+# analysis on scan_en is lifted while it runs: in route-4 the copies stayed
+# on one leaf of the scan enable tree, 2.52 ns of slew at their SE pins.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement {1000 200}
 
 # CLOCK TREE
@@ -603,14 +608,14 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 
 # HOLD
-# In route-2, hold repair on this tree took 70 minutes and 15,790 buffers for
-# 8,541 endpoints, setup after the tree ended at -283.7 ps (-56.4 ps on the
-# placement), and the global router's overflow doubled (113,780 on the
-# placement, 223,605 after the tree). The misses come from the tree's skew
-# (registers 433 to 676 ps, tiles 345 ps), so route-3 leaves hold unrepaired
-# and lists it until the tree is balanced. The repair was, with scan_en free
-# and its setup left out:
-#   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+# Hold is repaired with scan_en free, so that the shift paths are repaired
+# too, and without room taken from setup. In route-2 this repair took 70
+# minutes and 15,790 buffers on a tree with 240 ps of register skew, so the
+# buffers are capped at 5% of the cells; what remains is listed and the ECO
+# stage repairs it again.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement {1000 200}
 check_placement
 
