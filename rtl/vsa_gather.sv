@@ -88,7 +88,8 @@ module vsa_gather (
     .key          (request_key_index),
     .row          (request_row),
     .block        (request_block),
-    .segment_last (request_last)
+    .segment_last (request_last),
+    .next_last    ()
   );
 
   // PUSH CONDITIONS
@@ -192,8 +193,30 @@ module vsa_gather (
     if (request_push && greq_valid && !issue) skid_addr <= push_addr;
   end
 
+  // RETURN PORT
+  // The return is registered at the port because it arrives late from the
+  // south edge, too late to reach the landing clock gate's enable. A row
+  // taken at the port is accepted by the logic below one cycle later.
+  logic accept;
+  logic gated_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || job_start) accept <= 1'b0;
+    else accept <= rret_valid && rret_ready;
+  end
+
+  vsa_clock_gate u_land_gate (
+    .clk         (clk),
+    .enable      (rret_ready || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    land_data <= rret_data;
+  end
+
   // RETURN ORDER
-  logic        accept;
   logic        return_probe;
   logic        return_key;
   logic        return_query;
@@ -207,9 +230,9 @@ module vsa_gather (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [6:0]  return_block;
   logic        return_last;
+  logic        return_next_last;
   logic [8:0]  return_len;
 
-  assign accept = rret_valid && rret_ready;
   assign return_len = return_block[0] ? len_odd : len_even;
 
   vsa_gather_walk u_return_walk (
@@ -228,7 +251,8 @@ module vsa_gather (
     .key          (return_key_index),
     .row          (return_row),
     .block        (return_block),
-    .segment_last (return_last)
+    .segment_last (return_last),
+    .next_last    (return_next_last)
   );
 
   // COUNTS
@@ -285,8 +309,9 @@ module vsa_gather (
   logic [2:0] q_left_next;
   logic       q_writing_next;
 
+  // A shadow load never starts while a query row may be taken at the port.
   assign q_accept = accept && return_query;
-  assign q_read_start = (q_left <= 3'd1) && qload_req && !q_accept && !qload_ack;
+  assign q_read_start = (q_left <= 3'd1) && qload_req && !q_accept && !qload_ack && !(rret_ready && return_query);
   assign q_left_next = (q_accept || q_read_start) ? 3'd4 : (q_left == 3'd0) ? 3'd0 : q_left - 3'd1;
   assign q_writing_next = q_accept || (q_writing && !q_read_start);
   assign q_free_next = q_left_next <= 3'd1;
@@ -318,42 +343,24 @@ module vsa_gather (
   assign qrow_addr = {q_row, q_step};
   assign qrow_wdata = land_data[q_step*256 +: 256];
 
-  // RETURN REGISTER
-  logic gated_clk;
-
-  vsa_clock_gate u_land_gate (
-    .clk         (clk),
-    .enable      (accept || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (gated_clk)
-  );
-
-  always_ff @(posedge gated_clk) begin
-    land_data <= rret_data;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      kbuf_we <= 1'b0;
-      vbuf_we <= 1'b0;
-    end else begin
-      kbuf_we <= accept && (return_key || return_krow);
-      vbuf_we <= accept && (return_probe || return_vrow);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept) land_addr <= return_probe ? return_count[7:0] + 8'd64 - {1'b0, probe_rows} : return_count[7:0];
-  end
+  // K AND V LANDING
+  // The port register is written again in the next cycle, so a K or V row
+  // lands in the cycle it is accepted.
+  assign kbuf_we = accept && (return_key || return_krow);
+  assign vbuf_we = accept && (return_probe || return_vrow);
+  assign land_addr = return_probe ? return_count[7:0] + 8'd64 - {1'b0, probe_rows} : return_count[7:0];
 
   // RETURN READY
-  // rret_ready is a register, so the next value is chosen by whether a row
-  // is taken now. A taken row that ends its segment drops ready for one
-  // cycle, so the landing check never has to look past the next segment.
+  // The walk is one row behind the port while a row is being accepted, so
+  // the row at the port is the walk's next one. Ready is set without knowing
+  // whether the port takes a row now, and drops whenever that row could end
+  // its segment or be a query row. It stays low until the walk has entered
+  // the next segment, so the landing check never has to look past it.
   logic place_ok;
   logic pending_next;
-  logic ready_if_taken;
-  logic ready_if_idle;
+  logic head_last;
+  logic crossing;
+  logic q_ok;
 
   always_comb begin
     place_ok = 1'b0;
@@ -364,13 +371,15 @@ module vsa_gather (
     if (return_vrow) place_ok = v_land_ok;
   end
 
-  assign pending_next = (outstanding >= 9'd2) || (outstanding == 9'd1 && (issue || !accept)) || issue;
-  assign ready_if_taken = place_ok && !return_last && !return_query;
-  assign ready_if_idle = place_ok && !(q_writing_next && q_left_next >= 3'd2);
+  // A row that may be taken now counts as returned.
+  assign pending_next = {1'b0, outstanding} + {9'd0, issue} > {9'd0, accept} + {9'd0, rret_ready};
+  assign head_last = accept ? return_next_last : return_last;
+  assign crossing = accept && return_last;
+  assign q_ok = !(q_writing_next && q_left_next >= 3'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_start) rret_ready <= 1'b0;
-    else rret_ready <= pending_next && (accept ? ready_if_taken : ready_if_idle);
+    else rret_ready <= pending_next && place_ok && q_ok && !crossing && !(rret_ready && (head_last || return_query));
   end
 
 endmodule

@@ -15,7 +15,8 @@ module vsa_gather_walk (
   output logic [11:0] key,            // probe key, wraps at N
   output logic [12:0] row,            // next query row of the Q segment
   output logic [6:0]  block,
-  output logic        segment_last
+  output logic        segment_last,
+  output logic        next_last       // the row after this one ends the segment
 );
 
   // SEGMENT SIZES
@@ -31,6 +32,14 @@ module vsa_gather_walk (
     if (is_key) segment_last = (count == probe_keys - 14'd1);
     if (is_query) segment_last = (row == n - 13'd1) || (row[5:0] == 6'd63);
     if (is_krow || is_vrow) segment_last = (count[8:0] == list_len - 9'd1);
+  end
+
+  always_comb begin
+    next_last = 1'b0;
+    if (is_probe) next_last = (count[6:0] == probe_rows - 7'd2);
+    if (is_key) next_last = (count == probe_keys - 14'd2);
+    if (is_query) next_last = (row == n - 13'd2) || (row[5:0] == 6'd62);
+    if (is_krow || is_vrow) next_last = (count[8:0] == list_len - 9'd2);
   end
 
   // STEP
