@@ -9,6 +9,7 @@ CHECK_OPENROAD = $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS)
 IR_TILE_REPORT ?= $(BUILD)/signoff/vsa_tile/report.json
 IR_TOP_REPORT ?= $(BUILD)/signoff/vsa_top/report.json
 LATENCY_TEST ?= gaps
+LANDING_TESTS ?= gaps,short,lead_small,rst_core,res_stall
 
 # The newest file is taken, not the latest stage, because a rerun of an early
 # stage leaves the later databases of the run before it in place.
@@ -31,10 +32,10 @@ clock_check = { test -n "$(1)" || { echo "FAIL  $(2) at $(3): no database with a
   $(CHECK_OPENROAD) -db $(1) scripts/check_clocks.tcl
 
 .PHONY: check-own check-util check-channels check-keepout check-clocks check-slvt check-ir check-latency \
-        check-own-faults check-util-fault check-channels-fault check-channels-band-fault check-keepout-fault check-clocks-fault \
+        check-landing check-landing-fault check-own-faults check-util-fault check-channels-fault check-channels-band-fault check-keepout-fault check-clocks-fault \
         check-slvt-fault check-ir-fault check-latency-fault
 
-check-own: check-util check-channels check-keepout check-clocks check-slvt check-ir check-latency
+check-own: check-util check-channels check-keepout check-clocks check-slvt check-ir check-latency check-landing
 
 check-util:
 	@status=0; \
@@ -64,6 +65,9 @@ check-ir:
 check-latency:
 	$(PYTHON_EXE) scripts/check_latency.py --out $(CHECKS_DIR)/latency --test $(LATENCY_TEST) --jobs $(CHECK_THREADS)
 
+check-landing:
+	$(PYTHON_EXE) scripts/check_landing.py --out $(CHECKS_DIR)/landing --tests $(LANDING_TESTS) --jobs $(CHECK_THREADS)
+
 # EXPECTED FAILURES
 # Each bad input is made from a good one by a script, report or RTL patch in
 # tests/cases/checks. The named item must pass on the good input and fail on
@@ -86,7 +90,7 @@ fault_run = $(5) $(CHECK_OPENROAD) -db $(3) scripts/$(2) > $(CHECKS_DIR)/$(1).go
   $(call fault_verdict,$(1),$(CHECKS_DIR)/$(1).good.log,$(CHECKS_DIR)/$(1).bad.log,$(4))
 
 check-own-faults: check-util-fault check-channels-fault check-channels-band-fault check-keepout-fault check-clocks-fault check-slvt-fault \
-  check-ir-fault check-latency-fault
+  check-ir-fault check-latency-fault check-landing-fault
 
 check-util-fault:
 	@$(call fault_edit,util_tall_core,$(call placed_db,vsa_tile))
@@ -131,3 +135,14 @@ check-latency-fault:
 	  --patch tests/cases/checks/latency_four_stages.patch --test $(LATENCY_TEST) --jobs $(CHECK_THREADS) \
 	  > $(CHECKS_DIR)/latency_four_stages.bad.log 2>&1 || { echo "fault latency_four_stages: the check passed"; exit 1; }; \
 	$(call fault_verdict,latency_four_stages,$(CHECKS_DIR)/latency_four_stages.good.log,$(CHECKS_DIR)/latency_four_stages.bad.log,K buffer read to score buffer)
+
+# Ready that stays high after a query row overwrites the port register while
+# the row is still being written.
+check-landing-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON_EXE) scripts/check_landing.py --out $(CHECKS_DIR)/landing --tests gaps --jobs $(CHECK_THREADS) \
+	  > $(CHECKS_DIR)/landing_query_overwrite.good.log 2>&1; \
+	! $(PYTHON_EXE) scripts/check_landing.py --out $(CHECKS_DIR)/landing_query_overwrite \
+	  --patch tests/cases/checks/landing_query_overwrite.patch --tests gaps --jobs $(CHECK_THREADS) \
+	  > $(CHECKS_DIR)/landing_query_overwrite.bad.log 2>&1 || { echo "fault landing_query_overwrite: the check passed"; exit 1; }; \
+	$(call fault_verdict,landing_query_overwrite,$(CHECKS_DIR)/landing_query_overwrite.good.log,$(CHECKS_DIR)/landing_query_overwrite.bad.log,landing)
