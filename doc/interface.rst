@@ -245,6 +245,13 @@ reserved. So ``rret_ready`` may be low for a bounded time while a landing place
 is still read, but it never waits on ``res_ready``. ``rret_ready`` is low
 whenever no request is outstanding.
 
+The return is registered at the port, so ``rret_ready`` reacts to a transfer
+one cycle late and is set without knowing whether the current cycle transfers
+a row. It is low in the two cycles after the last row of a segment (the probe
+rows, the key rows of both passes, and each block's query, key and value rows)
+and in the four cycles after a query row. When it was high while such a row
+was the next to return and no row was transferred, it is low for one cycle.
+
 The throughput of one key a cycle holds when the memory returns one row a
 cycle with a round trip of at most ``LEAD`` cycles.
 

@@ -104,6 +104,11 @@ limit of 17,200. Memory latency is hidden as long as the round trip stays
 within ``LEAD`` cycles: the next block's key requests go out when its last
 query starts, 256 cycles before their landing places are free.
 
+The read return is registered at the port, and the gather acts on a row one
+cycle after taking it. ``rret_ready`` therefore drops a cycle longer at each
+segment end and after each query row, which adds about two cycles a block
+(16,909 cycles in the workload run of synth-2).
+
 With ``LANES`` = 8 the same block takes 64 x 512 + 512 + 54 = 33,334 cycles
 against 33,600.
 

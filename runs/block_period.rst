@@ -43,3 +43,49 @@ result collection cells   1,121    about 3,400 (estimate from the flop count)
 The change costs 1,792 flops at the top, which is part of why the top's own
 logic is over its size estimate (see *Runs*). All twelve bench runs pass after
 it, and the unit bench of ``vsa_result`` passes on three seeds.
+
+Return port registered
+----------------------
+
+Route-4 missed setup by 258 ps at SS on the path from ``rret_valid`` (500 ps
+of input delay, south edge) through the return handshake to the enable of
+the gather's landing clock gate, which the clock stage had cloned across the
+band. ``vsa_gather`` now registers the handshake and takes ``land_data`` on a
+gate enabled by the registered ``rret_ready``, and its own logic acts on a
+row one cycle after the port takes it. K and V rows still reach the buffers
+in the same cycle as before. ``rret_ready`` reacts a cycle later, so it now
+drops for two cycles at the end of a segment (one before) and for four after
+a query row (three before).
+
+We measured the figures again in the bench of ``signoff run --only
+lock,design,bench`` (16 of 16 items passed) and with ``make check-latency``.
+
+==========================  =======  =======
+figure                      route-4  after
+==========================  =======  =======
+``bench_block_cycles``      16,907   16,909
+``bench_probe_cycles``      51,502   51,504
+K read to score buffer      17       17
+==========================  =======  =======
+
+The two extra cycles come from the longer drop of ``rret_ready`` at segment
+ends.
+
+The top was synthesized again with ``make top-synth`` (run synth-2), and the
+parent RTL with the same script for comparison. ``kbuf_we``, ``vbuf_we`` and
+``land_addr`` are now decoded instead of registered, so the flops go down by
+nine.
+
+=================================  ========  ========
+``vsa_top`` synthesis              before    synth-2
+=================================  ========  ========
+cells (Yosys ``stat``)             51,032    51,077
+without buffers and ties           48,106    48,205
+flops                              14,518    14,509
+=================================  ========  ========
+
+The changed path has not been placed or routed yet, so its slack is not
+known. ``make check-landing`` holds every returned row to a single write
+with the data the port took (five bench runs), and fails on the patch
+``tests/cases/checks/landing_query_overwrite.patch``, which leaves
+``rret_ready`` high after a query row.
