@@ -9,13 +9,32 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # ROUTING RESOURCES
 # The band overflows with the tile's adjustments, so the top reserves less of
-# M2 and M3. In route-1 the router's extra iterations ran for over an hour
-# without clearing the overflow, so the top takes five and goes on with the
-# overflow that remains; the detailed router and its markers show what is
-# left.
+# M2. In route-1 the router's extra iterations ran for over an hour without
+# clearing the overflow, so the top takes five and goes on with what remains.
 set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-$top_layer 0.1
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M4 0.1
+set_global_routing_layer_adjustment M5 0.5
+set_global_routing_layer_adjustment M6 0.1
+set_global_routing_layer_adjustment M7 0.0
+
+# The router put the wires that cross a tile row on M3 and M5, which the
+# tiles block, and left M7 over the tiles nearly empty (a trial on the
+# route-5 floorplan: 20,773 overflow on M3, 571 M3 and 129 M7 guides across
+# the south row). The tiles' outlines are taken out of M2 to M6 here, which
+# moves those wires to M7.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "vsa_tile"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+  foreach layer {M2 M3 M4 M5 M6} {
+    set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
+  }
+}
 global_route -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $level_dir/5_1_grt.congestion.rpt -verbose
 

@@ -72,4 +72,77 @@ set_io_pin_constraint -pin_names [get_ports {rret_valid rret_ready greq_*}] -reg
 # Results leave across the north edge, clear of the keep-out.
 set_io_pin_constraint -pin_names [get_ports res_*] -region top:0-[expr {$die_width - 30.0}]
 
-place_pins -hor_layers M4 -ver_layers M7 -min_distance 2 -min_distance_in_tracks
+# Pins stand at least five tracks apart, so that the return bits spread over
+# their bank's width: at two tracks the 256 bits of a bank sat in 33 um and
+# crowded the M7 tracks above them across the south row.
+place_pins -hor_layers M4 -ver_layers M7 -min_distance 5 -min_distance_in_tracks
+
+# RETURN PORT REGISTERS
+# The flops that take the return straight from its pins stand in the south
+# edge strip above their pins, fixed while the placer spreads the rest, so
+# that each port wire stays below the south tile row.
+set strip_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= round(6.48 * $dbu)} {
+    lappend strip_rows $row
+  }
+}
+set strip_rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $strip_rows]
+set port_registers [$block findGroup port_registers]
+if {$port_registers eq "NULL"} {
+  set port_registers [odb::dbGroup_create $block port_registers]
+}
+set placed {}
+set taps_placed [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] TAPCELL*]]
+foreach bterm [expr {$taps_placed ? [$block getBTerms] : {}}] {
+  if {![string match rret_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set pin_x [expr {([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "D" || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    lappend placed [list $pin_x $inst]
+  }
+}
+set taps {}
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]] && [[$inst getBBox] yMax] <= round(6.48 * $dbu)} {
+    set box [$inst getBBox]
+    lappend taps [list [$box xMin] [$box yMin] [$box xMax]]
+  }
+}
+set row_ends [lrepeat [llength $strip_rows] 0]
+set index 0
+foreach entry [lsort -integer -index 0 $placed] {
+  lassign $entry pin_x inst
+  set row_index [expr {$index % [llength $strip_rows]}]
+  set row [lindex $strip_rows $row_index]
+  set box [$row getBBox]
+  set site_width [[$row getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {max($pin_x - $width / 2, [lindex $row_ends $row_index], [$box xMin])}]
+  set x [expr {[$box xMin] + (($x - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+  foreach tap $taps {
+    lassign $tap tap_left tap_bottom tap_right
+    if {$tap_bottom == [$box yMin] && $tap_left < $x + $width && $tap_right > $x} {
+      set x [expr {[$box xMin] + (($tap_right - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+    }
+  }
+  if {$x + $width > [$box xMax]} {
+    error "pins: no room for [$inst getName] in the south edge strip"
+  }
+  $inst setPlacementStatus PLACED
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [$box yMin]
+  $inst setPlacementStatus FIRM
+  if {[$inst getGroup] eq "NULL"} {
+    $port_registers addInst $inst
+  }
+  lset row_ends $row_index [expr {$x + $width}]
+  incr index
+}
+puts "pins: [llength $placed] return port registers placed in [llength $strip_rows] rows of the south edge strip"
