@@ -44,7 +44,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
   set_io_pin_constraint -pin_names $bits -region bottom:$low-$high
 }
 
-# The request and return handshakes enter at the foot of the gap between
+# The request and return handshakes enter around the foot of the gap between
 # south-row tiles nearest the middle of the band.
 lassign [macro_span {*u_qrow* *u_keypos*}] low high
 set middle [expr {($low + $high) / 2.0}]
@@ -66,7 +66,8 @@ for {set index 1} {$index < [llength $south_tiles]} {incr index} {
   }
 }
 lassign $return_gap gap_low gap_high
-set_io_pin_constraint -pin_names [get_ports {rret_valid rret_ready greq_*}] -region bottom:$gap_low-$gap_high
+set_io_pin_constraint -pin_names [get_ports {rret_valid rret_ready greq_*}] \
+  -region bottom:[expr {$gap_low - 10.0}]-[expr {$gap_high + 10.0}]
 
 # NORTH EDGE
 # Results leave across the north edge, clear of the keep-out.
