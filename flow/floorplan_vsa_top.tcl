@@ -298,6 +298,19 @@ foreach row {north south} {
   }
 }
 
+# Stacked macros leave a gap within their column that holds wiring only.
+foreach a $blocks {
+  foreach b $blocks {
+    set box_a [$a getBBox]
+    set box_b [$b getBBox]
+    if {[[$a getMaster] getName] ne "vsa_tile" && [[$b getMaster] getName] ne "vsa_tile"
+        && [$box_a xMin] < [$box_b xMax] && [$box_b xMin] < [$box_a xMax] && [$box_a yMax] <= [$box_b yMin]} {
+      cut_rows_box [expr {min([$box_a xMin], [$box_b xMin])}] [$box_a yMax] \
+        [expr {max([$box_a xMax], [$box_b xMax])}] [$box_b yMin]
+    }
+  }
+}
+
 # KEEP-OUT
 # The cluster's droop monitor sits in the northeast 30 x 30 um, with no cells
 # and no routing below M6.
