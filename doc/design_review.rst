@@ -167,3 +167,103 @@ Second round
        probe rows at negative positions are left out, N results are returned.
      - bench run ``test=short`` (cases ``short_1``, ``short_40``,
        ``short_80``, ``short_100``)
+
+Floorplan review of route-5
+---------------------------
+
+The re-planned floorplan (*Plan*, sections Floorplan, Channels, Outline and
+Tracks) and the requirements were given to a reviewer with no part in the
+floorplan, with a trial placement of the route-4 netlist on it. The findings
+and their failing cases follow. The covering runs are route-5 and its
+sign-off; a finding whose fix did not land says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The trial routed globally with 29,126 overflow (M3 21,741), 11,869 of
+       the vertical overflow in cells over the tile rows where M3 and M5 are
+       blocked, while M7 was 6.7% used. The track count had found room,
+       because it counted tracks in the edge strips and margins that the
+       band cannot reach and took demand from another placement.
+     - blocking
+     - The global router takes the tiles out of M2 to M6, which moves the
+       crossing wires to M7. Pins stand five tracks apart, so a bank's 256
+       return bits spread over its width. The track count is kept as an
+       estimate, and global-route overflow is the acceptance test.
+     - route-5 global route (``5_1_grt.log``, congestion report)
+   * - F2
+     - The plan places logic by data flow, but no script did: the return
+       port nets crossed the south row, and the ten worst setup paths ran
+       from ``rret_valid`` across the row (-114.6 ps on the trial).
+     - major
+     - The return is registered at its port (RTL, synth-2), and the flops
+       that take it from the pins are placed above their pins in the south
+       edge strip before timing-driven placement. The operand registers,
+       result assembly and APB logic are left to the placer; no fence.
+     - route-5 placement picture and setup report
+   * - F3
+     - The pin regions (20.3 um) pass only because they are no channels by
+       definition, and the 8.40 um gap between the stacked register files
+       kept its rows, so 236 cells sat in a channel.
+     - major
+     - The definition is the one the closure of the top set out: a gap that
+       SRAM pin edges face and that holds rows is a placement region. Rows
+       are now cut between stacked macros too, so that gap holds wiring
+       only.
+     - ``make check-channels`` on route-5, both fault cases
+   * - F4
+     - No estimate showed that the grid meets the top's 1.5% share. Route-4
+       read 2.33% at ``u_rowstat_1``, and only the M5 straps over the macros
+       had changed.
+     - major
+     - M7 straps every 5.4 um instead of 10.8 um, and M5 over the macros at
+       2.16 um. The feed points are regenerated for the new outline.
+     - sign-off ``ir`` on route-5, ``make check-ir``
+   * - F5
+     - The chain's turn from tile 3 to tile 4 is 119 to 131 um with no
+       repeater: ``u_tile_3/chain_out_sum[4]`` drives 23.4 fF (the tile closed
+       against 8 fF) and ``u_tile_4/chain_in_sum[4]`` sees 136 ps of slew.
+     - minor
+     - Left to the top's repair, which buffers the turn in the east column.
+       The tile's own load budget is not changed.
+     - sign-off ``slack`` and ``electrical`` on route-5
+   * - F6
+     - Bank 3's pin region is 100 to 230 um from tile 6, and bank 2's from
+       tile 5, so about 400 operand bits a tile run east-west through the
+       crowded region at bank 0.
+     - minor
+     - Not changed in route-5. Reordering the columns so that each bank's
+       region sits at the middle of its tile pair is the next step if the
+       band's east-west overflow remains.
+     - route-5 congestion report
+   * - F7
+     - The count gives 2,048 operand bits, but the tile has 460 band-facing
+       pins, 3,072 operand bits in all with ``pv_v``, and no cut covers the
+       turn or the clock and scan feeds to the edge strips.
+     - minor
+     - The count in the plan is corrected to the tile's pins.
+     - *Plan*, section Tracks
+   * - F8
+     - The die is 0.7% under its area goal, and the tile outline follows
+       from its cell area in 2.16 um steps, so about 10 um2 more tile cells
+       change the top's outline and 100 um2 more stop the floorplan.
+     - minor
+     - The floorplan stops when the die exceeds 152,000 um2. The tile
+       outline is not frozen; the tile is signed off and its views are
+       released unchanged.
+     - route-5 floorplan log
+   * - F9
+     - The plan does not say how the clock reaches the port registers in the
+       edge strips, 270 um apart beyond the tile rows, and route-4 spread
+       them 231 ps against 47 ps.
+     - minor
+     - Not designed in route-5: the clock stage's leaf balance evens them
+       after the tree. The spread is read at sign-off.
+     - sign-off ``clocks`` on route-5

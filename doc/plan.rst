@@ -253,9 +253,14 @@ through the west pin region    157     M6 3,736, M4 3,964, M2 4,257
 * Across the tile rows only M7 is free over the tiles. The south row
   carries the 1,024 return bits and the request, the north row the 256
   result bits. Both fit several times over.
-* The operands, 2,048 bits out to eight tiles, cross the 4.32 um gaps
-  vertically on M5 and M7 along each tile's 112.75 um edge, which has 2,349
-  M5 and 1,761 M7 tracks before the supply straps.
+* The operands cross the 4.32 um gaps vertically on M5 and M7 along each
+  tile's 112.75 um edge, which has 2,349 M5 and 1,761 M7 tracks before the
+  supply straps. A tile has 460 pins on that edge, 384 of them operand
+  bits (the held and streamed operands and the P·V value row), so 3,072
+  operand bits in all.
+* The count is an estimate. The supply includes tracks in the edge strips
+  and margins that the band cannot reach, and the demand comes from another
+  placement. Global-route overflow on the real placement is the test.
 * East-west traffic through the band is the tight cut. Over an SRAM only M6
   is free, and the 1,024-bit query rows, the query broadcast to the tiles
   and the probe's sums cross it. Route-4 needed up to 2,173 nets where it had
