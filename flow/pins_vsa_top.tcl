@@ -85,7 +85,7 @@ place_pins -hor_layers M4 -ver_layers M7 -min_distance 5 -min_distance_in_tracks
 set strip_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= round(6.48 * $dbu)} {
+  if {[$box yMax] <= round(6.48 * $dbu) && [$box dx] > 0.9 * ([[$block getCoreArea] xMax] - [[$block getCoreArea] xMin])} {
     lappend strip_rows $row
   }
 }
