@@ -108,6 +108,14 @@ if {$root_loads > 16} {
 }
 
 # SLACK THROUGH EACH PIN
+# Pin slacks are read with reconvergence pessimism removal off. With it on,
+# the timer's required time at a pin takes the credit of a path that shares
+# more of the clock tree, so a tile input whose register also captures paths
+# from inside the tile read up to 86 ps better than its worst path. The
+# credit belongs to the top's tree alone on a boundary path, so both views
+# lose the same amount.
+set sta_crpr_enabled 0
+
 proc worst_slack_at {pins side} {
   set worst ""
   foreach pin $pins {
@@ -126,6 +134,7 @@ dict for {name loads} $boundary {
   puts $table [format "%-34s %9s %9s" $name [worst_slack_at $loads max] [worst_slack_at $loads min]]
 }
 close $table
+set sta_crpr_enabled 1
 
 # REPORT
 set report [open $out/$view.rpt w]
@@ -234,7 +243,8 @@ if {$view eq "abstract"} {
     foreach check {setup hold} column {0 1} {
       set flat [expr {[dict exists $reference $pin] ? [lindex [dict get $reference $pin] $column] : "missing"}]
       set abstract [expr {[dict exists $compared $pin] ? [lindex [dict get $compared $pin] $column] : "missing"}]
-      if {$flat eq "none" && $abstract eq "none"} {
+      # The view's power pins are absent from the netlist and have no path.
+      if {$flat in {none missing} && $abstract in {none missing}} {
         lappend rows [list $pin $check $flat $abstract -1 - ""]
       } elseif {![string is double -strict $flat] || ![string is double -strict $abstract]} {
         lappend rows [list $pin $check $flat $abstract 1e9 - "path in one view only"]
