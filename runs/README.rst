@@ -36,6 +36,7 @@ route-3c    vsa_top     detailed route    -274.7     -35,778     open       123,
 route-3     vsa_top     GDS, sign-off     -560.0     -142,700    -257.0     137,825   145,773  10,056 (78.6%)
 route-4     vsa_top     GDS, sign-off     -258.4     -79,300     -234.1     142,610   144,270  10,066 (78.7%)
 synth-2     vsa_top     synthesis                                                              7,188 (51,077 cells)
+views-1     vsa_tile    views, flat                                                            route-4 database
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:
@@ -46,6 +47,7 @@ Records:
 * *Clock trees, routing and GDS (route-1)*
 * *Tile sign-off and the top's own clock tree (route-2)*
 * *Top route-3 and route-4*
+* *Tile views against flat timing (views-1)*
 
 The layout pictures (drawn by ``scripts/layout_image.py``) of the placed
 levels are ``vsa_tile_place.png`` (route-2) and ``vsa_top_place.png``

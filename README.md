@@ -43,7 +43,7 @@ Figures are from run route-1 unless another run is named (see `runs/`).
 | keep-out, cells and wiring below M6 | none | none | `make check-keepout`, route-4 (routed) |
 | top routing and DRC | clean | 144,270 router markers after two iterations (global-route overflow 142,610) | run route-4 |
 | top static IR drop | 1.5% | 2.33% (VDD), 2.32% (VSS) | `signoff run`, vsa_top, route-4 |
-| tile views against flat timing | 10 ps | 4,187 of 4,475 tile pins over at SS (median 36.6 ps) | `make check-flat`, route-4 |
+| tile views against flat timing | 10 ps | setup over on 5 of 4,459 tile pins at SS (worst 12.7 ps), hold on 1,005 (worst 19.7 ps, outputs) | `make check-flat`, views-1 on route-4 |
 | SLVT share | 35% at most | 2.8% (tile), 6.9% (top, routed) | `make check-slvt`, route-4 |
 | block period, full 256-key lists | 17,200 cycles | 16,909 cycles | bench `+test=workload`, synth-2 |
 | probe, selection and first merge, N = 384 | reported | 51,504 cycles | bench `+test=workload`, synth-2 |
@@ -128,8 +128,11 @@ The main ones:
   maximum delay (a miss of 4.5 ns), a defect of the top's SDC; the gather's
   clock-gate copies share one scan enable leaf (2.73 ns of slew).
 - The top's static IR drop is 2.33% against the 1.5% of the split.
-- The tile's Liberty views read setup at the tile pins a median 36.6 ps
-  better than flat timing (`make check-flat`), not yet diagnosed.
+- The tile's Liberty views (views-1, from the route-4 tile) read hold on
+  paths launched inside the tile up to 20 ps better than flat timing at SS,
+  because one Liberty arc carries only the late clock-to-output delay, and
+  setup on a few outputs up to 17 ps better (`make check-flat`). The
+  released views must be rebuilt (`make tile-views`).
 - The ECO stage only extracts and reports: repair on a routed database
   stops in this OpenROAD build (RSZ-0074, and a crash in the global
   router's callbacks at the first resize).
