@@ -141,9 +141,12 @@ The main ones:
   requirements' estimate. The locked limits plan 56,000 cells for the tile
   and 32,000 for the top, twice the requirements' estimates; this is a
   project row in `signoff/pending`, and the limits are kept as locked.
-- Two mutants survive at the top: one changes only the selection's run time
-  at NS = 1, which the interface does not bound, and one is equivalent (its
-  register is read only when its input has not changed).
+- The sign-off's mutants check counts a survivor at the top that is
+  equivalent at the ports: `probe_go` inverted as the load condition of
+  `unit_final` in `vsa_sequencer` (rtl/vsa_sequencer.sv:104). `make
+  check-probe-go` proves the equivalence with Yosys and SymbiYosys under
+  three stated facts of the neighbouring units; the sign-off's own proof
+  leaves it undecided.
 - At the top, the reset simulation runs on the design as Yosys elaborates
   it, because Icarus 13 stops on the band's structure literals.
 - `make check-clocks` reads the routed top's clock far earlier than flat
