@@ -153,6 +153,20 @@ Selection
 
 The choice is exact, whatever the distribution of the sums.
 
+With ``W = ceil(N / 16)`` words of sum codes, ``NV' = min(NV, N)`` and
+``NS' = min(NS, N)``, the selection takes at most
+
+    ``T_sel = 6 + S(NV') + S(NS' - 1)`` cycles, with ``S(0) = 0`` and
+    ``S(m) = 21 W + 80 + m``.
+
+Each search fixes its 16-bit threshold one bit at a time from the top, in 16
+counting passes that read the ``W`` words at one a cycle and need 5 more cycles
+to drain the comparators and decide, and a last pass that takes 5 cycles a
+word and one more per winner. A search with nothing to choose (``NV`` = 0, or
+``NS`` = 1 for the slashes) is skipped. In the bench's ``select`` run the
+selection took exactly ``T_sel`` cycles in every case (6 at ``NV`` = 0 and
+``NS`` = 1, 1,093 at ``N`` = 256 with 128 verticals and 128 slashes).
+
 Merge and the key list
 ----------------------
 
@@ -254,6 +268,22 @@ was the next to return and no row was transferred, it is low for one cycle.
 
 The throughput of one key a cycle holds when the memory returns one row a
 cycle with a round trip of at most ``LEAD`` cycles.
+
+Block 0's first key request is offered (``greq_valid`` high) no later than the
+latest of
+
+* ``P + 42 + T_sel + T_merge``;
+* two cycles after the return that brings the requests outstanding below
+  ``LEAD``;
+* one cycle after the request before it was taken.
+
+Here ``P`` is the largest ``R_k + 64 (2N - k)`` over the probe's key rows,
+where ``k`` (0 to ``2N - 1``) counts the key requests of both passes in order
+and ``R_k`` is the cycle in which row ``k`` returned. It is when the probe
+would end if every key took its 64 cycles as soon as it had landed.
+``T_merge = 8 + 4 min(NV', 64) + 14 NS'`` bounds the build of block 0's list,
+and 42 cycles cover the pipeline from the last probe score to the sum RAMs and
+from the finished list to the request.
 
 Result stream (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -59,8 +59,11 @@ them and each offset is written once, when it leaves the window. Both sums are
 exact in 28 bits and stored as a 16-bit code that sorts as an integer.
 
 Selection finds the top ``NV`` columns and ``NS - 1`` diagonals with a
-histogram threshold search: four radix-16 passes over the codes narrow the
-threshold, and a last pass writes the winners in index order. The merge unit
+threshold search over the codes: 16 counting passes fix the threshold one bit
+at a time from the top, each reading the sum RAM at one word (16 codes) a
+cycle, and a last pass writes the winners in index order. A search takes about
+``21 ceil(N / 16) + 80`` cycles, 1,445 at ``N`` = 1,040, which is small beside
+the probe's ``128 N``. The merge unit
 builds each block's key list as a 4,096-bit bitmap in the key-positions RAM,
 which removes duplicates for free, and the gather unit reads it in ascending
 key order. The bitmap is double-buffered, so block ``b + 1`` is built while

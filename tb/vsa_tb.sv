@@ -365,6 +365,61 @@ module vsa_tb;
     return index + ((chunk - 64 * block < 64) ? chunk - 64 * block : 64);
   endfunction
 
+  // SELECTION TIME
+  localparam int PROBE_TAIL = 42;          // last probe key to block 0's first key request, less the two phases
+  localparam int WINDOW_DELAY = 2;         // a return frees its place in the request window two cycles later
+
+  function automatic int search_cycles(int words, int winners);
+    return winners == 0 ? 0 : 21 * words + 80 + winners;
+  endfunction
+
+  function automatic int selection_cycles();
+    int words;
+    int verticals;
+    int slashes;
+    words = (chunk + 15) / 16;
+    verticals = int'(case_config[1]) < chunk ? int'(case_config[1]) : chunk;
+    slashes = int'(case_config[2]) < chunk ? int'(case_config[2]) : chunk;
+    return 6 + search_cycles(words, verticals) + search_cycles(words, slashes - 1);
+  endfunction
+
+  function automatic int first_merge_cycles();
+    int verticals;
+    int slashes;
+    verticals = int'(case_config[1]) < chunk ? int'(case_config[1]) : chunk;
+    slashes = int'(case_config[2]) < chunk ? int'(case_config[2]) : chunk;
+    return 8 + 4 * (verticals < 64 ? verticals : 64) + 14 * slashes;
+  endfunction
+
+  // Block 0's first key request against the bound of the probe, selection
+  // and first merge, or of the request window if that is later.
+  task automatic check_selection_time();
+    int first;
+    int keys;
+    longint probe_end;
+    longint due;
+    longint offered;
+
+    first = first_key_request(0);
+    keys = 2 * chunk;
+    probe_end = 0;
+    for (int k = 0; k < keys; k++)
+      if (memory.return_cycle[probe_rows + k] + longint'(64 * (keys - k)) > probe_end)
+        probe_end = memory.return_cycle[probe_rows + k] + longint'(64 * (keys - k));
+    due = probe_end + PROBE_TAIL + selection_cycles() + first_merge_cycles();
+    if (first >= lead && memory.return_cycle[first - lead] + WINDOW_DELAY > due)
+      due = memory.return_cycle[first - lead] + WINDOW_DELAY;
+    if (memory.request_cycle[first - 1] + 1 > due)
+      due = memory.request_cycle[first - 1] + 1;
+    offered = memory.offer_cycle[first];
+    if (offered > due)
+      fail($sformatf("case %s: block 0's first key request offered %0d cycles after the probe, due by %0d", case_name,
+                     offered - probe_end, due - probe_end));
+    else
+      $display("case %s: block 0's first key request %0d cycles after the probe, due by %0d", case_name,
+               offered - probe_end, due - probe_end);
+  endtask
+
   // JOBS
   int latency_override = 0;
 
@@ -408,6 +463,7 @@ module vsa_tb;
     if (value != STATE_DONE)
       fail($sformatf("STATUS reads 0x%08h after the last beat, expected done", value));
     $display("case %s passed in %0d cycles", case_name, job_cycles);
+    check_selection_time();
   endtask
 
   task automatic run_case(string name);

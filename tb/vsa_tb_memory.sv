@@ -40,6 +40,10 @@ module vsa_tb_memory (
   longint cycle = 0;
   longint last_request_cycle = 0;
   longint request_cycle [MAX_REQUESTS];
+  longint offer_cycle [MAX_REQUESTS];   // first cycle with greq_valid for the request
+  longint return_cycle [MAX_REQUESTS];
+  int     return_index = 0;
+  logic   offered = 1'b0;
   int     pending_row [$];
   longint pending_due [$];
   logic   offering_spurious;
@@ -94,6 +98,7 @@ module vsa_tb_memory (
 
   task automatic restart();
     request_index = 0;
+    return_index = 0;
     last_request_cycle = cycle;
   endtask
 
@@ -110,6 +115,8 @@ module vsa_tb_memory (
       pending_due.delete();
       outstanding = 0;
       request_index = 0;
+      return_index = 0;
+      offered = 1'b0;
       wait_cycles = 0;
       greq_ready <= 1'b0;
       if (spurious_cycles > 0) begin
@@ -123,7 +130,12 @@ module vsa_tb_memory (
     end else begin
 
       // request side
+      if (greq_valid && !offered) begin
+        offer_cycle[request_index % MAX_REQUESTS] = cycle;
+        offered = 1'b1;
+      end
       if (greq_valid && greq_ready) begin
+        offered = 1'b0;
         if (request_index >= request_count)
           fail($sformatf("request %0d (0x%08h) beyond the %0d expected", request_index, greq_addr, request_count));
         else if (greq_addr !== expected[request_index])
@@ -149,6 +161,8 @@ module vsa_tb_memory (
       if (rret_ready && nothing_outstanding)
         fail("rret_ready high with no request outstanding");
       if (rret_valid && rret_ready && !offering_spurious) begin
+        return_cycle[return_index % MAX_REQUESTS] = cycle;
+        return_index++;
         void'(pending_row.pop_front());
         void'(pending_due.pop_front());
         outstanding--;
