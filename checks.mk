@@ -1,6 +1,6 @@
 # PROJECT CHECKS
 # These read the placed netlists as they stand and do not rebuild them.
-.PHONY: check-scan-tile check-scan-top check-reset-x check-probe-go check-probe-go-fault
+.PHONY: check-scan-tile check-scan-top check-reset-x check-reset-x-fault check-probe-go check-probe-go-fault
 
 check-scan-tile:
 	$(PYTHON_EXE) scripts/scan_shift.py vsa_tile
@@ -11,6 +11,17 @@ check-scan-top:
 check-reset-x:
 	scripts/reset_x.sh vsa_tile
 	scripts/reset_x.sh vsa_top
+
+# The same simulation on a copy of the RTL whose result and tile output valids
+# lose their resets must fail at both levels.
+RESET_FAULT_RTL = $(BUILD)/ownchecks/reset_fault/rtl
+
+check-reset-x-fault:
+	rm -rf $(dir $(RESET_FAULT_RTL)) && mkdir -p $(dir $(RESET_FAULT_RTL))
+	cp -r rtl $(RESET_FAULT_RTL)
+	patch -s -d $(dir $(RESET_FAULT_RTL)) -p1 < tests/cases/reset/drop_valid_reset.patch
+	! scripts/reset_x.sh vsa_tile $(RESET_FAULT_RTL)
+	! scripts/reset_x.sh vsa_top $(RESET_FAULT_RTL)
 
 # A surviving mutant of the top (probe_go inverted for unit_final) against the
 # RTL, and the same check on a mutant that is not equivalent.

@@ -49,7 +49,7 @@ Figures are from run route-1 unless another run is named (see `runs/`).
 | probe, selection and first merge, N = 384 | reported | 51,504 cycles | bench `+test=workload`, synth-2 |
 | K read to score buffer | 20 cycles | 17 cycles | `make check-latency`, synth-2 |
 | coverage, lines / branches | 90% | 100% / 100% (both levels) | `signoff run --only coverage` |
-| mutants caught, all / control | 85% / 70% | tile 100% / 95%, top 29 of 30 / 19 of 20 | `signoff run --only mutants` |
+| mutants caught, all / control | 85% / 70% | tile 100% / 95%, top 30 of 30 / 19 of 20 (the control survivor is equivalent, `make check-probe-go`) | `signoff run --only mutants` |
 | tile cells (LANES = 16) | about 28,000 | 31,385 synthesized, 37,465 routed | runs synth-1, route-1 |
 | top cells of its own | about 16,000 | 51,077 synthesized, 48,205 without buffers and ties | run synth-2 |
 | scan shift, every chain | pass | tile 8 chains of 531 flops; top 16 chains, 14,518 flops (both routed) | `make check-scan-tile`, `make check-scan-top`, route-4 |
@@ -98,6 +98,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
     make check-flat           # flat timing of the hierarchy against the tile's views
     make check-scan-tile      # scan shift through every chain (also check-scan-top)
     make check-reset-x        # four-state reset simulation of both levels
+    make check-probe-go       # the top's surviving mutant proved equivalent (Yosys, SymbiYosys)
 
 Each own check has a target ending in `-fault` that runs it on a bad input
 from `tests/cases/` and passes only when the check fails there.
@@ -147,8 +148,19 @@ The main ones:
   check-probe-go` proves the equivalence with Yosys and SymbiYosys under
   three stated facts of the neighbouring units; the sign-off's own proof
   leaves it undecided.
-- At the top, the reset simulation runs on the design as Yosys elaborates
-  it, because Icarus 13 stops on the band's structure literals.
+- At the top, the four-state reset simulation (`make check-reset-x`) runs
+  Icarus on the design as Yosys elaborates it (`read_slang`, `proc`,
+  `flatten`, `opt_clean`), not on the RTL text. Icarus 13 rejects the
+  keyed assignment patterns in `vsa_band` (`'{valid: ...}`) and aborts on
+  member selects of an unpacked structure array (`bank_read[b].valid`).
+  The elaborated form has the same flops, reset values and SRAM and clock
+  gate models, but every `always` block becomes flip-flops and
+  multiplexers, and the hierarchy is flattened. An unknown `if` or `case`
+  select then gives an unknown output where the RTL would take one branch,
+  so the check is stricter than an RTL simulation, never weaker. The tile
+  runs on its RTL. `make check-reset-x-fault` runs both levels on a copy
+  whose result and tile output valids lose their resets
+  (`tests/cases/reset/drop_valid_reset.patch`) and passes only when both fail.
 - `make check-clocks` reads the routed top's clock far earlier than flat
   timing and sign-off do (388.1 against 986.0 ps at SS in route-4), so its routed
   figure is not used.
