@@ -242,3 +242,4 @@ clean-top:
 -include own_checks.mk
 -include flat.mk
 -include signoff.mk
+-include lanes8.mk
