@@ -37,6 +37,8 @@ route-3     vsa_top     GDS, sign-off     -560.0     -142,700    -257.0     137,
 route-4     vsa_top     GDS, sign-off     -258.4     -79,300     -234.1     142,610   144,270  10,066 (78.7%)
 synth-2     vsa_top     synthesis                                                              7,188 (51,077 cells)
 views-1     vsa_tile    views, flat                                                            route-4 database
+lanes-8     vsa_tile    synthesis                                                              2,736 (20,797 cells)
+lanes-8     vsa_top     synthesis                                                              7,404 (52,343 cells)
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:
@@ -48,6 +50,7 @@ Records:
 * *Tile sign-off and the top's own clock tree (route-2)*
 * *Top route-3 and route-4*
 * *Tile views against flat timing (views-1)*
+* *The design at eight lanes (lanes-8)*
 
 The layout pictures (drawn by ``scripts/layout_image.py``) of the placed
 levels are ``vsa_tile_place.png`` (route-2) and ``vsa_top_place.png``

@@ -46,16 +46,18 @@ Figures are from run route-1 unless another run is named (see `runs/`).
 | tile views against flat timing | 10 ps | setup over on 5 of 4,459 tile pins at SS (worst 12.7 ps), hold on 1,005 (worst 19.7 ps, outputs) | `make check-flat`, views-1 on route-4 |
 | SLVT share | 35% at most | 2.8% (tile), 6.9% (top, routed) | `make check-slvt`, route-4 |
 | block period, full 256-key lists | 17,200 cycles | 16,909 cycles | bench `+test=workload`, synth-2 |
+| block period at `LANES` = 8 | 33,600 cycles | 33,290 cycles (10 of 12 bench runs pass) | `make sim-lanes8`, run lanes-8 |
 | probe, selection and first merge, N = 384 | reported | 51,504 cycles | bench `+test=workload`, synth-2 |
 | K read to score buffer | 20 cycles | 17 cycles | `make check-latency`, synth-2 |
 | coverage, lines / branches | 90% | 100% / 100% (both levels) | `signoff run --only coverage` |
 | mutants caught, all / control | 85% / 70% | tile 100% / 95%, top 30 of 30 / 19 of 20 (the control survivor is equivalent, `make check-probe-go`) | `signoff run --only mutants` |
 | tile cells (LANES = 16) | about 28,000 | 31,385 synthesized, 37,465 routed | runs synth-1, route-1 |
+| tile cells (LANES = 8) | about 28,000 | 20,797 synthesized (top with eight tiles 218,711) | run lanes-8 |
 | top cells of its own | about 16,000 | 51,077 synthesized, 48,205 without buffers and ties | run synth-2 |
 | scan shift, every chain | pass | tile 8 chains of 531 flops; top 16 chains, 14,518 flops (both routed) | `make check-scan-tile`, `make check-scan-top`, route-4 |
 
-`LANES` is 16: the tile synthesizes to 31,385 cells at 16 lanes and 20,340 at
-8, so 16 lanes come nearest the estimate of 28,000.
+`LANES` is 16: the tile synthesizes to 31,385 cells at 16 lanes and 20,797 at
+8 (run lanes-8), so 16 lanes come nearest the estimate of 28,000.
 
 ## RTL freeze
 
@@ -99,6 +101,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
     make check-scan-tile      # scan shift through every chain (also check-scan-top)
     make check-reset-x        # four-state reset simulation of both levels
     make check-probe-go       # the top's surviving mutant proved equivalent (Yosys, SymbiYosys)
+    make sim-lanes8           # the top's bench at LANES = 8 (synth-lanes8 synthesizes both levels)
 
 Each own check has a target ending in `-fault` that runs it on a bad input
 from `tests/cases/` and passes only when the check fails there.
