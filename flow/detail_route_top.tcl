@@ -7,11 +7,11 @@ set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # DETAILED ROUTING
-# The top's global routing ended with overflow of over 100,000 in route-2 and
-# route-3, so this first pass ends its detailed routing after iteration 1
-# (the first two iterations, 0 and 1), which reaches a routed database and a
-# GDS within a session, and lists the markers that remain.
-detailed_route -output_drc $level_dir/5_2_route.drc.rpt -droute_end_iter 1 -verbose 1
+# Route-3 and route-4 started from global routes with over 100,000 overflow
+# and stopped after two iterations with 144,270 markers. From route-5 on the
+# router runs to convergence, bounded at 20 iterations so that a run that
+# does not converge still ends with a database and its markers.
+detailed_route -output_drc $level_dir/5_2_route.drc.rpt -droute_end_iter 20 -verbose 1
 check_antennas -report_file $level_dir/5_2_route.antenna.rpt
 
 # FILLER CELLS
