@@ -27,7 +27,10 @@ source flow/scan_enable_tree.tcl
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-detailed_placement
+# With the stock reach of 500 sites and 100 rows, 74 cells found no place in
+# route-5: port registers among the input buffers in the south edge strip and
+# flops of the diagonal window.
+detailed_placement -max_displacement {2000 400}
 
 # SETUP REPAIR
 estimate_parasitics -placement
