@@ -27,12 +27,13 @@ db_check = { test -n "$(1)" || { echo "FAIL  $(2): no $(4) database in $(BUILD)/
 
 # Arguments: database, level, corner
 clock_check = { test -n "$(1)" || { echo "FAIL  $(2) at $(3): no database with a clock tree in $(BUILD)/$(2)"; false; }; } && \
-  echo "check_clocks.tcl on $(1) at $(3)" && \
+  echo "check_clocks.tcl on $(1) at $(3)" && mkdir -p $(CHECKS_DIR) && \
   CORNER=$(3) SDC=constraints/$(2).sdc LIB_SS="$($(2)_LIB_SS)" LIB_FF="$($(2)_LIB_FF)" THREADS=$(CHECK_THREADS) \
-  $(CHECK_OPENROAD) -db $(1) scripts/check_clocks.tcl
+  SPEF=$(CHECKS_DIR)/clocks_$(2)_$(3).spef $(CHECK_OPENROAD) -db $(1) scripts/check_clocks.tcl
 
 .PHONY: check-own check-util check-channels check-keepout check-clocks check-slvt check-ir check-latency \
         check-landing check-landing-fault check-own-faults check-util-fault check-channels-fault check-channels-band-fault check-keepout-fault check-clocks-fault \
+        check-clocks-wire-fault \
         check-slvt-fault check-ir-fault check-latency-fault
 
 check-own: check-util check-channels check-keepout check-clocks check-slvt check-ir check-latency check-landing
@@ -89,8 +90,8 @@ fault_run = $(5) $(CHECK_OPENROAD) -db $(3) scripts/$(2) > $(CHECKS_DIR)/$(1).go
     || { echo "fault $(1): the check passed on the bad database"; exit 1; }; \
   $(call fault_verdict,$(1),$(CHECKS_DIR)/$(1).good.log,$(CHECKS_DIR)/$(1).bad.log,$(4))
 
-check-own-faults: check-util-fault check-channels-fault check-channels-band-fault check-keepout-fault check-clocks-fault check-slvt-fault \
-  check-ir-fault check-latency-fault check-landing-fault
+check-own-faults: check-util-fault check-channels-fault check-channels-band-fault check-keepout-fault check-clocks-fault \
+  check-clocks-wire-fault check-slvt-fault check-ir-fault check-latency-fault check-landing-fault
 
 check-util-fault:
 	@$(call fault_edit,util_tall_core,$(call placed_db,vsa_tile))
@@ -113,11 +114,22 @@ check-keepout-fault:
 	@$(call fault_run,keepout_intrusion,check_keepout.tcl,$(call placed_db,vsa_top),cells in the keep-out)
 
 # The delay chain is judged at the fast corner, where the good tree is
-# furthest inside its limits.
+# furthest inside its limits. Its buffers are not routed, so on a routed
+# database the check cannot measure and the fault needs DATABASE=FILE from
+# the clock tree stage.
 check-clocks-fault:
 	@$(call fault_edit,clock_delay_chain,$(call tree_db,vsa_tile))
 	@$(call fault_run,clock_delay_chain,check_clocks.tcl,$(call tree_db,vsa_tile),clk skew in the tile at ff,\
-	  CORNER=ff SDC=constraints/vsa_tile.sdc LIB_FF="$(vsa_tile_LIB_FF)" THREADS=$(CHECK_THREADS))
+	  CORNER=ff SDC=constraints/vsa_tile.sdc LIB_FF="$(vsa_tile_LIB_FF)" THREADS=$(CHECK_THREADS) \
+	  SPEF=$(CHECKS_DIR)/clock_delay_chain.spef)
+
+# The detour adds no cell, so only a check that reads the routed parasitics
+# catches it.
+check-clocks-wire-fault:
+	@$(call fault_edit,clock_wire_detour,$(call tree_db,vsa_tile))
+	@$(call fault_run,clock_wire_detour,check_clocks.tcl,$(call tree_db,vsa_tile),clk skew in the tile at ss,\
+	  CORNER=ss SDC=constraints/vsa_tile.sdc LIB_SS="$(vsa_tile_LIB_SS)" THREADS=$(CHECK_THREADS) \
+	  SPEF=$(CHECKS_DIR)/clock_wire_detour.spef)
 
 check-ir-fault:
 	@mkdir -p $(CHECKS_DIR)

@@ -77,12 +77,45 @@ if {$routed > 0 && $unrouted > 0} {
 if {$routed > 0} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  puts "note  $level $corner: parasitics extracted from the routed clock nets"
+
+  # The extraction stays in the database until it goes through a SPEF, and
+  # without one every net times as ideal wire.
+  write_spef $::env(SPEF)
+  read_spef $::env(SPEF)
+  file delete $::env(SPEF)
+  puts "note  $level $corner: parasitics extracted from the routed nets"
 } else {
   source flow/rc.tcl
   estimate_parasitics -placement
   puts "note  $level $corner: parasitics estimated from placement"
 }
+
+# Every driver in the clk network must have parasitics. The floating outputs
+# of the clock stage's dummy loads have none.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {[regexp -all -line {^Found \d+ (partially )?unannotated drivers} $annotation] != 2} {
+  cannot "$level parasitics" "report_parasitic_annotation gave no driver counts"
+}
+set unannotated [dict create]
+foreach name [split [string trim $annotation] \n] {
+  if {![string match Found* $name]} {
+    dict set unannotated [string trim $name] 1
+  }
+}
+set bare {}
+set clock_drivers 0
+foreach pin [get_fanout -flat -from [get_ports clk]] {
+  if {[$pin is_driver] && [$pin net] ne "NULL"} {
+    incr clock_drivers
+    if {[dict exists $unannotated [get_full_name $pin]]} {
+      lappend bare [get_full_name $pin]
+    }
+  }
+}
+if {$clock_drivers == 0 || [llength $bare] > 0} {
+  cannot "$level clock parasitics" "[llength $bare] of $clock_drivers drivers in the clock network have none, first [lindex $bare 0]"
+}
+puts "note  $level $corner: parasitics on all $clock_drivers drivers of the clk network"
 
 # TREE
 # Without a built tree the clock port drives the flops itself.
@@ -165,11 +198,14 @@ if {[llength $clk_sinks] == 0} {
 set latest ""
 set earliest ""
 set tile_pins {}
+set own_sinks {}
 foreach {pin master} $clk_sinks {
   set late [arrival $pin $master max]
   set early [arrival $pin $master min]
   if {$master eq "vsa_tile"} {
     lappend tile_pins [get_property $pin arrival_max_rise]
+  } else {
+    lappend own_sinks $late
   }
   if {$latest eq "" || $late > [lindex $latest 0]} {
     set latest [list $late [get_full_name $pin]]
@@ -190,6 +226,9 @@ item "clk skew $scope at $corner" [expr {$skew <= [dict get $level_limits skew]}
   "[dict get $level_limits skew] ps"
 
 if {[llength $tile_pins] > 0} {
+  set own_arrivals [lsort -real $own_sinks]
+  puts [format "note  clk at the top's own %d sinks %.1f to %.1f ps" [llength $own_arrivals] \
+    [lindex $own_arrivals 0] [lindex $own_arrivals end]]
   set tile_arrivals [lsort -real $tile_pins]
   puts [format "note  clk at the tile pins %.1f to %.1f ps" [lindex $tile_arrivals 0] [lindex $tile_arrivals end]]
 }
