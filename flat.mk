@@ -53,6 +53,7 @@ flat_session = FLAT_THREADS=$(FLAT_THREADS) FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT
   FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_SDC=$(FLAT_SDC) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
   FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" FLAT_TILE_SPEF="$(FLAT_TILE_SPEF)" FLAT_TILE_VIEW=$(5) \
+  FLAT_TILE_LEF=$(FLAT_TILE_VIEWS)/vsa_tile.lef \
   FLAT_REFERENCE=$(FLAT_DIR)/$(1)/$(2)/flat.pins FLAT_TOLERANCE=$(FLAT_TOLERANCE) \
   FLAT_INSERTION=$(FLAT_INSERTION) FLAT_SKEW=$(FLAT_SKEW) \
   $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(4)/$(3).log 2>&1 \
@@ -65,7 +66,8 @@ flat_view_check = mkdir -p $(3) && \
   grep -h -E "^(PASS|FAIL)  " $(FLAT_DIR)/$(1)/$(2)/flat.rpt $(3)/abstract.rpt && \
   ! grep -q "^FAIL" $(FLAT_DIR)/$(1)/$(2)/flat.rpt $(3)/abstract.rpt
 
-FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_SPEF) $(FLAT_SDC)
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_SPEF) $(FLAT_SDC) \
+  $(FLAT_TILE_VIEWS)/vsa_tile.lef
 
 define flat_reference
 $(FLAT_DIR)/$(1)/$(2)/flat.key: $(FLAT_INPUTS) FORCE

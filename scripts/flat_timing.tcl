@@ -81,10 +81,28 @@ proc far_loads {pin} {
   return $loads
 }
 
+# The Liberty view lists the tile's supply pins as plain inputs, so they are
+# found by their use in the tile's LEF and never timed.
+set supplies {}
+set lef [open $::env(FLAT_TILE_LEF)]
+foreach line [split [read $lef] \n] {
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+    set pin_name $name
+  } elseif {[regexp {^\s*USE\s+(POWER|GROUND)\s*;} $line]} {
+    lappend supplies $pin_name
+  }
+}
+close $lef
+if {![llength $supplies]} {
+  error "flat_timing: $::env(FLAT_TILE_LEF) names no supply pin"
+}
+
 set boundary [dict create]
 foreach tile $tiles {
   foreach pin [get_pins -of_objects $tile] {
-    dict set boundary [get_full_name $pin] [far_loads $pin]
+    if {[get_property $pin name] ni $supplies} {
+      dict set boundary [get_full_name $pin] [far_loads $pin]
+    }
   }
 }
 
