@@ -249,6 +249,48 @@ against 2%; ``make check-flat`` reads 986.0 / 455.2 ps of insertion and skew
 at SS and 681.2 / 296.7 ps at FF, and the tile's view reads setup better
 than flat timing by a median 36.6 ps at SS and 18.2 ps at FF.
 
+Clock check on routed databases
+-------------------------------
+
+``make check-clocks`` extracted the routed database but never read the result
+into the timer, so every net timed as ideal wire. All eight tile clock pins of
+route-4 then arrived at the same 170.1 ps, and the check read 388.1 / 180.0 ps
+at SS against 986.0 / 455.2 ps from ``make check-flat``. The check now writes
+the extraction to a SPEF in its build folder, reads it back, and cannot
+measure when a driver in the clk network has no parasitics. A second fault,
+``make check-clocks-wire-fault``, reroutes one leaf clock net of the tile
+through a detour of about 200 um on M2. It adds no cell, so the old check
+passed it, and the new one fails it (143.3 ps of skew against 80 ps).
+
+On route-4 both checks now measure the same top sinks (the top's own 14,365
+clock pins of flops and SRAMs). Flat timing also counts the 33,976 flops of
+the eight tiles, where ``check-clocks`` counts each tile's clock pin plus its
+view's internal latency (184.1 to 218.0 ps at SS), so the tiles' figures
+differ by a few ps and neither sets the result:
+
+==================================  ===================  ===================
+figure                              before               after
+==================================  ===================  ===================
+top, insertion / skew, SS           388.1 / 180.0 ps     986.0 / 455.2 ps
+top, insertion / skew, FF                                681.2 / 296.7 ps
+top's own sinks, SS                                      552.7 to 986.0 ps
+tile clock pins, SS                 170.1 ps (all)       387.5 to 415.9 ps
+tile, insertion / skew, SS          219.7 / 55.2 ps      263.9 / 38.1 ps
+tile, insertion / skew, FF                               167.6 / 29.8 ps
+==================================  ===================  ===================
+
+Flat timing reads 986.0 / 455.2 ps at SS and 681.2 / 296.7 ps at FF, the same
+latest and earliest pins, and 552.7 to 986.0 ps for the top's own sinks. The
+older delay-chain fault adds unrouted buffers, so it now runs on the tile's
+clock tree database (``DATABASE=.../4_cts.odb``). It was caught there.
+
+``make check-flat`` also compared the tile's supply pins, which the Liberty
+view lists as plain inputs and the flat netlist does not have. It now takes
+them from the tile's LEF by their ``USE`` and never times them. At SS in
+func the view then reads 4,171 of 4,459 pins over 10 ps for setup (4,187 of
+4,475 before) and 2,278 for hold, with the worst at a signal pin. The other
+corners and shift mode were not rerun.
+
 Next pass
 ---------
 
@@ -257,5 +299,5 @@ copies (one leaf per copy, or repair after the clock stage); the shift-mode
 SDC for scan_en into the pclk domain; the band's pin channels back to 10 um
 or less with another answer to the pin-edge overflow; the IR drop at the
 stacked register files; the difference between the tile's views and flat
-timing; the routed figure of ``check-clocks``; and detailed routing to
+timing; and detailed routing to
 convergence once global routing has no overflow.

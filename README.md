@@ -30,7 +30,7 @@ Figures are from run route-1 unless another run is named (see `runs/`).
 | tile setup slack, routed, SS | 0 ps | +11.5 ps | `signoff run`, vsa_tile, route-2 (SIGNOFF PASS) |
 | tile hold slack, routed, FF | 0 ps | +5.1 ps | `signoff run`, vsa_tile, route-2 |
 | tile slew | 0.32 ns | 0.311 ns (SS) | `signoff run`, vsa_tile, route-2 |
-| tile clock insertion / skew, SS | 350 ps / 80 ps | 219.7 ps / 55.2 ps | `make check-clocks`, route-2 |
+| tile clock insertion / skew, SS | 350 ps / 80 ps | 263.9 ps / 38.1 ps | `make check-clocks`, tile of route-4 |
 | tile port registers from their mean | 47 ps | 12.9 ps | `signoff run`, vsa_tile, route-2 |
 | tile utilization | 60% | 62.5% (57.1% placed) | `make check-util`, route-2 |
 | tile static IR drop | 0.5% | 0.29% (VDD), 0.26% (VSS) | `signoff run`, vsa_tile, route-2 |
@@ -38,7 +38,7 @@ Figures are from run route-1 unless another run is named (see `runs/`).
 | tile power, workload | reported | 11.2 mW | `signoff run`, vsa_tile, route-2 |
 | top setup slack, routed, SS | 0 ps | -258.4 ps (func), -4.4 ns (shift, SDC defect) | `signoff run`, vsa_top, route-4 |
 | top hold slack, routed, FF | 0 ps | -234.1 ps (not repaired at the top) | `signoff run`, vsa_top, route-4 |
-| clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 986.0 ps / 455.2 ps (flat, routed, route-4); 699.1 / 285.6 ps (global-route estimate, route-3) | `make check-flat`, `make check-clocks` |
+| clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 986.0 ps / 455.2 ps (routed, route-4, both checks) | `make check-flat`, `make check-clocks` |
 | top channels (tiles, band, SRAMs) | 10 um | tiles 8.6 um; band pin channels 19.0 to 21.2 um (missed) | `make check-channels`, route-4 |
 | keep-out, cells and wiring below M6 | none | none | `make check-keepout`, route-4 (routed) |
 | top routing and DRC | clean | 144,270 router markers after two iterations (global-route overflow 142,610) | run route-4 |
@@ -164,6 +164,7 @@ The main ones:
   runs on its RTL. `make check-reset-x-fault` runs both levels on a copy
   whose result and tile output valids lose their resets
   (`tests/cases/reset/drop_valid_reset.patch`) and passes only when both fail.
-- `make check-clocks` reads the routed top's clock far earlier than flat
-  timing and sign-off do (388.1 against 986.0 ps at SS in route-4), so its routed
-  figure is not used.
+- `make check-clocks` once read the routed top's clock without its
+  extracted parasitics (388.1 ps at SS in route-4); it now reads them back
+  through a SPEF and gives flat timing's figures (986.0 / 455.2 ps at SS on
+  route-4).
