@@ -47,11 +47,16 @@ TOP_DIR := $(BUILD)/vsa_top
 TILE_VIEWS := $(TILE_DIR)/views
 TILE_VIEW_FILES := $(TILE_VIEWS)/vsa_tile.lef $(TILE_VIEWS)/vsa_tile_ss.lib $(TILE_VIEWS)/vsa_tile_tt.lib \
   $(TILE_VIEWS)/vsa_tile_ff.lib $(TILE_VIEWS)/vsa_tile.gds
+TOP_VIEWS := $(TOP_DIR)/views
+TOP_SDC_FILES := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(TOP_VIEWS)/vsa_top_$(mode)_$(corner).sdc))
+TOP_VIEW_FILES := $(TOP_VIEWS)/vsa_top.lef $(TOP_VIEWS)/vsa_top.gds $(TOP_VIEWS)/vsa_top.v $(TOP_VIEWS)/vsa_top.spef \
+  $(TOP_VIEWS)/vsa_top_ss.lib $(TOP_VIEWS)/vsa_top_tt.lib $(TOP_VIEWS)/vsa_top_ff.lib $(TOP_SDC_FILES)
 
 # LEVEL SETTINGS
 vsa_tile_MACRO_LEFS :=
 vsa_tile_LIB_SS := $(STD_LIB_SS)
 vsa_tile_LIB_FF := $(STD_LIB_FF)
+vsa_tile_LIB_TT := $(STD_LIB_TT)
 vsa_tile_SYNTH_LIBS :=
 vsa_tile_BLACKBOXES :=
 vsa_tile_VIEWS :=
@@ -67,6 +72,7 @@ vsa_tile_ROUTE_SCRIPT := flow/detail_route.tcl
 vsa_top_MACRO_LEFS := $(SRAM_LEFS) $(TILE_VIEWS)/vsa_tile.lef
 vsa_top_LIB_SS := $(STD_LIB_SS) $(SRAM_LIBS) $(TILE_VIEWS)/vsa_tile_ss.lib
 vsa_top_LIB_FF := $(STD_LIB_FF) $(SRAM_LIBS) $(TILE_VIEWS)/vsa_tile_ff.lib
+vsa_top_LIB_TT := $(STD_LIB_TT) $(SRAM_LIBS) $(TILE_VIEWS)/vsa_tile_tt.lib
 vsa_top_SYNTH_LIBS := $(SRAM_LIBS)
 vsa_top_BLACKBOXES := vsa_tile
 vsa_top_VIEWS := $(TILE_VIEWS)/vsa_tile.lef $(TILE_VIEWS)/vsa_tile_ss.lib $(TILE_VIEWS)/vsa_tile_ff.lib
@@ -87,8 +93,8 @@ vsa_tile_GDS :=
 vsa_top_GDS := $(TILE_VIEWS)/vsa_tile.gds
 
 .PHONY: all tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-route tile-final tile-views \
-        top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final clean-tile clean-top FORCE
-all: top-final tile-views
+        top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-views clean-tile clean-top FORCE
+all: top-views tile-views
 
 tile-synth: $(TILE_DIR)/1_synth.v
 tile-floorplan: $(TILE_DIR)/2_1_floorplan.odb
@@ -107,6 +113,7 @@ top-cts: $(TOP_DIR)/4_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_2_route.odb
 top-final: $(TOP_DIR)/6_final.odb
+top-views: $(TOP_VIEW_FILES)
 
 # CONTENT KEYS
 # Each stage reruns when the hash of its inputs and of the previous stage's
@@ -227,9 +234,26 @@ $(TILE_VIEWS)/vsa_tile.key: $(TILE_DIR)/6_final.key FORCE
 $(TILE_VIEW_FILES) &: $(TILE_VIEWS)/vsa_tile.key | $(TILE_DIR)/6_final.odb
 	@echo "vsa_tile: views"
 	@for corner in ss tt ff; do \
-	  $(vsa_tile_ENV) LIB_TT="$(STD_LIB_TT)" CORNERS=$$corner $(OPENROAD) -no_init -exit flow/views.tcl > $(TILE_VIEWS)/views_$$corner.log 2>&1 \
+	  $(vsa_tile_ENV) LIB_TT="$(vsa_tile_LIB_TT)" CORNERS=$$corner $(OPENROAD) -no_init -exit flow/views.tcl > $(TILE_VIEWS)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(TILE_VIEWS)/views_$$corner.log; exit 1; }; \
 	done
+
+# TOP VIEWS
+# Each corner's session also writes the released SDC of both modes with that
+# corner's clock arrivals. Every released SDC is then read alone with the
+# netlist and Liberty of its corner.
+$(TOP_VIEWS)/vsa_top.key: $(TOP_DIR)/6_final.key FORCE
+	$(call key_recipe,$(vsa_top_LIB_TT),$(FLOW_COMMON) flow/views.tcl flow/release_sdc.tcl constraints/vsa_top_views.sdc \
+	  constraints/vsa_top.sdc scripts/check_release_sdc.tcl $(TILE_VIEWS)/vsa_tile_tt.lib,$<)
+
+$(TOP_VIEW_FILES) &: $(TOP_VIEWS)/vsa_top.key | $(TOP_DIR)/6_final.odb
+	@echo "vsa_top: views"
+	@for corner in ss tt ff; do \
+	  $(vsa_top_ENV) LIB_TT="$(vsa_top_LIB_TT)" CORNERS=$$corner $(OPENROAD) -no_init -exit flow/views.tcl > $(TOP_VIEWS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_VIEWS)/views_$$corner.log; exit 1; }; \
+	  grep "^views:" $(TOP_VIEWS)/views_$$corner.log; \
+	done
+	@$(MAKE) --no-print-directory check-release-sdc
 
 clean-tile:
 	rm -rf $(TILE_DIR)

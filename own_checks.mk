@@ -91,7 +91,7 @@ fault_run = $(5) $(CHECK_OPENROAD) -db $(3) scripts/$(2) > $(CHECKS_DIR)/$(1).go
   $(call fault_verdict,$(1),$(CHECKS_DIR)/$(1).good.log,$(CHECKS_DIR)/$(1).bad.log,$(4))
 
 check-own-faults: check-util-fault check-channels-fault check-channels-band-fault check-keepout-fault check-clocks-fault \
-  check-clocks-wire-fault check-slvt-fault check-ir-fault check-latency-fault check-landing-fault
+  check-clocks-wire-fault check-slvt-fault check-ir-fault check-latency-fault check-landing-fault check-release-sdc-fault
 
 check-util-fault:
 	@$(call fault_edit,util_tall_core,$(call placed_db,vsa_tile))
@@ -158,3 +158,28 @@ check-landing-fault:
 	  --patch tests/cases/checks/landing_query_overwrite.patch --tests gaps --jobs $(CHECK_THREADS) \
 	  > $(CHECKS_DIR)/landing_query_overwrite.bad.log 2>&1 || { echo "fault landing_query_overwrite: the check passed"; exit 1; }; \
 	$(call fault_verdict,landing_query_overwrite,$(CHECKS_DIR)/landing_query_overwrite.good.log,$(CHECKS_DIR)/landing_query_overwrite.bad.log,landing)
+
+# RELEASED SDC
+# Each released SDC of the top is read alone in sta with its corner's netlist
+# and Liberty. The bad case sources a file of the signoff command.
+RELEASE_SDC_FILES ?= $(TOP_SDC_FILES)
+release_sdc_libs = $(vsa_top_LIB_$(call uc,$(lastword $(subst _, ,$(basename $(notdir $(1)))))))
+uc = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
+# Arguments: SDC file, log
+release_sdc_run = LIBS="$(call release_sdc_libs,$(1))" NETLIST=$(TOP_VIEWS)/vsa_top.v DESIGN=vsa_top SDC_FILES=$(1) \
+  sta -no_init -exit scripts/check_release_sdc.tcl > $(2) 2>&1
+
+.PHONY: check-release-sdc check-release-sdc-fault
+check-release-sdc:
+	@mkdir -p $(CHECKS_DIR); status=0; \
+	$(foreach sdc,$(RELEASE_SDC_FILES),$(call release_sdc_run,$(sdc),$(CHECKS_DIR)/$(notdir $(sdc)).log) || status=1; \
+	  grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/$(notdir $(sdc)).log;) \
+	exit $$status
+
+check-release-sdc-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call release_sdc_run,$(TOP_VIEWS)/vsa_top_func_ss.sdc,$(CHECKS_DIR)/release_sdc_source.good.log); \
+	! $(call release_sdc_run,tests/cases/checks/release_sdc_source_ss.sdc,$(CHECKS_DIR)/release_sdc_source.bad.log) \
+	  || { echo "fault release_sdc_source: the check passed"; exit 1; }; \
+	$(call fault_verdict,release_sdc_source,$(CHECKS_DIR)/release_sdc_source.good.log,$(CHECKS_DIR)/release_sdc_source.bad.log,SDC stands alone)

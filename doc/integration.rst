@@ -1,58 +1,303 @@
 Integration notes
 =================
 
-These notes are for the cluster that instantiates ``vsa_top``. Port behaviour
-is in *Interface and behaviour*.
+``vsa_top`` is a hard macro of 541.728 x 261.360 um that the cluster places
+once. It holds eight ``vsa_tile`` macros, the 15 SRAMs and all control, and
+routes signals and supply on M1 to M7. M8 and M9 belong to the cluster. The
+behaviour at the ports and the register map are specified in *Interface and
+behaviour*. These notes cover what the cluster must provide around the
+macro: pins, clocks, resets, supply, the memory port and test.
+
+Figures marked route-4 come from the routed top of run route-4 and its
+sign-off run (``signoff run signoff/vsa_top.toml``, and
+``signoff/vsa_tile.toml`` for the tile). That run is not signed off, and the
+open items at the end apply to every figure taken from it. SRAM power and
+timing rest on the kit's typical-only SRAM models and are estimates.
+
+Views
+-----
+
+``make top-views`` writes the hand-off views from the routed database into
+``build/vsa_top/views``:
+
+===========================  ==========================================================
+file                         contents
+===========================  ==========================================================
+``vsa_top.gds``              layout, with the tiles' layout merged in
+``vsa_top.lef``              abstract: pins, M7 supply pins, obstructions on every used
+                             layer, open below M6 in the keep-out
+``vsa_top_ss.lib``           timing model at SS (0.63 V, 100 C), also ``_tt`` and ``_ff``
+``vsa_top.v``                netlist without filler, tap and decap cells
+``vsa_top.spef``             parasitics of the routed top
+``vsa_top_MODE_CORNER.sdc``  constraints of mode ``func`` or ``shift`` at one corner
+===========================  ==========================================================
+
+Each timing model is written in its own session with one corner loaded. The
+models read their constraints without a driving cell on the clock ports, so
+their arcs do not carry the delay of a driver that the cluster's tree
+replaces.
+
+The released SDC files are generated from the top's own constraints by
+``flow/release_sdc.tcl`` and read no other file. Where the top's SDC counts a
+port budget from the mean clock arrival at the registers, the released file
+adds that corner's mean arrival to input delays and subtracts it from output
+delays, and states both numbers in a comment. This is why there is one file
+per corner. ``make check-release-sdc`` reads each of them alone in ``sta``
+with the netlist and the corner's Liberty, and requires that every object
+matches and that ``check_setup`` reports nothing beyond the reset
+synchronizers' first stages, which the SDC bounds by ``set_max_delay``.
+
+Pins
+----
+
+Pin positions come from ``flow/pins_vsa_top.tcl`` and were read from the
+route-4 DEF. Positions are in um along the edge, from the southwest corner.
+Signal pins on M7 are 0.032 x 0.069 um, pins on M4 are 0.084 x 0.024 um
+(``clk`` 0.240 x 0.024 um).
+
+=====  =====  =======================================  =====  =====================
+edge   layer  pins                                     count  position (um)
+=====  =====  =======================================  =====  =====================
+north  M7     ``res_data[255:0]``                      256    138.064 to 239.312
+north  M7     ``res_valid``, ``res_ready``,            3      259.536 to 259.792
+              ``res_last``
+south  M7     ``rret_data[255:0]`` (bank 0)            256    119.888 to 152.528
+south  M7     ``rret_data[511:256]`` (bank 1)          256    366.416 to 417.744
+south  M7     ``rret_data[767:512]`` (bank 2)          256    454.096 to 499.280
+south  M7     ``rret_data[1023:768]`` (bank 3)         256    36.432 to 96.208
+south  M7     ``rret_valid``, ``rret_ready``,          36     270.672 to 275.152
+              ``greq_valid``, ``greq_ready``,
+              ``greq_addr[31:0]``
+west   M4     ``clk``                                  1      130.572
+west   M4     APB (``apb_*``), ``pclk``, ``presetn``,  84     88.572 to 97.884
+              ``rst_n``
+west   M4     ``scan_in[15:0]``, ``scan_out[15:0]``,   33     96.540 to 172.476
+              ``scan_en``
+east   \-     none                                     0
+=====  =====  =======================================  =====  =====================
+
+The return bits of bank b enter below that bank's K and V buffers, so the
+four groups are not in bit order along the edge. The request and return
+handshakes enter at the foot of the gap between the two south-row tiles
+nearest the middle of the band. The result pins stay west of the keep-out.
+
+Clocks
+------
+
+``clk`` (941 ps) and ``pclk`` (5 ns) are asynchronous to each other. Port
+budgets count from the mean clock arrival at the top's registers, so the
+cluster's tree must deliver ``clk`` and ``pclk`` to the macro's pins early by
+that insertion delay, to clock the macro's port registers together with its
+own flops. The route-4 insertion delays are:
+
+========  =========  =========  =========
+clock     SS         TT         FF
+========  =========  =========  =========
+``clk``   660.0 ps   542.0 ps   480.6 ps
+``pclk``  203.5 ps   155.4 ps   132.9 ps
+========  =========  =========  =========
+
+These are sign-off's ``clock_arrival`` figures, and ``make top-views``
+measured the same values in its own sessions. They exceed the hierarchy's
+595 ps for ``clk`` at SS. With its tree balanced to them, the cluster gets
+the outside share of each budget and the engine keeps the rest of the cycle,
+less the setup uncertainty:
+
+====================  =========  ======================  ======================
+interface             clock      outside the macro       inside the macro
+====================  =========  ======================  ======================
+read return           ``clk``    500 ps                  411 ps
+gather request        ``clk``    420 ps                  491 ps
+result stream         ``clk``    380 ps                  531 ps
+APB                   ``pclk``   2.0 ns                  2.9 ns
+scan, ``func`` mode   ``clk``    470 ps                  441 ps
+scan, ``shift`` mode  both       4.0 ns                  5.9 to 6.0 ns
+====================  =========  ======================  ======================
+
+Minimum delays are 0 ps against the same arrival, with 8 ps of hold
+uncertainty. In route-4 the ``clk`` port registers spread up to 231 ps from
+their mean at SS (the limit is 47 ps), so single ports see up to that much
+less than the table. This is an open item.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are active low and may be asserted and released at
+any time, in any order and without reference to either clock. Each enters a
+two-flop synchronizer in the ``clk`` domain and another in the ``pclk``
+domain (``vsa_reset_sync``), and every flop behind them is reset
+synchronously, because scan flops have no asynchronous reset. Both clocks
+must therefore run while either reset is asserted.
+
+Each reset must be held low for at least 8 cycles of the slower of the two
+clocks, 40 ns with ``pclk`` at 200 MHz. What each reset does alone is
+specified in *Interface and behaviour*, section *Resets*.
+
+``rst_n`` must also reset the cluster's side of the memory port: requests
+outstanding when ``rst_n`` asserts are dropped, and no return may follow.
+Returns carry no tag, so a stale return would be taken as the next job's
+data.
 
 Memory port
 -----------
 
-* The memory must take one request a cycle and return one 1,024-bit row a
-  cycle, in request order.
-* The round trip from a request's transfer to its return must stay within
-  ``LEAD`` cycles (128 after reset) for the engine to reach one key a cycle.
-  A longer round trip is allowed and only slows the engine. ``LEAD`` can be
-  raised to 255.
-* The engine never has more than ``LEAD`` requests outstanding, so the
-  memory side needs at most ``LEAD`` entries of return buffering for it.
-* ``rret_ready`` never waits on ``res_ready``. The result stream can be
+The engine's throughput of one key a cycle (a block of 64 queries with a full
+list in 16,907 cycles in the bench, against 17,200) assumes the memory side
+below. Each figure is stated only here.
+
+===============================  =================================================
+figure                           value
+===============================  =================================================
+request rate                     the memory takes one request a cycle
+return rate                      one 1,024-bit row a cycle, in request order
+requests outstanding             at most ``LEAD`` (128 after reset, 1 to 255)
+return buffering needed          ``LEAD`` rows
+round trip for full throughput   at most ``LEAD`` cycles, from a request to the
+                                 transfer of its return at the port
+===============================  =================================================
+
+If the return port gets an input register at the top, the engine's side of
+the loop grows by one cycle and the round trip in the table drops to
+``LEAD`` - 1. Every other figure follows from that row.
+
+* A longer round trip is allowed and only slows the engine. ``LEAD`` is set
+  over APB and can be raised to 255.
+* The next block's key and value requests are issued when the current
+  block's last query starts, up to ``LEAD`` ahead of the slots they land in.
+  The bench's sustained run uses a round trip of 120 cycles with
+  ``LEAD`` = 128.
+* ``rret_ready`` may be low for a bounded time while a landing slot is still
+  being read, but it never waits on ``res_ready``. The result stream can be
   stalled for any time without blocking returns, so the memory may share a
   path with the result writer.
-* ``rst_n`` must also reset the cluster's side of the memory port: requests
-  outstanding when ``rst_n`` asserts are dropped, and no return may follow
-  the reset. Returns are not tagged, so a stale return would be taken as the
-  next job's data.
 
-Clocks and resets
------------------
+Register map
+------------
 
-* ``clk`` at 1.0625 GHz and ``pclk`` at 200 MHz are asynchronous. The
-  reset handling of the crossing assumes that three ``clk`` periods are
-  shorter than two ``pclk`` periods, so that a reset reaches the core's half
-  of the crossing before the APB registers change. Starts and status work at
-  any ratio (the testbench also runs ``clk`` at 12 ns).
-* Each reset must be held low for at least 8 cycles of the slower clock (40
-  ns at the nominal ``pclk``). Either may be asserted alone at any time.
-* Port budgets count from the mean clock arrival at the engine's port
-  registers. The cluster's clock tree must balance to that insertion delay,
-  which is given with the routed results in *Runs*. The tiles' flops are
-  reached about 595 ps after the ``clk`` port at most.
-
-Power
------
-
-* The engine's supply pins are its M7 straps. We assume the cluster's M8
-  straps cross them at a pitch of 40 um and feed the engine only at those
-  crossings; the drop figures rest on that.
-* The engine's share of the static drop limit is 1.5% at the top plus 0.5%
-  inside the tiles.
-* No cell or wire below M6 lies in the 30 x 30 um at the northeast corner,
-  which is left for the cluster's droop monitor.
+The APB registers (``ID``, ``CTRL``, ``STATUS``, ``CHUNK_LEN``, ``NUM_VERT``,
+``NUM_SLASH``, ``LEAD``, ``Q_BASE``, ``K_BASE``, ``V_BASE``), their reset
+values and the error responses are specified in *Interface and behaviour*,
+section *APB (pclk)*. The APB port decodes 12 address bits.
 
 Test
 ----
 
-* 16 scan chains: ``scan_in[7:0]`` run through the eight tiles,
-  ``scan_in[14:8]`` through the top's ``clk`` flops and ``scan_in[15]``
-  through its ``pclk`` flops. Shift is timed at 10 ns on both clocks.
-* ``scan_en`` must be 0 in functional operation.
+``scan_en`` selects shift and must be 0 in functional operation. Shift is
+timed at 10 ns on both clocks (mode ``shift``), with ``scan_en`` at 1 and
+the clock gates opened by their test enable.
+
+=============  ========  ==========================================  =====
+chains         clock     route                                       flops
+=============  ========  ==========================================  =====
+0 to 7         ``clk``   chain k of tiles 0 to 7, along the score      4,248
+                         chain (8 x 531)
+8 to 14        ``clk``   the top's ``clk`` flops                     2,050
+15             ``pclk``  the top's ``pclk`` flops                      168
+=============  ========  ==========================================  =====
+
+Flop counts are per chain, traced in the route-4 netlist. The longest chain
+sets 4,248 shift cycles. ``make check-scan-top`` shifts a pattern through
+every chain of the routed netlist.
+
+Power
+-----
+
+The supply pins are the top's M7 straps, ``VDD`` and ``VSS`` in pairs,
+0.544 um wide and 10.8 um apart, running the full height of the macro (51
+``VDD`` and 53 ``VSS`` shapes in the LEF). We assume that the cluster's M8
+straps cross them every 40 um, the first 20 um above the macro's south edge,
+and feed the macro only at those crossings (300 ``VDD`` and 303 ``VSS``
+points, generated by ``scripts/power_sources.tcl``). All drop figures rest on
+that pitch.
+
+The static IR-drop limit of 2% per rail is shared as 1.5% for the top,
+measured to the tile pins, and 0.5% inside the tiles:
+
+=======  ========  ==========  ============  ===========
+rail     limit     top         tile          sum
+=======  ========  ==========  ============  ===========
+VDD      2%        2.33%       0.29%         2.63%
+VSS      2%        2.32%       0.26%         2.58%
+=======  ========  ==========  ============  ===========
+
+The top's worst point is the row-statistics SRAM ``u_rowstat_1`` (330.4,
+151.7 um). Note that the route-4 analysis of the top loads no current into
+the eight tiles, so the top's figure leaves out their 89.8 mW, which flows
+through the top's M7 straps into the tiles' M6 pins.
+
+Power of the sustained workload (bench ``+test=workload``, 133.2 us), at TT
+and 0.7 V, from the route-4 sign-off runs of both levels:
+
+==============================  =========  ===================
+part                            power      current per supply
+==============================  =========  ===================
+top, clock network              19.2 mW    27.4 mA
+top, sequential cells           11.0 mW    15.7 mA
+top, combinational cells        7.4 mW     10.5 mA
+SRAMs, from their Liberty       53.9 mW    77.0 mA
+one tile                        11.2 mW    16.0 mA
+eight tiles                     89.8 mW    128.3 mA
+**engine**                      181.2 mW   258.9 mA
+==============================  =========  ===================
+
+The same current enters at ``VDD`` and leaves at ``VSS``. For the drop
+analysis the requirements give each 256x256 SRAM 6 mW and every other SRAM
+2 mW, 74.0 mW in all. With that figure in place of the Liberty's, the engine
+draws 201.3 mW, or 288 mA per supply, about 1 mA per feed point, and this is
+the figure for sizing the cluster's grid. The top's own sign-off figure of
+165.4 mW counts both the SRAMs' Liberty power and that allowance, and none
+of the tiles. Leakage at TT is 2.2 mW at the top, SRAMs included, and
+0.07 mW per tile.
+
+Keep-out
+--------
+
+The 30 x 30 um at the northeast corner (x 511.728 to 541.728 um, y 231.360
+to 261.360 um) is left to the cluster's droop monitor. It holds no cell and
+no wire or via below M6, with a placement blockage and routing blockages on
+M1 to M5 (``make check-keepout`` passed on route-4). The LEF leaves it open
+on M1 to M5 and on the device layers. M6 and M7 are still obstructed there,
+and three ``VDD`` and three ``VSS`` straps cross it on M7.
+
+Size
+----
+
+The requirements estimate about 240,000 placed cells for the engine (28,000
+a tile and 16,000 for the top's own logic). Route-4 sign-off counts:
+
+==================  ===========  =============  ===========
+level               logic cells  placed cells   estimate
+==================  ===========  =============  ===========
+tile, each          30,128       37,553         28,000
+eight tiles         241,024      300,424        224,000
+top, own            48,106       64,316         16,000
+**engine**          289,130      364,740        240,000
+==================  ===========  =============  ===========
+
+The engine is 52% over the estimate in placed cells. The top's own logic is
+three times its estimate, and the plan gives the reasons.
+
+Open items
+----------
+
+Every miss stands in ``signoff/pending`` with its figure. Those that
+concern the cluster, from route-4:
+
+====================================  ===============================================
+item                                  figure
+====================================  ===============================================
+top routing                           144,270 router markers after two iterations,
+                                      85,227 in sign-off's routing check
+top DRC and LVS                       9,860 DRC markers, 519 shorts between nets
+top setup, SS                         -258.4 ps (``func``); ``shift`` -4.4 ns from a
+                                      defect of the shift mode's SDC
+top hold, FF                          -234.1 ps, not yet repaired at the top
+clock through the hierarchy, SS       986.0 ps insertion, 455.2 ps skew (595 and 100)
+port registers from their mean, SS    231 ps (47)
+clock slew, TT                        291 ps (60)
+static IR drop, top                   2.33% VDD, 2.32% VSS (1.5%), tiles unloaded
+tile views against flat timing        4,187 of 4,475 tile pins over 10 ps at SS
+band SRAM pin channels                19.0 to 21.2 um (10 um)
+``pclk`` scan chain                   ends on a reset synchronizer's first stage
+top's own cells                       48,106 (locked limit 48,000)
+====================================  ===============================================

@@ -93,6 +93,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
     make tile-final           # the tile from synthesis to GDS (tile-place, tile-cts, tile-route stop earlier)
     make tile-views           # the tile's LEF, GDS, netlist, SPEF, SDC and Liberty at SS, TT and FF
     make top-final            # the top to GDS, after the tile's views
+    make top-views            # the top's LEF, GDS, netlist, SPEF, Liberty at SS, TT and FF, SDC by mode and corner
+    make check-release-sdc    # each released SDC of the top read alone in sta
     make signoff              # both levels to GDS, signoff run on each, then the project's checks
     make ci                   # the test command that CI runs
     make check-own            # utilization, channels, keep-out, clocks, SLVT, IR split, K-read latency, landing
