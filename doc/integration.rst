@@ -39,12 +39,16 @@ replaces.
 
 The released SDC files are generated from the top's own constraints by
 ``flow/release_sdc.tcl`` and read no other file. Where the top's SDC counts a
-port budget from the mean clock arrival at the registers, the released file
-adds that corner's mean arrival to input delays and subtracts it from output
-delays, and states both numbers in a comment. This is why there is one file
-per corner. ``make check-release-sdc`` reads each of them alone in ``sta``
-with the netlist and the corner's Liberty, and requires that every object
-matches and that ``check_setup`` reports nothing beyond the reset
+port budget from the mean clock arrival at the registers, the timer takes the
+arrival at the register nearest that mean, late for a maximum delay and early
+for a minimum one. The released file adds those two arrivals of its corner to
+input delays and subtracts them from output delays, and states them in
+comments, so there is one file per corner. On route-4 at SS, with the
+parasitics read, the released ``func`` file gave the same slack as the top's
+own SDC on every port path compared (within 0.1 ps). ``make
+check-release-sdc`` reads each released file alone in ``sta`` with the netlist
+and the corner's Liberty. It requires plain commands only, that every object
+matches, and that ``check_setup`` reports nothing beyond the reset
 synchronizers' first stages, which the SDC bounds by ``set_max_delay``.
 
 Pins
@@ -97,11 +101,13 @@ clock     SS         TT         FF
 ``pclk``  203.5 ps   155.4 ps   132.9 ps
 ========  =========  =========  =========
 
-These are sign-off's ``clock_arrival`` figures, and ``make top-views``
-measured the same values in its own sessions. They exceed the hierarchy's
-595 ps for ``clk`` at SS. With its tree balanced to them, the cluster gets
-the outside share of each budget and the engine keeps the rest of the cycle,
-less the setup uncertainty:
+These are sign-off's ``clock_arrival`` figures (the mean over the top's
+registers), and ``make top-views`` measured the same values. They exceed the
+hierarchy's 595 ps for ``clk`` at SS. With the 5% derates the register that
+the budgets refer to is reached 613.6 ps early and 706.3 ps late at SS for
+``clk``, and 190.0 and 220.7 ps for ``pclk``. With its tree balanced to these
+figures, the cluster gets the outside share of each budget and the engine
+keeps the rest of the cycle, less the setup uncertainty:
 
 ====================  =========  ======================  ======================
 interface             clock      outside the macro       inside the macro
