@@ -137,7 +137,7 @@ proc release_sdc {sdc mode corner arrivals file} {
     proc set_output_delay {args} { port_delay set_output_delay -1 $args }
 
     # MEAN ARRIVAL
-    # The signoff command's helper is replaced by the figures of this layout.
+    # The signoff command's own at_mean_arrival gives way to this layout's figures.
     proc at_mean_arrival {clock} {
       if {![info exists ::arrival($clock)]} {
         error "no mean arrival given for $clock"
