@@ -27,7 +27,7 @@ $(LANES8_DIR)/obj/Vvsa_tb: $(LANES8_RTL) $(LANES8_BENCH)
 
 # A run that ends without a verdict counts as failed.
 $(LANES8_DIR)/%.log: $(LANES8_DIR)/obj/Vvsa_tb FORCE
-	@$< +test=$* +period_ns=0.941 > $@ 2>&1; \
+	@$< +test=$* +lanes=8 +period_ns=0.941 > $@ 2>&1; \
 	  verdict=$$(grep '^BENCH ' $@ | tail -1); \
 	  printf '%-12s %s\n' $* "$${verdict:-no verdict}"
 

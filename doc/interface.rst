@@ -277,10 +277,11 @@ latest of
   ``LEAD``;
 * one cycle after the request before it was taken.
 
-Here ``P`` is the largest ``R_k + 64 (2N - k)`` over the probe's key rows,
-where ``k`` (0 to ``2N - 1``) counts the key requests of both passes in order
-and ``R_k`` is the cycle in which row ``k`` returned. It is when the probe
-would end if every key took its 64 cycles as soon as it had landed.
+Here ``P`` is the largest ``R_k + 64 STEPS (2N - k)`` over the probe's key
+rows, where ``k`` (0 to ``2N - 1``) counts the key requests of both passes in
+order, ``R_k`` is the cycle in which row ``k`` returned and ``STEPS`` is
+``16 / LANES`` (see the tile ports). It is when the probe would end if every
+key took its ``64 STEPS`` cycles as soon as it had landed.
 ``T_merge = 8 + 4 min(NV', 64) + 14 NS'`` bounds the build of block 0's list,
 and 42 cycles cover the pipeline from the last probe score to the sum RAMs and
 from the finished list to the request.

@@ -18,54 +18,108 @@ and the Makefile's settings, into ``build/lanes8/``. No layout was made at
 Bench
 -----
 
-Ten of the twelve runs pass and the block period meets its limit::
+The first run (lanes-8) passed ten of the twelve runs. The block period met
+its limit, and ``select`` and ``rst_apb`` stopped on a wait of the testbench::
 
-   workload     BENCH PASS
    select       BENCH FAIL 1 errors
    rst_apb      BENCH FAIL 1 errors
    FAIL  select: BENCH FAIL case fine_diag stopped at request 2208, waiting for 2504 (909333795)
    FAIL  rst_apb: BENCH FAIL case basic stopped at request 384, waiting for 392 (19107999)
-   FIGURE probe_cycles 100654
-   FIGURE block_cycles 33290
-   PASS  block period 33290 cycles, limit 33600
    lanes8: 10 of 12 bench runs passed, 2 failed
 
-========================  ===========  ==========  ========
-figure                    16 lanes     8 lanes     limit
-========================  ===========  ==========  ========
-``bench_block_cycles``    16,907       33,290      17,200 / 33,600
-``probe_cycles``, N 384   51,502       100,654     reported
-workload job length       141,046      254,909
-========================  ===========  ==========  ========
+The bench gave up when a request that it waited for had not come within a
+fixed 20,000 cycles (``wait_requests``, and ``follow_requests`` counted from
+the last request). In ``rst_apb`` the wait covers both probe passes of case
+``basic`` (N = 128), and in ``select`` (case ``fine_diag``) the longest gap
+between requests is the end of pass 2 with the selection and the first merge.
+Both spans scale with the key rate. With the limit raised in a copy of the
+bench they measured:
 
-The 16-lane figures come from the default bench on the same sources. At
-8 lanes the period is 44 cycles under the plan's 33,334 and 310 cycles under
-its limit. The probe doubles, as the plan expects (2 x 128 x N cycles).
-
-Both failures are waits of the testbench, not wrong results. The bench gives
-up when a request it waits for has not come within 20,000 cycles
-(``wait_requests``, and ``follow_requests`` counted from the last request).
-In ``rst_apb`` the wait covers both probe passes of case ``basic``
-(N = 128), and in ``select`` (case ``fine_diag``) the longest gap between
-requests is the end of pass 2 with the selection and the first merge. Both
-spans scale with the key rate. We reran the two tests from a copy of the
-bench in the build folder with the limit at 200,000 cycles and a print of
-the span, at both sizes:
-
-===================================  ===========  ==========  ===========
-span                                 16 lanes     8 lanes     bench limit
-===================================  ===========  ==========  ===========
-``rst_apb``, start to request 392    17,186       33,573      20,000
-``fine_diag``, gap after request     17,941       34,452      20,000
+===================================  ===========  ==========
+span                                 16 lanes     8 lanes
+===================================  ===========  ==========
+``rst_apb``, start to request 392    17,186       33,573
+``fine_diag``, gap after request     17,941       34,452
 2,208
-===================================  ===========  ==========  ===========
+===================================  ===========  ==========
 
-With the limit raised, both runs end in ``BENCH PASS`` at 8 lanes, so every
-result beat and request that they check matches the reference model. The
-committed bench keeps its 20,000-cycle waits, and the two runs stand as
-misses in ``signoff/pending`` under ``sim_lanes8``. A fix belongs in the
-bench (a wait that scales with the cycles per key). Note that at 16 lanes
-these spans leave only about 2,000 cycles of the limit.
+Fix
+~~~
+
+The waits are watchdogs of the testbench, so we now derive them from the
+interface document for each case. A probe key takes ``64 STEPS`` cycles
+(``STEPS = 16 / LANES``), and after the probe block 0's first key request
+follows within 42 cycles plus ``T_sel`` and ``T_merge``. A wait for a request
+therefore allows
+
+    ``64 STEPS x keys + 42 + T_sel + T_merge + round trip + 1,000``
+
+cycles. ``wait_requests`` counts every probe key (``2N``), because it may
+start with the job. ``follow_requests`` counts from the last request, behind
+which the K buffers stage at most 256 keys, so it takes ``min(2N, 256)``
+keys. The last 1,000 cycles cover the start's crossing, the pipeline and the
+port stalls. The job limit of ``finish_job`` scales its probe term by
+``STEPS`` in the same way. The bench takes ``LANES`` from ``+lanes`` (16 when
+absent, a run with any other value than 8 or 16 fails), and ``make
+sim-lanes8`` passes ``+lanes=8``. The checks of results are unchanged.
+
+The rerun also met the interface's bound on block 0's first key request,
+which counted 64 cycles for every probe key. Every full job then failed at
+8 lanes (``basic``: "offered 17067 cycles after the probe, due by 751"). The
+bound now counts ``64 STEPS`` cycles a key in the interface document and in
+the bench, which changes nothing at 16 lanes.
+
+==================================  ===========  ==========  ==========  ==========
+span                                16 lanes     wait        8 lanes     wait
+==================================  ===========  ==========  ==========  ==========
+``rst_apb``, start to request 392   17,186       18,159      33,573      34,543
+``fine_diag``, gap after 2,208      17,941       18,938      34,452      35,322
+==================================  ===========  ==========  ==========  ==========
+
+The old wait was 20,000 cycles at both sizes. A design that stops issuing
+requests is still caught about 1,000 cycles after the bound. Block 0's first
+key request keeps the same margin at both sizes (683 cycles after the probe
+against 751 in case ``basic``, 169 against 176 in ``short_1``).
+
+Rerun (lanes-8b)
+~~~~~~~~~~~~~~~~
+
+``make sim-lanes8`` now passes every run, and the block period meets its
+limit::
+
+   select       BENCH PASS
+   rst_apb      BENCH PASS
+   long         BENCH PASS
+   FIGURE probe_cycles 100656
+   FIGURE block_cycles 33292
+   PASS  block period 33292 cycles, limit 33600
+   lanes8: 12 of 12 bench runs passed, 0 failed
+
+The 16-lane bench in sign-off (``signoff run signoff/vsa_top.toml --only
+lock,design,bench``) passes on the same sources::
+
+   PASS  bench        16 of 16 items passed, 53 s
+   figures: bench_probe_cycles=51504 bench_block_cycles=16909
+
+========================  ===========  ==========  ===============
+figure                    16 lanes     8 lanes     limit
+========================  ===========  ==========  ===============
+``bench_block_cycles``    16,909       33,292      17,200 / 33,600
+``probe_cycles``, N 384   51,504       100,656     reported
+workload job length                    254,922
+========================  ===========  ==========  ===============
+
+At 8 lanes the period is 42 cycles under the plan's 33,334 and 308 cycles
+under its limit. The probe doubles, as the plan expects (2 x 128 x N cycles).
+The sources of lanes-8b hold the selection-time check, which lanes-8 did not
+yet have, and its figures are 2 cycles longer than those of lanes-8
+(33,290 and 100,654).
+
+Note that the bench's idle watchdog (no transfer on any port for 50,000
+cycles) stays fixed. The longest quiet span that the interface allows is the
+probe's last 256 keys with the selection and merge, which at 8 lanes and the
+largest configuration (N = 4,096, NV = NS = 128) is about 45,000 cycles.
+No run reaches that configuration.
 
 Synthesis
 ---------

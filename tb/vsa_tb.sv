@@ -275,6 +275,8 @@ module vsa_tb;
   int          lead = 0;
   int          probe_rows = 0;
   int          blocks = 0;
+  int          lanes = 16;                 // LANES of the tile, from +lanes
+  int          steps = 1;                  // cycles per operand in a tile
 
   task automatic load_case(string name);
     string directory;
@@ -404,8 +406,8 @@ module vsa_tb;
     keys = 2 * chunk;
     probe_end = 0;
     for (int k = 0; k < keys; k++)
-      if (memory.return_cycle[probe_rows + k] + longint'(64 * (keys - k)) > probe_end)
-        probe_end = memory.return_cycle[probe_rows + k] + longint'(64 * (keys - k));
+      if (memory.return_cycle[probe_rows + k] + longint'(64 * steps * (keys - k)) > probe_end)
+        probe_end = memory.return_cycle[probe_rows + k] + longint'(64 * steps * (keys - k));
     due = probe_end + PROBE_TAIL + selection_cycles() + first_merge_cycles();
     if (first >= lead && memory.return_cycle[first - lead] + WINDOW_DELAY > due)
       due = memory.return_cycle[first - lead] + WINDOW_DELAY;
@@ -442,7 +444,7 @@ module vsa_tb;
     longint limit;
     logic [31:0] value;
 
-    limit = 128 * chunk + 40000 * blocks + 20000;
+    limit = 128 * steps * chunk + 40000 * blocks + 20000;
     while (!results.done && cycle - job_start_cycle < limit)
       @(posedge clk);
     job_cycles = cycle - job_start_cycle;
@@ -473,18 +475,35 @@ module vsa_tb;
     finish_job();
   endtask
 
+  // REQUEST WAITS
+  // The longest legal wait for a request is the end of the probe with the
+  // selection and block 0's merge. A wait from any point of a job covers
+  // every probe key, a wait from the last request only the keys that the
+  // K buffers can stage behind it (256 places).
+  localparam int STAGED_KEYS = 256;
+  localparam int REQUEST_SLACK = 1000;     // start crossing, pipeline and port stalls
+
+  function automatic longint request_wait(int keys);
+    return longint'(64 * steps) * keys + PROBE_TAIL + selection_cycles() + first_merge_cycles() + memory.latency
+           + REQUEST_SLACK;
+  endfunction
+
   task automatic wait_requests(int count);
     longint started;
+    longint limit;
     started = cycle;
-    while (memory.request_index < count && cycle - started < 20000)
+    limit = request_wait(2 * chunk);
+    while (memory.request_index < count && cycle - started < limit)
       @(posedge clk);
     if (memory.request_index < count)
       fail($sformatf("case %s stopped at request %0d, waiting for %0d", case_name, memory.request_index, count));
   endtask
 
-  // requests of a long probe, which arrive one every 64 cycles
+  // requests of a long probe, which arrive one every 64 x STEPS cycles
   task automatic follow_requests(int count);
-    while (memory.request_index < count && cycle - memory.last_request_cycle < 20000)
+    longint limit;
+    limit = request_wait(2 * chunk < STAGED_KEYS ? 2 * chunk : STAGED_KEYS);
+    while (memory.request_index < count && cycle - memory.last_request_cycle < limit)
       @(posedge clk);
     if (memory.request_index < count)
       fail($sformatf("case %s stopped at request %0d, waiting for %0d", case_name, memory.request_index, count));
@@ -994,6 +1013,11 @@ module vsa_tb;
       void'($urandom(seed));
     void'($value$plusargs("cases=%s", case_directory));
     void'($value$plusargs("latency=%d", latency_override));
+    if ($value$plusargs("lanes=%d", lanes) && lanes != 16 && lanes != 8) begin
+      fail($sformatf("+lanes=%0d, the tile has 16 or 8 lanes", lanes));
+      finish_run();
+    end
+    steps = 16 / lanes;
 
     // Random memory and receiver stalls in every run but the sustained one and the gaps run
     set_latency(24);

@@ -46,7 +46,7 @@ Figures are from run route-1 unless another run is named (see `runs/`).
 | tile views against flat timing | 10 ps | setup over on 5 of 4,459 tile pins at SS (worst 12.7 ps), hold on 1,005 (worst 19.7 ps, outputs) | `make check-flat`, views-1 on route-4 |
 | SLVT share | 35% at most | 2.8% (tile), 6.9% (top, routed) | `make check-slvt`, route-4 |
 | block period, full 256-key lists | 17,200 cycles | 16,909 cycles | bench `+test=workload`, synth-2 |
-| block period at `LANES` = 8 | 33,600 cycles | 33,290 cycles (10 of 12 bench runs pass) | `make sim-lanes8`, run lanes-8 |
+| block period at `LANES` = 8 | 33,600 cycles | 33,292 cycles (12 of 12 bench runs pass) | `make sim-lanes8`, run lanes-8b |
 | probe, selection and first merge, N = 384 | reported | 51,504 cycles | bench `+test=workload`, synth-2 |
 | K read to score buffer | 20 cycles | 17 cycles | `make check-latency`, synth-2 |
 | coverage, lines / branches | 90% | 100% / 100% (both levels) | `signoff run --only coverage` |
