@@ -17,7 +17,8 @@ CI_TOP_BUILD := top-synth
 endif
 
 CI_FLOW_STEPS := tile-place tile-early floorplan-tile floorplan-fault scan-tile top-build top-early
-CI_BENCH_STEPS := tile-bench top-bench tile-mutants top-mutants tile-coverage top-coverage model reset-x
+CI_BENCH_STEPS := tile-bench top-bench tile-mutants top-mutants tile-coverage top-coverage model reset-x reset-x-fault \
+  probe-go probe-go-fault
 ifeq ($(CI_TOP_PLACE),1)
 CI_FLOW_STEPS += floorplan-top
 endif
@@ -101,3 +102,6 @@ ci-bench:
 	@$(call ci_step,top-coverage,$(SIGNOFF) run signoff/vsa_top.toml -j $(CI_CORES) --only coverage --out $(CI_DIR)/vsa_top.coverage)
 	@$(call ci_step,model,$(PYTEST_PYTHON) -m pytest -q -p no:cacheprovider model)
 	@$(call ci_step,reset-x,$(MAKE) --no-print-directory check-reset-x)
+	@$(call ci_step,reset-x-fault,$(MAKE) --no-print-directory check-reset-x-fault)
+	@$(call ci_step,probe-go,$(MAKE) --no-print-directory check-probe-go)
+	@$(call ci_step,probe-go-fault,$(MAKE) --no-print-directory check-probe-go-fault)

@@ -110,8 +110,14 @@ from `tests/cases/` and passes only when the check fails there.
 `make ci` runs `signoff run --only lock,design,bench` on each level, mutants
 once the bench passes, coverage, `signoff run --early` on each level, the
 tile's flow through placement, the floorplan check (and that check failing on
-a shifted chain pin), the model's tests and the reset simulation. It ends
-with a line `N passed, N failed, N skipped`.
+a shifted chain pin), the model's tests, the reset simulation with its fault
+and `make check-probe-go` with its fault. It ends with a line `N passed,
+N failed, N skipped`. The reset fault took 6 s, the probe_go proof 8 s and
+its fault 1 s. `make check-landing` and its fault stay out of CI because
+they build the bench with its landing monitor in Verilator, which took 179 s
+for the check (two threads) and 198 s for the fault (one thread, two
+builds), and we keep every CI step under about two minutes. The check runs in `make check-own` and `make signoff`, its fault in
+`make check-own-faults`.
 
 ## Open items
 
