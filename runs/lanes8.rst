@@ -69,6 +69,8 @@ which counted 64 cycles for every probe key. Every full job then failed at
 bound now counts ``64 STEPS`` cycles a key in the interface document and in
 the bench, which changes nothing at 16 lanes.
 
+Spans as measured in lanes-8, against the new waits:
+
 ==================================  ===========  ==========  ==========  ==========
 span                                16 lanes     wait        8 lanes     wait
 ==================================  ===========  ==========  ==========  ==========
@@ -77,7 +79,13 @@ span                                16 lanes     wait        8 lanes     wait
 ==================================  ===========  ==========  ==========  ==========
 
 The old wait was 20,000 cycles at both sizes. A design that stops issuing
-requests is still caught about 1,000 cycles after the bound. Block 0's first
+requests is still caught about 1,000 cycles after the bound. Run without
+``+lanes=8``, the half-rate build fails ``rst_apb`` on the 16-lane wait and
+on the first-request bound, and ``+lanes=4`` fails at once::
+
+   BENCH FAIL case basic stopped at request 384, waiting for 392 (17373777)
+   BENCH FAIL case basic: block 0's first key request offered 17067 cycles after the probe, due by 751 (59498837)
+   BENCH FAIL +lanes=4, the tile has 16 or 8 lanes (0) Block 0's first
 key request keeps the same margin at both sizes (683 cycles after the probe
 against 751 in case ``basic``, 169 against 176 in ``short_1``).
 
@@ -161,3 +169,7 @@ What was not run
   not timed.
 * The tile's unit bench, the coverage and mutant runs of sign-off, and the
   reset and scan checks were run at 16 lanes only.
+* After the change of the waits, the 16-lane bench was run in sign-off
+  (lock, design and bench only). Its mutants, coverage and gate-level runs
+  were not repeated, and the spans of ``rst_apb`` and ``fine_diag`` were not
+  measured again.
