@@ -85,8 +85,9 @@ on the first-request bound, and ``+lanes=4`` fails at once::
 
    BENCH FAIL case basic stopped at request 384, waiting for 392 (17373777)
    BENCH FAIL case basic: block 0's first key request offered 17067 cycles after the probe, due by 751 (59498837)
-   BENCH FAIL +lanes=4, the tile has 16 or 8 lanes (0) Block 0's first
-key request keeps the same margin at both sizes (683 cycles after the probe
+   BENCH FAIL +lanes=4, the tile has 16 or 8 lanes (0)
+
+Block 0's first key request keeps the same margin at both sizes (683 cycles after the probe
 against 751 in case ``basic``, 169 against 176 in ``short_1``).
 
 Rerun (lanes-8b)
