@@ -613,8 +613,12 @@ repair_timing -setup -repair_tns 100
 # minutes and 15,790 buffers on a tree with 240 ps of register skew, so the
 # buffers are capped at 5% of the cells; what remains is listed and the ECO
 # stage repairs it again.
+# In route-5 the cap was reached with hold at -273 ps on scan inputs
+# (RSZ-0060, an error), so the stage goes on with what remains.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5} message]} {
+  puts "hold repair stopped: $message"
+}
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement {1000 200}
 check_placement

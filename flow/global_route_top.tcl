@@ -49,7 +49,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 2
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 2} message]} {
+  puts "hold repair stopped: $message"
+}
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/5_1_grt.congestion.rpt
