@@ -6,12 +6,6 @@ set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 estimate_parasitics -placement
 
-# The return port registers, fixed during global placement, may be resized
-# and moved from here on.
-foreach inst [[[ord::get_db_block] findGroup port_registers] getInsts] {
-  $inst setPlacementStatus PLACED
-}
-
 # PORT BUFFERS AND ELECTRICAL REPAIR
 # Output ports drive the top's wire and 8 fF from their own buffer, so they
 # get a stronger cell than the inputs.
