@@ -39,6 +39,7 @@ synth-2     vsa_top     synthesis                                               
 views-1     vsa_tile    views, flat                                                            route-4 database
 lanes-8     vsa_tile    synthesis                                                              2,736 (20,797 cells)
 lanes-8     vsa_top     synthesis                                                              7,404 (52,343 cells)
+eco-1       vsa_top     ECO, hold repair  -249.8     -37,168     open                          not kept
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:
@@ -51,6 +52,7 @@ Records:
 * *Top route-3 and route-4*
 * *Tile views against flat timing (views-1)*
 * *The design at eight lanes (lanes-8)*
+* *ECO stage on the routed top (eco-1)*
 
 The layout pictures (drawn by ``scripts/layout_image.py``) of the placed
 levels are ``vsa_tile_place.png`` (route-2) and ``vsa_top_place.png``

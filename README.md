@@ -145,9 +145,11 @@ The main ones:
   because one Liberty arc carries only the late clock-to-output delay, and
   setup on a few outputs up to 17 ps better (`make check-flat`). The
   released views must be rebuilt (`make tile-views`).
-- The ECO stage only extracts and reports: repair on a routed database
-  stops in this OpenROAD build (RSZ-0074, and a crash in the global
-  router's callbacks at the first resize).
+- The ECO stage repairs on the routed database (it clears the detailed
+  router's access points before the session's global route), but its first
+  run on route-4 has only been seen through setup repair (-257.3 to
+  -249.8 ps with global-route estimates on the changed nets); its routed
+  and extracted result is open.
 - The top's own logic is 48,106 cells by the size check's count, over the
   48,000 that the locked limit allows and about three times the
   requirements' estimate. The locked limits plan 56,000 cells for the tile
