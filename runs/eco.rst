@@ -130,14 +130,15 @@ Not done
 --------
 
 * Setup repair ended 19 minutes after the start (the extraction before it
-  took about 3). Hold repair was still running 42 minutes in, with no
-  progress row yet. With wire-load estimates on the changed nets (the
-  fourth attempt) it had placed 773 buffers in a few minutes, so the time
-  goes into routing each new net incrementally. Legalisation, the wire
-  destroy, incremental global routing, the detailed route and the
-  extraction after it were not reached in this pass, so the hold, slew and
-  marker figures after the ECO, and whether the detailed router meets
-  DRT-1231 here, are open.
+  took about 3). Hold repair was still running 48 minutes in, with no
+  progress row, and the run was stopped there. With wire-load estimates on
+  the changed nets (the fourth attempt) it had placed 773 buffers in a few
+  minutes, so the time most likely goes into routing each new net
+  incrementally (not profiled). Legalisation, the wire destroy, incremental
+  global routing, the detailed route and the extraction after it were not
+  reached in this pass. The hold, slew and marker figures after the ECO
+  are therefore open, and so is whether the detailed router meets DRT-1231
+  here.
 * Setup repair covers 30% of the violating endpoints and hold repair 1% of
   the instances in buffers. Both limits keep a round short and are for the
   first run; a full round has not been tried.
