@@ -84,8 +84,8 @@ foreach column $band_order {
 # carry wiring only. In route-4 the band had no strips, and the top's logic
 # sat at 79% in the pin regions with the west column and the edge strips
 # nearly empty. The west column takes the APB, reset and scan logic beside
-# the west pins, the edge strips the port registers beside the memory and
-# result pins. The die stays within the 152,000 um2 of the requirements.
+# the west pins. The edge strips along the tile rows carry the pins' wiring
+# only. The die stays within the 152,000 um2 of the requirements.
 set margin 2.16
 set edge_strip 4.32
 set band_gap 4.32
@@ -295,6 +295,18 @@ foreach row {north south} {
   }
   foreach west [lrange $boxes 0 end-1] east [lrange $boxes 1 end] {
     cut_rows_box [$west xMax] [$west yMin] [$east xMin] [$west yMax]
+  }
+
+  # The edge strip beyond the row holds no cells either. In route-5 the
+  # return port registers and the input buffers stood there, their wiring to
+  # the band overflowed the strip and M7 over the tiles, and a trial that
+  # blocked the strips (place-7) had no M7 overflow over the tile rows.
+  if {$row eq "north"} {
+    set edge [[lindex $boxes 0] yMax]
+    cut_rows_box $row_low $edge $row_high [[$block getCoreArea] yMax]
+  } else {
+    set edge [[lindex $boxes 0] yMin]
+    cut_rows_box $row_low [[$block getCoreArea] yMin] $row_high $edge
   }
 }
 
