@@ -68,6 +68,7 @@ vsa_tile_PLACE_SCRIPT := flow/place_detail.tcl
 vsa_tile_CTS_SCRIPT := flow/cts.tcl
 vsa_tile_GRT_SCRIPT := flow/global_route.tcl
 vsa_tile_ROUTE_SCRIPT := flow/detail_route.tcl
+vsa_tile_ECO_SCRIPT := flow/eco.tcl
 
 vsa_top_MACRO_LEFS := $(SRAM_LEFS) $(TILE_VIEWS)/vsa_tile.lef
 vsa_top_LIB_SS := $(STD_LIB_SS) $(SRAM_LIBS) $(TILE_VIEWS)/vsa_tile_ss.lib
@@ -84,6 +85,7 @@ vsa_top_PLACE_SCRIPT := flow/place_detail_top.tcl flow/scan_enable_tree.tcl
 vsa_top_CTS_SCRIPT := flow/cts_top.tcl
 vsa_top_GRT_SCRIPT := flow/global_route_top.tcl
 vsa_top_ROUTE_SCRIPT := flow/detail_route_top.tcl
+vsa_top_ECO_SCRIPT := flow/eco_top.tcl
 
 FLOW_COMMON := flow/setup.tcl flow/rc.tcl
 STD_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -203,11 +205,11 @@ $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.key | $(BUILD)/$(1)/5_1_grt
 	@grep -E "Total number of violations|DRC" $(BUILD)/$(1)/5_2_route.log | tail -2
 
 $(BUILD)/$(1)/6_1_eco.key: $(BUILD)/$(1)/5_2_route.key FORCE
-	$$(call key_recipe,,$$(FLOW_COMMON) flow/eco.tcl flow/extract.tcl constraints/$(1).sdc,$$<)
+	$$(call key_recipe,,$$(FLOW_COMMON) $$($(1)_ECO_SCRIPT) flow/extract.tcl constraints/$(1).sdc,$$<)
 
 $(BUILD)/$(1)/6_1_eco.odb: $(BUILD)/$(1)/6_1_eco.key | $(BUILD)/$(1)/5_2_route.odb
 	@echo "$(1): $$(@F)"
-	@$$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/eco.tcl > $(BUILD)/$(1)/6_1_eco.log 2>&1 \
+	@$$($(1)_ENV) $$(OPENROAD) -no_init -exit $$($(1)_ECO_SCRIPT) > $(BUILD)/$(1)/6_1_eco.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/6_1_eco.log; exit 1; }
 	@grep "^eco:" $(BUILD)/$(1)/6_1_eco.log
 

@@ -3,28 +3,6 @@ read_db $level_dir/5_2_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source flow/rc.tcl
-set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
-set top_layer $::env(TOP_LAYER)
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set block [ord::get_db_block]
-
-# ROUTER STATE
-# The resizer reroutes every net that it changes, so the session needs global
-# routes that reach every pin. The detailed router left an access point on
-# each pin, and routes rebuilt from the stored guides with those points in
-# place miss pins (EST-0026, then RSZ-0074 at the first repair). The points
-# are cleared here, and the detailed router finds them again.
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-}
-remove_fillers
-set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-$top_layer 0.1
-global_route -congestion_iterations 5 -allow_congestion
-estimate_parasitics -global_routing
 
 # EXTRACTED TIMING
 # Extraction drops the router's patches from the database, so it runs in a
@@ -39,99 +17,17 @@ proc extract {database spef} {
 }
 extract $level_dir/5_2_route.odb $level_dir/5_2_route.spef
 
-proc report_misses {stage} {
-  report_check_types -max_slew -max_capacitance -violators > $::level_dir/6_1_eco.$stage.electrical.rpt
-  set slew [sta::max_slew_violation_count]
-  set cap [sta::max_capacitance_violation_count]
-  puts [format "eco: %s setup %.1f ps (%d endpoints), hold %.1f ps (%d endpoints), slew %d pins, capacitance %d pins" \
-    $stage [sta::worst_slack -max] [sta::endpoint_violation_count max] \
-    [sta::worst_slack -min] [sta::endpoint_violation_count min] $slew $cap]
-}
-report_misses before
-
-# NETLIST SNAPSHOT
-# Each net is keyed by its pins, with the master, location and orientation
-# of every pin's cell, so that a net whose pins were changed, resized or moved
-# differs from its snapshot.
-proc snapshot {block} {
-  set nets [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]
-    }
-    dict set nets [$net getName] [lsort $pins]
-  }
-  return $nets
-}
-
-set nets_before [snapshot $block]
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts "eco: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
 
 # REPAIR
-# Unchanged nets keep their extracted parasitics, and the resizer routes the
-# nets that it changes itself. Routes taken from guides are not in the
-# router's own net structures, so removing a buffer, which merges two nets,
-# stops with GRT-0013: setup repair keeps every buffer. Hold repair stops at
-# its buffer budget with RSZ-0060, and the buffers that it placed until then
-# stay.
-repair_design
-repair_timing -setup -skip_buffer_removal -repair_tns 30 -max_passes 10
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 1} message]} {
-  puts "eco: hold repair stopped: $message"
-}
-report_misses repaired
-
-# LEGALIZATION
-# Cells that the repair left alone are locked, so that only new and resized
-# cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-global_route -start_incremental
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# REROUTING
-set rerouted 0
-dict for {name pins} [snapshot $block] {
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
-    continue
-  }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-puts "eco: $rerouted nets to reroute"
-global_route -end_incremental -congestion_report_file $level_dir/6_1_eco.congestion.rpt
-detailed_route -output_drc $level_dir/6_1_eco.drc.rpt -droute_end_iter 0 -verbose 1
-check_antennas -report_file $level_dir/6_1_eco.antenna.rpt
-
-# FILLER CELLS
-filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
-global_connect
-check_placement
+# Repair on the routed database stops in this OpenROAD build: with
+# incremental global routing on RSZ-0074 (kept routes miss a pin), and
+# without it on a crash in grt::GlobalRouter::addDirtyNet at the first resize.
+# Until that is solved this stage only extracts and reports, and the misses
+# stay listed.
 
 # CHECKPOINT
 write_db $level_dir/6_1_eco.odb
-extract $level_dir/6_1_eco.odb $level_dir/6_1_eco.spef
-report_misses after
+file copy -force $level_dir/5_2_route.spef $level_dir/6_1_eco.spef
