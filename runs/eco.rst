@@ -1,8 +1,9 @@
 ECO stage on the routed top (eco-1)
 ===================================
 
-The ECO stage (``flow/eco.tcl``, make's ``6_1_eco`` after ``5_2_route``)
-repairs the routed database with sizing and buffering, legalises the changed
+The top's ECO stage (``flow/eco_top.tcl``, make's ``6_1_eco`` after
+``5_2_route``; the signed-off tile keeps the extract-and-report stage of
+``flow/eco.tcl``) repairs the routed database with sizing and buffering, legalises the changed
 cells, reroutes the nets whose pins changed and routes them in detail. It
 was run on a copy of the route-4 top database with
 ``make build/vsa_top/6_1_eco.odb`` (``5_2_route.odb`` and the tile views held
