@@ -356,6 +356,22 @@ if {$level eq "vsa_top"} {
       set band_top [expr {max($band_top, [[$sram getBBox] yMax])}]
     }
 
+    set rows_low [[[dict get $tiles 0] getBBox] yMin]
+    set rows_high [[[dict get $tiles 7] getBBox] yMax]
+    foreach index {1 2 3} {
+      set rows_low [expr {min($rows_low, [[[dict get $tiles $index] getBBox] yMin])}]
+    }
+    foreach index {4 5 6} {
+      set rows_high [expr {max($rows_high, [[[dict get $tiles $index] getBBox] yMax])}]
+    }
+    set band_boxes [lmap sram $srams {$sram getBBox}]
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] >= $rows_high && [$row_box yMax] <= $rows_low} {
+        lappend band_boxes $row_box
+      }
+    }
+
     set wrong_orient {}
     set wrong_row {}
     set wide_channels {}
@@ -367,10 +383,21 @@ if {$level eq "vsa_top"} {
       if {[$tile getOrient] ne $wanted} {
         lappend wrong_orient "u_tile_$index in [$tile getOrient]"
       }
-      if {$north} {
-        set gap [microns [expr {[$box yMin] - $band_top}]]
-      } else {
-        set gap [microns [expr {$band_bottom - [$box yMax]}]]
+      # The band is its SRAMs and the rows between the tile rows, and a tile's
+      # channel runs to the nearest of them across the tile's width.
+      set gap ""
+      foreach band_box $band_boxes {
+        if {[$band_box xMax] <= [$box xMin] || [$band_box xMin] >= [$box xMax]} {
+          continue
+        }
+        if {$north} {
+          set distance [microns [expr {[$box yMin] - [$band_box yMax]}]]
+        } else {
+          set distance [microns [expr {[$band_box yMin] - [$box yMax]}]]
+        }
+        if {$gap eq "" || $distance < $gap} {
+          set gap $distance
+        }
       }
       if {$gap < 0} {
         lappend wrong_row [format "u_tile_%d overlaps the band by %.2f um" $index [expr {-$gap}]]
