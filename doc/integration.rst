@@ -1,14 +1,20 @@
 Integration notes
 =================
 
-``vsa_top`` is a hard macro of 541.728 x 261.360 um that the cluster places
+``vsa_top`` is a hard macro of 550.368 x 274.320 um that the cluster places
 once. It holds eight ``vsa_tile`` macros, the 15 SRAMs and all control, and
 routes signals and supply on M1 to M7. M8 and M9 belong to the cluster. The
 behaviour at the ports and the register map are specified in *Interface and
 behaviour*. These notes cover what the cluster must provide around the
 macro: pins, clocks, resets, supply, the memory port and test.
 
-Figures marked route-4 come from the routed top of run route-4 and its
+The floorplan was re-planned after route-4 (*Plan*, sections Floorplan,
+Channels, Outline and Tracks). The outline, pins, supply pins, feed points,
+keep-out and scan chains below describe the current flow and were read from
+the global placement of run route-5b. No routed database of the new
+floorplan exists yet, so clock insertion, power, drop and cell counts after
+routing are still those of route-4, whose die was 541.728 x 261.360 um with
+the previous band. They are marked route-4 and come from its routed top and
 sign-off run (``signoff run signoff/vsa_top.toml``, and
 ``signoff/vsa_tile.toml`` for the tile). That run is not signed off, and the
 open items at the end apply to every figure taken from it. SRAM power and
@@ -55,35 +61,39 @@ Pins
 ----
 
 Pin positions come from ``flow/pins_vsa_top.tcl`` and were read from the
-route-4 DEF. Positions are in um along the edge, from the southwest corner.
+route-5b global placement database with a short OpenROAD query. Positions
+are in um along the edge, from the southwest corner, at the pin centre.
 Signal pins on M7 are 0.032 x 0.069 um, pins on M4 are 0.084 x 0.024 um
-(``clk`` 0.240 x 0.024 um).
+(``clk`` 0.240 x 0.024 um). Pins stand at least five tracks apart, 0.32 um
+on M7 and 0.24 um on M4.
 
 =====  =====  =======================================  =====  =====================
 edge   layer  pins                                     count  position (um)
 =====  =====  =======================================  =====  =====================
-north  M7     ``res_data[255:0]``                      256    138.064 to 239.312
-north  M7     ``res_valid``, ``res_ready``,            3      259.536 to 259.792
+north  M7     ``res_data[255:0]``                      256    136.016 to 253.136
+north  M7     ``res_valid``, ``res_ready``,            3      319.696 to 321.936
               ``res_last``
-south  M7     ``rret_data[255:0]`` (bank 0)            256    119.888 to 152.528
-south  M7     ``rret_data[511:256]`` (bank 1)          256    366.416 to 417.744
-south  M7     ``rret_data[767:512]`` (bank 2)          256    454.096 to 499.280
-south  M7     ``rret_data[1023:768]`` (bank 3)         256    36.432 to 96.208
-south  M7     ``rret_valid``, ``rret_ready``,          36     270.672 to 275.152
+south  M7     ``rret_data[255:0]`` (bank 0)            256    99.856 to 181.456
+south  M7     ``rret_data[511:256]`` (bank 1)          256    372.496 to 454.096
+south  M7     ``rret_data[767:512]`` (bank 2)          256    461.456 to 543.056
+south  M7     ``rret_data[1023:768]`` (bank 3)         256    10.896 to 97.296
+south  M7     ``rret_valid``, ``rret_ready``,          36     265.296 to 293.776
               ``greq_valid``, ``greq_ready``,
               ``greq_addr[31:0]``
-west   M4     ``clk``                                  1      130.572
-west   M4     APB (``apb_*``), ``pclk``, ``presetn``,  84     88.572 to 97.884
+west   M4     ``clk``                                  1      137.052
+west   M4     APB (``apb_*``), ``pclk``, ``presetn``,  84     155.052 to 178.812
               ``rst_n``
-west   M4     ``scan_in[15:0]``, ``scan_out[15:0]``,   33     96.540 to 172.476
+west   M4     ``scan_in[15:0]``, ``scan_out[15:0]``,   33     95.052 to 178.092
               ``scan_en``
 east   \-     none                                     0
 =====  =====  =======================================  =====  =====================
 
 The return bits of bank b enter below that bank's K and V buffers, so the
 four groups are not in bit order along the edge. The request and return
-handshakes enter at the foot of the gap between the two south-row tiles
-nearest the middle of the band. The result pins stay west of the keep-out.
+handshakes enter within 10 um of the gap between the two south-row tiles
+nearest the middle of the band (275.2 to 283.8 um). The west pins lie beside
+the band (95.0 to 179.0 um), with ``clk`` at its middle. The result pins stay
+west of the keep-out.
 
 Clocks
 ------
@@ -92,7 +102,8 @@ Clocks
 budgets count from the mean clock arrival at the top's registers, so the
 cluster's tree must deliver ``clk`` and ``pclk`` to the macro's pins early by
 that insertion delay, to clock the macro's port registers together with its
-own flops. The route-4 insertion delays are:
+own flops. The insertion delays below are those of route-4, on the previous
+floorplan. The new floorplan has not been through the clock stage yet.
 
 ========  =========  =========  =========
 clock     SS         TT         FF
@@ -101,9 +112,9 @@ clock     SS         TT         FF
 ``pclk``  203.5 ps   155.4 ps   132.9 ps
 ========  =========  =========  =========
 
-These are sign-off's ``clock_arrival`` figures (the mean over the top's
-registers), and ``make top-views`` measured the same values. They exceed the
-hierarchy's 595 ps for ``clk`` at SS. With the 5% derates the register that
+These are the ``clock_arrival`` figures of route-4's sign-off (the mean over
+the top's registers), and ``make top-views`` measured the same values. They
+exceed the hierarchy's 595 ps for ``clk`` at SS. With the 5% derates the register that
 the budgets refer to is reached 613.6 ps early and 706.3 ps late at SS for
 ``clk``, and 190.0 and 220.7 ps for ``pclk``. With its tree balanced to these
 figures, the cluster gets the outside share of each budget and the engine
@@ -148,8 +159,8 @@ Memory port
 -----------
 
 The engine's throughput of one key a cycle (a block of 64 queries with a full
-list in 16,907 cycles in the bench, against 17,200) assumes the memory side
-below. Each figure is stated only here.
+list in 16,909 cycles in the bench of synth-2, against 17,200) assumes the
+memory side below.
 
 ===============================  =================================================
 figure                           value
@@ -160,11 +171,13 @@ requests outstanding             at most ``LEAD`` (128 after reset, 1 to 255)
 return buffering needed          ``LEAD`` rows
 round trip for full throughput   at most ``LEAD`` cycles, from a request to the
                                  transfer of its return at the port
+``rret_ready`` after a transfer  reacts one cycle late, because the return is
+                                 registered at the port (synth-2). It is low for
+                                 two cycles after the last row of a segment and
+                                 four after a query row, and for one cycle when
+                                 it was high ahead of such a row and no row was
+                                 transferred
 ===============================  =================================================
-
-If the return port gets an input register at the top, the engine's side of
-the loop grows by one cycle and the round trip in the table drops to
-``LEAD`` - 1. Every other figure follows from that row.
 
 * A longer round trip is allowed and only slows the engine. ``LEAD`` is set
   over APB and can be raised to 255.
@@ -172,6 +185,9 @@ the loop grows by one cycle and the round trip in the table drops to
   block's last query starts, up to ``LEAD`` ahead of the slots they land in.
   The bench's sustained run uses a round trip of 120 cycles with
   ``LEAD`` = 128.
+* The gather counts a request as returned one cycle after its return is
+  transferred. A round trip of exactly ``LEAD`` cycles is not among the
+  bench's runs.
 * ``rret_ready`` may be low for a bounded time while a landing slot is still
   being read, but it never waits on ``res_ready``. The result stream can be
   stalled for any time without blocking returns, so the memory may share a
@@ -197,27 +213,42 @@ chains         clock     route                                       flops
 =============  ========  ==========================================  =====
 0 to 7         ``clk``   chain k of tiles 0 to 7, along the score      4,248
                          chain (8 x 531)
-8 to 14        ``clk``   the top's ``clk`` flops                     2,050
+8, 11          ``clk``   the top's ``clk`` flops                     2,048
+9, 10, 12-14   ``clk``   the top's ``clk`` flops                     2,049
 15             ``pclk``  the top's ``pclk`` flops                      168
 =============  ========  ==========================================  =====
 
-Flop counts are per chain, traced in the route-4 netlist. The longest chain
-sets 4,248 shift cycles. ``make check-scan-top`` shifts a pattern through
-every chain of the routed netlist.
+Flop counts are per chain, traced from each ``scan_in`` pin to its
+``scan_out`` pin in the route-5b global placement, where the chains are
+stitched. The top holds 14,509 scan flops of its own (synth-2), nine fewer
+than route-4. The tile chains are those of the released tile. The longest
+chain sets 4,248 shift cycles. ``make check-scan-top`` shifts a pattern
+through every chain of the routed netlist and was last run on route-4.
 
 Power
 -----
 
 The supply pins are the top's M7 straps, ``VDD`` and ``VSS`` in pairs,
-0.544 um wide and 10.8 um apart, running the full height of the macro (51
-``VDD`` and 53 ``VSS`` shapes in the LEF). We assume that the cluster's M8
-straps cross them every 40 um, the first 20 um above the macro's south edge,
-and feed the macro only at those crossings (300 ``VDD`` and 303 ``VSS``
-points, generated by ``scripts/power_sources.tcl``). All drop figures rest on
-that pitch.
+0.544 um wide and 0.128 um apart, every 10.8 um and running from 2.151 to
+272.169 um, the full height of the core (``flow/pdn_vsa_top.tcl``). On the
+route-5b floorplan that gives 51 full-height straps of each net, the first
+pair at x 4.160 (``VSS``) and 4.832 um (``VDD``), and two short ones of each
+net over the tile rows at x 279.184 (``VDD``) and 279.888 um (``VSS``). Inside
+the macro the grid adds M5 and M6 straps every 5.4 um over the logic and M5
+straps every 2.16 um over the SRAMs.
+
+We assume that the cluster's M8 straps cross the M7 straps every 40 um, the
+first 20 um above the macro's south edge, and feed the macro only at those
+crossings: 361 ``VDD`` and 361 ``VSS`` points, seven on each full-height
+strap and two on each short one, listed in sign-off's ``[power]`` table and
+generated by ``scripts/power_sources.tcl`` from the route-5b grid. All drop
+figures rest on that pitch. Three straps of each net cross the keep-out and
+are fed at y = 260 um.
 
 The static IR-drop limit of 2% per rail is shared as 1.5% for the top,
-measured to the tile pins, and 0.5% inside the tiles:
+measured to the tile pins, and 0.5% inside the tiles. The figures below are
+from route-4 on the previous floorplan, with M5 straps every 5.4 um over the
+SRAMs and 300 ``VDD`` and 303 ``VSS`` feed points:
 
 =======  ========  ==========  ============  ===========
 rail     limit     top         tile          sum
@@ -226,13 +257,16 @@ VDD      2%        2.33%       0.29%         2.63%
 VSS      2%        2.32%       0.26%         2.58%
 =======  ========  ==========  ============  ===========
 
-The top's worst point is the row-statistics SRAM ``u_rowstat_1`` (330.4,
-151.7 um). Note that the route-4 analysis of the top loads no current into
-the eight tiles, so the top's figure leaves out their 89.8 mW, which flows
-through the top's M7 straps into the tiles' M6 pins.
+The top's worst point in route-4 is the row-statistics SRAM ``u_rowstat_1``
+(330.4, 151.7 um). The route-4 analysis of the top loaded no current into
+the eight tiles, so its figure leaves out their 89.8 mW, which flows through
+the top's M7 straps into the tiles' M6 pins. The top's analysis now gives
+each tile instance the 11.23 mW of the tile's own sign-off run
+(``macro_mw`` in ``[power]``), but has not been run on the new floorplan.
 
 Power of the sustained workload (bench ``+test=workload``, 133.2 us), at TT
-and 0.7 V, from the route-4 sign-off runs of both levels:
+and 0.7 V, from the route-4 sign-off runs of both levels (previous
+floorplan):
 
 ==============================  =========  ===================
 part                            power      current per supply
@@ -249,8 +283,8 @@ eight tiles                     89.8 mW    128.3 mA
 The same current enters at ``VDD`` and leaves at ``VSS``. For the drop
 analysis the requirements give each 256x256 SRAM 6 mW and every other SRAM
 2 mW, 74.0 mW in all. With that figure in place of the Liberty's, the engine
-draws 201.3 mW, or 288 mA per supply, about 1 mA per feed point, and this is
-the figure for sizing the cluster's grid. The top's own sign-off figure of
+draws 201.3 mW, or 288 mA per supply, about 0.8 mA per feed point, and this
+is the figure for sizing the cluster's grid. The top's own sign-off figure of
 165.4 mW counts both the SRAMs' Liberty power and that allowance, and none
 of the tiles. Leakage at TT is 2.2 mW at the top, SRAMs included, and
 0.07 mW per tile.
@@ -258,18 +292,20 @@ of the tiles. Leakage at TT is 2.2 mW at the top, SRAMs included, and
 Keep-out
 --------
 
-The 30 x 30 um at the northeast corner (x 511.728 to 541.728 um, y 231.360
-to 261.360 um) is left to the cluster's droop monitor. It holds no cell and
-no wire or via below M6, with a placement blockage and routing blockages on
-M1 to M5 (``make check-keepout`` passed on route-4). The LEF leaves it open
-on M1 to M5 and on the device layers. M6 and M7 are still obstructed there,
-and three ``VDD`` and three ``VSS`` straps cross it on M7.
+The 30 x 30 um at the northeast corner (x 520.368 to 550.368 um, y 244.320
+to 274.320 um in route-5b) is left to the cluster's droop monitor. It holds
+no cell and no wire or via below M6, with a placement blockage and routing
+blockages on M1 to M5. The route-5b global placement has no cell there.
+``make check-keepout`` last passed on the routed route-4 top. The LEF leaves
+it open on M1 to M5 and on the device layers. M6 and M7 are still obstructed
+there, and three ``VDD`` and three ``VSS`` straps cross it on M7.
 
 Size
 ----
 
 The requirements estimate about 240,000 placed cells for the engine (28,000
-a tile and 16,000 for the top's own logic). Route-4 sign-off counts:
+a tile and 16,000 for the top's own logic). The sign-off counts of route-4,
+after routing on the previous floorplan, are:
 
 ==================  ===========  =============  ===========
 level               logic cells  placed cells   estimate
@@ -286,14 +322,16 @@ three times its estimate, and the plan gives the reasons.
 Open items
 ----------
 
-Every miss stands in ``signoff/pending`` with its figure. Those that
-concern the cluster, from route-4:
+Every sign-off miss stands in ``signoff/pending`` with its figure. The items
+that concern the cluster are below, all from route-4 on the previous
+floorplan.
 
 ====================================  ===============================================
-item                                  figure
+item                                  figure (limit)
 ====================================  ===============================================
-top routing                           144,270 router markers after two iterations,
-                                      85,227 in sign-off's routing check
+top routing                           144,270 router markers after two iterations
+                                      (global-route overflow 142,610), 85,227 in
+                                      sign-off's routing check
 top DRC and LVS                       9,860 DRC markers, 519 shorts between nets
 top setup, SS                         -258.4 ps (``func``); ``shift`` -4.4 ns from a
                                       defect of the shift mode's SDC
@@ -301,9 +339,16 @@ top hold, FF                          -234.1 ps, not yet repaired at the top
 clock through the hierarchy, SS       986.0 ps insertion, 455.2 ps skew (595 and 100)
 port registers from their mean, SS    231 ps (47)
 clock slew, TT                        291 ps (60)
+slew, SS                              2.52 ns at the scan enable of the gather's
+                                      clock-gate copies (0.32 ns)
 static IR drop, top                   2.33% VDD, 2.32% VSS (1.5%), tiles unloaded
-tile views against flat timing        4,187 of 4,475 tile pins over 10 ps at SS
+static IR drop through the hierarchy  2.63% VDD, 2.58% VSS (2%)
+tile views against flat timing, SS    setup over 10 ps on 5 of 4,459 tile pins,
+                                      hold on 1,005 (10 ps)
 band SRAM pin channels                19.0 to 21.2 um (10 um)
 ``pclk`` scan chain                   ends on a reset synchronizer's first stage
+                                      (in the route-5b placement it ends on
+                                      ``u_apb.reg_ns[3]_reg``)
 top's own cells                       48,106 (locked limit 48,000)
+signed-off run                        none
 ====================================  ===============================================
