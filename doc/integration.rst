@@ -61,7 +61,8 @@ Pins
 ----
 
 Pin positions come from ``flow/pins_vsa_top.tcl`` and were read from the
-route-5b global placement database with a short OpenROAD query. Positions
+route-5b global placement database (``3_1_place_global.odb``) with a short
+OpenROAD query. Positions
 are in um along the edge, from the southwest corner, at the pin centre.
 Signal pins on M7 are 0.032 x 0.069 um, pins on M4 are 0.084 x 0.024 um
 (``clk`` 0.240 x 0.024 um). Pins stand at least five tracks apart, 0.32 um
@@ -70,20 +71,20 @@ on M7 and 0.24 um on M4.
 =====  =====  =======================================  =====  =====================
 edge   layer  pins                                     count  position (um)
 =====  =====  =======================================  =====  =====================
-north  M7     ``res_data[255:0]``                      256    136.016 to 253.136
-north  M7     ``res_valid``, ``res_ready``,            3      319.696 to 321.936
+north  M7     ``res_data[255:0]``                      256    136.656 to 247.696
+north  M7     ``res_valid``, ``res_ready``,            3      320.016 to 320.656
               ``res_last``
 south  M7     ``rret_data[255:0]`` (bank 0)            256    99.856 to 181.456
 south  M7     ``rret_data[511:256]`` (bank 1)          256    372.496 to 454.096
 south  M7     ``rret_data[767:512]`` (bank 2)          256    461.456 to 543.056
-south  M7     ``rret_data[1023:768]`` (bank 3)         256    10.896 to 97.296
+south  M7     ``rret_data[1023:768]`` (bank 3)         256    15.696 to 97.296
 south  M7     ``rret_valid``, ``rret_ready``,          36     265.296 to 293.776
               ``greq_valid``, ``greq_ready``,
               ``greq_addr[31:0]``
 west   M4     ``clk``                                  1      137.052
-west   M4     APB (``apb_*``), ``pclk``, ``presetn``,  84     155.052 to 178.812
+west   M4     APB (``apb_*``), ``pclk``, ``presetn``,  84     155.292 to 178.572
               ``rst_n``
-west   M4     ``scan_in[15:0]``, ``scan_out[15:0]``,   33     95.052 to 178.092
+west   M4     ``scan_in[15:0]``, ``scan_out[15:0]``,   33     95.052 to 178.812
               ``scan_en``
 east   \-     none                                     0
 =====  =====  =======================================  =====  =====================
@@ -345,10 +346,8 @@ static IR drop, top                   2.33% VDD, 2.32% VSS (1.5%), tiles unloade
 static IR drop through the hierarchy  2.63% VDD, 2.58% VSS (2%)
 tile views against flat timing, SS    setup over 10 ps on 5 of 4,459 tile pins,
                                       hold on 1,005 (10 ps)
-band SRAM pin channels                19.0 to 21.2 um (10 um)
-``pclk`` scan chain                   ends on a reset synchronizer's first stage
-                                      (in the route-5b placement it ends on
-                                      ``u_apb.reg_ns[3]_reg``)
-top's own cells                       48,106 (locked limit 48,000)
+``pclk`` scan chain                   route-4: ends on a reset synchronizer's
+                                      first stage (in the route-5b placement it
+                                      ends on ``u_apb.p_core_rst_n_reg``)
 signed-off run                        none
 ====================================  ===============================================
