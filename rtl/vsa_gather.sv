@@ -170,27 +170,28 @@ module vsa_gather (
   assign push_addr = {row_base + {13'd0, row_index}, 7'd0};
 
   // REQUEST PORT
-  // The port register is backed by one skid entry, so the push side sees a
-  // registered ready and greq_ready only reaches the two address registers.
-  logic        issue;
+  // greq_ready arrives late from the south edge, so it steers only the port,
+  // skid and handshake registers, and the counts see a request one cycle
+  // after it was taken.
+  logic        taken;           // a request was taken in the previous cycle
   logic [31:0] skid_addr;
-
-  assign issue = greq_valid && greq_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_start) begin
       greq_valid <= 1'b0;
       skid_valid <= 1'b0;
+      taken <= 1'b0;
     end else begin
-      if (issue || !greq_valid) greq_valid <= skid_valid || request_push;
-      if (skid_valid && issue) skid_valid <= 1'b0;
-      else if (request_push && greq_valid && !issue) skid_valid <= 1'b1;
+      greq_valid <= (greq_valid && !greq_ready) || skid_valid || request_push;
+      skid_valid <= greq_valid && !greq_ready && (skid_valid || request_push);
+      taken <= greq_valid && greq_ready;
     end
   end
 
+  // A push finds the skid empty, so its address can always be kept there.
   always_ff @(posedge clk) begin
-    if (issue || !greq_valid) greq_addr <= skid_valid ? skid_addr : push_addr;
-    if (request_push && greq_valid && !issue) skid_addr <= push_addr;
+    if (greq_ready || !greq_valid) greq_addr <= skid_valid ? skid_addr : push_addr;
+    if (request_push) skid_addr <= push_addr;
   end
 
   // RETURN PORT
@@ -256,7 +257,7 @@ module vsa_gather (
   );
 
   // COUNTS
-  logic [8:0] outstanding;      // issued and not yet returned
+  logic [8:0] outstanding;      // taken before the last cycle and not yet returned
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_start) begin
@@ -270,7 +271,7 @@ module vsa_gather (
       rows_loaded <= '0;
     end else begin
       in_flight <= in_flight + {8'd0, request_push} - {8'd0, accept};
-      outstanding <= outstanding + {8'd0, issue} - {8'd0, accept};
+      outstanding <= outstanding + {8'd0, taken} - {8'd0, accept};
       if (accept && return_key) keys_landed <= keys_landed + 14'd1;
       if (accept && return_query) rows_landed <= rows_landed + 13'd1;
       if (accept && return_probe && return_last) probe_landed <= 1'b1;
@@ -371,8 +372,9 @@ module vsa_gather (
     if (return_vrow) place_ok = v_land_ok;
   end
 
-  // A row that may be taken now counts as returned.
-  assign pending_next = {1'b0, outstanding} + {9'd0, issue} > {9'd0, accept} + {9'd0, rret_ready};
+  // A request counts from the cycle after it was taken, and a row that may
+  // be taken now counts as returned.
+  assign pending_next = {1'b0, outstanding} + {9'd0, taken} > {9'd0, accept} + {9'd0, rret_ready};
   assign head_last = accept ? return_next_last : return_last;
   assign crossing = accept && return_last;
   assign q_ok = !(q_writing_next && q_left_next >= 3'd2);
