@@ -10,6 +10,7 @@ IR_TILE_REPORT ?= $(BUILD)/signoff/vsa_tile/report.json
 IR_TOP_REPORT ?= $(BUILD)/signoff/vsa_top/report.json
 LATENCY_TEST ?= gaps
 LANDING_TESTS ?= gaps,short,lead_small,rst_core,res_stall
+REQUEST_TESTS ?= gaps,short,lead_small,rst_core,res_stall
 
 # The newest file is taken, not the latest stage, because a rerun of an early
 # stage leaves the later databases of the run before it in place.
@@ -32,11 +33,11 @@ clock_check = { test -n "$(1)" || { echo "FAIL  $(2) at $(3): no database with a
   SPEF=$(CHECKS_DIR)/clocks_$(2)_$(3).spef $(CHECK_OPENROAD) -db $(1) scripts/check_clocks.tcl
 
 .PHONY: check-own check-util check-channels check-keepout check-clocks check-slvt check-ir check-latency \
-        check-landing check-landing-fault check-own-faults check-util-fault check-channels-fault check-channels-band-fault check-keepout-fault check-clocks-fault \
+        check-landing check-landing-fault check-requests check-requests-fault check-own-faults check-util-fault check-channels-fault check-channels-band-fault check-keepout-fault check-clocks-fault \
         check-clocks-wire-fault \
         check-slvt-fault check-ir-fault check-latency-fault
 
-check-own: check-util check-channels check-keepout check-clocks check-slvt check-ir check-latency check-landing
+check-own: check-util check-channels check-keepout check-clocks check-slvt check-ir check-latency check-landing check-requests
 
 check-util:
 	@status=0; \
@@ -68,6 +69,9 @@ check-latency:
 
 check-landing:
 	$(PYTHON_EXE) scripts/check_landing.py --out $(CHECKS_DIR)/landing --tests $(LANDING_TESTS) --jobs $(CHECK_THREADS)
+
+check-requests:
+	$(PYTHON_EXE) scripts/check_requests.py --out $(CHECKS_DIR)/requests --tests $(REQUEST_TESTS) --jobs $(CHECK_THREADS)
 
 # EXPECTED FAILURES
 # Each bad input is made from a good one by a script, report or RTL patch in
@@ -183,3 +187,14 @@ check-release-sdc-fault:
 	! $(call release_sdc_run,tests/cases/checks/release_sdc_source_ss.sdc,$(CHECKS_DIR)/release_sdc_source.bad.log) \
 	  || { echo "fault release_sdc_source: the check passed"; exit 1; }; \
 	$(call fault_verdict,release_sdc_source,$(CHECKS_DIR)/release_sdc_source.good.log,$(CHECKS_DIR)/release_sdc_source.bad.log,SDC stands alone)
+
+# A skid entry cleared from the registered handshake stays valid one cycle
+# too long, so its request leaves the port twice.
+check-requests-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON_EXE) scripts/check_requests.py --out $(CHECKS_DIR)/requests --tests gaps --jobs $(CHECK_THREADS) \
+	  > $(CHECKS_DIR)/requests_skid_late_clear.good.log 2>&1; \
+	! $(PYTHON_EXE) scripts/check_requests.py --out $(CHECKS_DIR)/requests_skid_late_clear \
+	  --patch tests/cases/checks/requests_skid_late_clear.patch --tests gaps --jobs $(CHECK_THREADS) \
+	  > $(CHECKS_DIR)/requests_skid_late_clear.bad.log 2>&1 || { echo "fault requests_skid_late_clear: the check passed"; exit 1; }; \
+	$(call fault_verdict,requests_skid_late_clear,$(CHECKS_DIR)/requests_skid_late_clear.good.log,$(CHECKS_DIR)/requests_skid_late_clear.bad.log,requests)
