@@ -160,8 +160,8 @@ Memory port
 -----------
 
 The engine's throughput of one key a cycle (a block of 64 queries with a full
-list in 16,909 cycles in the bench of synth-2, against 17,200) assumes the
-memory side below.
+list in 16,909 cycles in the bench of synth-2 and synth-3, against 17,200)
+assumes the memory side below.
 
 ===============================  =================================================
 figure                           value

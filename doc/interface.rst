@@ -265,6 +265,9 @@ a row. It is low in the two cycles after the last row of a segment (the probe
 rows, the key rows of both passes, and each block's query, key and value rows)
 and in the four cycles after a query row. When it was high while such a row
 was the next to return and no row was transferred, it is low for one cycle.
+A request counts as outstanding for ``rret_ready`` from the cycle after it is
+taken, so after a request that finds none outstanding ``rret_ready`` rises two
+cycles after the transfer at the earliest.
 
 The throughput of one key a cycle holds when the memory returns one row a
 cycle with a round trip of at most ``LEAD`` cycles.

@@ -36,6 +36,7 @@ route-3c    vsa_top     detailed route    -274.7     -35,778     open       123,
 route-3     vsa_top     GDS, sign-off     -560.0     -142,700    -257.0     137,825   145,773  10,056 (78.6%)
 route-4     vsa_top     GDS, sign-off     -258.4     -79,300     -234.1     142,610   144,270  10,066 (78.7%)
 synth-2     vsa_top     synthesis                                                              7,188 (51,077 cells)
+synth-3     vsa_top     synthesis                                                              7,194 (51,148 cells)
 views-1     vsa_tile    views, flat                                                            route-4 database
 lanes-8     vsa_tile    synthesis                                                              2,736 (20,797 cells)
 lanes-8     vsa_top     synthesis                                                              7,404 (52,343 cells)

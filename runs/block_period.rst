@@ -89,3 +89,57 @@ known. ``make check-landing`` holds every returned row to a single write
 with the data the port took (five bench runs), and fails on the patch
 ``tests/cases/checks/landing_query_overwrite.patch``, which leaves
 ``rret_ready`` high after a query row.
+
+Request port registered
+-----------------------
+
+After the clock stage of route-5 the ten worst setup paths of the top
+(-159.3 ps at SS) started at ``greq_ready`` (420 ps of input delay, south
+edge) and ended at ``u_gather.skid_addr[*]`` and ``u_gather.outstanding[*]``.
+The request handshake fed the skid entry's write enable and the 9-bit count
+of outstanding requests, and through that count the next ``rret_ready``.
+
+``greq_ready`` now reaches only the port registers (``greq_valid`` and the
+``greq_addr`` load), the skid's valid bit and a registered handshake
+(``taken``), each through a gate or two. The skid address is written on every
+push, because a push always finds the skid empty. The outstanding count, which
+only decides whether ``rret_ready`` may rise, takes a request one cycle after
+it left the port. The request window (``LEAD``) already counted pushed
+requests, including the two that the port and the skid can hold, so it needs
+no extra margin for that cycle. At the request pins nothing changes, and
+``rret_ready`` can rise one cycle later after a request that found none
+outstanding, which only a memory that offers the row in the cycle after the
+request can see. The bench's memory offers a row at least four cycles after its
+request.
+
+We measured the figures again with ``signoff run --only lock,design,bench``
+(16 of 16 items passed) and ``make check-latency``, and synthesized the top
+with ``make top-synth`` (run synth-3). The parent RTL, synthesized again with
+the same script, gave synth-2's 51,077 cells exactly.
+
+==========================  =======  =======
+figure                      synth-2  synth-3
+==========================  =======  =======
+``bench_block_cycles``      16,909   16,909
+``bench_probe_cycles``      51,504   51,504
+K read to score buffer      17       17
+cells (Yosys ``stat``)      51,077   51,148
+without buffers and ties    48,205   48,270
+flops                       14,509   14,510
+==========================  =======  =======
+
+The new flop is ``taken``. The changed paths have not been placed or routed,
+so the slack from ``greq_ready`` is not known yet. ``make check-requests``
+binds a monitor into ``vsa_gather`` that compares every request taken at the
+port with the walk's pushes in order, so a lost, duplicated or reordered
+request fails. It also holds the port to the valid/ready rules, at most
+``LEAD`` requests outstanding at the pins, and the skid entry to the cycle
+after a refused request. It passed on five bench runs (gaps, short,
+lead_small, rst_core, res_stall) and fails on
+``tests/cases/checks/requests_skid_late_clear.patch``, where the skid entry is
+cleared from the registered handshake and its request leaves the port twice.
+
+``signoff run --only mutants`` on the top (synth-3 netlist, two cores,
+1,023 s) caught 30 of 30 mutants of the whole draw and 19 of 20 of the
+control draw. The survivor is ``u_sequencer.probe_go`` inverted, which
+``make check-probe-go`` proves equivalent, as before.

@@ -45,15 +45,15 @@ Figures are from run route-1 unless another run is named (see `runs/`).
 | top static IR drop | 1.5% | 2.33% (VDD), 2.32% (VSS) | `signoff run`, vsa_top, route-4 |
 | tile views against flat timing | 10 ps | setup over on 5 of 4,459 tile pins at SS (worst 12.7 ps), hold on 1,005 (worst 19.7 ps, outputs) | `make check-flat`, views-1 on route-4 |
 | SLVT share | 35% at most | 2.8% (tile), 6.9% (top, routed) | `make check-slvt`, route-4 |
-| block period, full 256-key lists | 17,200 cycles | 16,909 cycles | bench `+test=workload`, synth-2 |
+| block period, full 256-key lists | 17,200 cycles | 16,909 cycles | bench `+test=workload`, synth-3 |
 | block period at `LANES` = 8 | 33,600 cycles | 33,292 cycles (12 of 12 bench runs pass) | `make sim-lanes8`, run lanes-8b |
-| probe, selection and first merge, N = 384 | reported | 51,504 cycles | bench `+test=workload`, synth-2 |
-| K read to score buffer | 20 cycles | 17 cycles | `make check-latency`, synth-2 |
+| probe, selection and first merge, N = 384 | reported | 51,504 cycles | bench `+test=workload`, synth-3 |
+| K read to score buffer | 20 cycles | 17 cycles | `make check-latency`, synth-3 |
 | coverage, lines / branches | 90% | 100% / 100% (both levels) | `signoff run --only coverage` |
 | mutants caught, all / control | 85% / 70% | tile 100% / 95%, top 30 of 30 / 19 of 20 (the control survivor is equivalent, `make check-probe-go`) | `signoff run --only mutants` |
 | tile cells (LANES = 16) | about 28,000 | 31,385 synthesized, 37,465 routed | runs synth-1, route-1 |
 | tile cells (LANES = 8) | about 28,000 | 20,797 synthesized (top with eight tiles 218,711) | run lanes-8 |
-| top cells of its own | about 16,000 | 51,077 synthesized, 48,205 without buffers and ties | run synth-2 |
+| top cells of its own | about 16,000 | 51,148 synthesized, 48,270 without buffers and ties | run synth-3 |
 | scan shift, every chain | pass | tile 8 chains of 531 flops; top 16 chains, 14,518 flops (both routed) | `make check-scan-tile`, `make check-scan-top`, route-4 |
 
 `LANES` is 16: the tile synthesizes to 31,385 cells at 16 lanes and 20,797 at
@@ -97,8 +97,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
     make check-release-sdc    # each released SDC of the top read alone in sta
     make signoff              # both levels to GDS, signoff run on each, then the project's checks
     make ci                   # the test command that CI runs
-    make check-own            # utilization, channels, keep-out, clocks, SLVT, IR split, K-read latency, landing
+    make check-own            # utilization, channels, keep-out, clocks, SLVT, IR split, K-read latency, landing, requests
     make check-landing        # every returned row written once and unchanged (bench with a bound monitor)
+    make check-requests       # every request leaves the port once, in order, at most LEAD outstanding (same way)
     make check-flat           # flat timing of the hierarchy against the tile's views
     make check-scan-tile      # scan shift through every chain (also check-scan-top)
     make check-reset-x        # four-state reset simulation of both levels
@@ -113,10 +114,12 @@ tile's flow through placement, the floorplan check (and that check failing on
 a shifted chain pin), the model's tests, the reset simulation with its fault
 and `make check-probe-go` with its fault. It ends with a line `N passed,
 N failed, N skipped`. The reset fault took 6 s, the probe_go proof 8 s and
-its fault 1 s. `make check-landing` and its fault stay out of CI because
-they build the bench with its landing monitor in Verilator, which took 179 s
-for the check (two threads) and 198 s for the fault (one thread, two
-builds), and we keep every CI step under about two minutes. The check runs in `make check-own` and `make signoff`, its fault in
+its fault 1 s. `make check-landing`, `make check-requests` and their faults
+stay out of CI because they build the bench with a bound monitor in
+Verilator, and we keep every CI step under about two minutes. The landing
+check took 179 s (two threads) and its fault 198 s (one thread, two builds),
+the request check 191 s and its fault 191 s (one thread each). The checks
+run in `make check-own` and `make signoff`, their faults in
 `make check-own-faults`.
 
 ## Open items
