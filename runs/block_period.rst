@@ -129,10 +129,18 @@ flops                       14,509   14,510
 ==========================  =======  =======
 
 The new flop is ``taken``. The changed paths have not been placed or routed,
-so the slack from ``greq_ready`` is not known yet. ``make check-requests``
-binds a monitor into ``vsa_gather`` that compares every request taken at the
-port with the walk's pushes in order, so a lost, duplicated or reordered
-request fails. It also holds the port to the valid/ready rules, at most
+so their routed slack is not known yet. We read both synthesized netlists into
+OpenSTA with the top's SDC in ``func`` mode (ideal clocks, no wires) and
+reported every path from ``greq_ready``. Before the change it reached 62
+flops, the worst at ``u_gather.outstanding[7]`` with 11.6 ps of slack. Now it
+reaches 28 (25 ``greq_addr`` bits, ``greq_valid``, ``skid_valid`` and
+``taken``), the worst through a NOR2, two buffers, an inverter and an OAI21::
+
+   greq_addr[10]_reg/D (DFFHQNx1_ASAP7_75t_L)  902.99  635.64  267.35 (MET)
+
+``make check-requests`` binds a monitor into ``vsa_gather`` that compares
+every request taken at the port with the walk's pushes in order, so a lost,
+duplicated or reordered request fails. It also holds the port to the valid/ready rules, at most
 ``LEAD`` requests outstanding at the pins, and the skid entry to the cycle
 after a refused request. It passed on five bench runs (gaps, short,
 lead_small, rst_core, res_stall) and fails on
@@ -143,3 +151,6 @@ cleared from the registered handshake and its request leaves the port twice.
 1,023 s) caught 30 of 30 mutants of the whole draw and 19 of 20 of the
 control draw. The survivor is ``u_sequencer.probe_go`` inverted, which
 ``make check-probe-go`` proves equivalent, as before.
+
+``make sim-lanes8`` passed 12 of 12 bench runs at ``LANES`` = 8 with a block
+period of 33,292 cycles, as in lanes-8b.
