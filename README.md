@@ -10,20 +10,27 @@ against the reference model. The 128 head dimensions are split over eight
 copies of a hardened tile, `vsa_tile`, placed in the top level `vsa_top`
 with 15 SRAMs, in ASAP7 at 1.0625 GHz.
 
-![routed tile](runs/vsa_tile_route.png)
+![routed top, route-4](runs/vsa_top_route.png)
 
-The design is **not signed off**. The tile runs from RTL to GDS with the
-committed flow and passes its whole sign-off run (SIGNOFF PASS, run
-route-2); its LEF, GDS and Liberty views at SS, TT and FF are written from
-its routed database. The top runs to GDS against these views (run route-4)
-and its whole sign-off run fails: detailed routing ends with markers,
-setup, hold (not yet repaired at the top), clock skew, IR drop and the band's
-channel widths miss their targets, as listed below and in
-`signoff/pending`.
+*The routed top of run route-4 (commit 7426c3e), the last floorplan that
+went to GDS: eight tiles around the SRAM band.*
+
+The design is **not signed off**, and release 1.0 has not been made. The
+tile runs from RTL to GDS and passes its whole sign-off run (SIGNOFF PASS,
+route-2). The top went to GDS and through its whole sign-off run in
+route-4, which failed on routing, DRC, LVS, timing, clocks and IR drop. Its
+band has since been re-planned (route-5, route-5b), and the re-planned top
+was judged at global routing: the overflow fell from 142,610 (route-4) to
+24,247 (route-5b), which is not yet low enough to start detailed routing.
+The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from run route-1 unless another run is named (see `runs/`).
+Each figure names its run, and each run the commit its flow came from:
+route-2 (tile) c561175, route-4 (top, previous floorplan) 7426c3e,
+views-1 9faa6fa, route-5b (top, re-planned band, to global routing)
+022216a with the synth-2 netlist (RTL of 581be20), synth-3 f0815f6,
+lanes-8b 9aa172e.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -36,24 +43,28 @@ Figures are from run route-1 unless another run is named (see `runs/`).
 | tile static IR drop | 0.5% | 0.29% (VDD), 0.26% (VSS) | `signoff run`, vsa_tile, route-2 |
 | tile DRC, LVS, antennas, routing | clean | clean | `signoff run`, vsa_tile, route-2 |
 | tile power, workload | reported | 11.2 mW | `signoff run`, vsa_tile, route-2 |
-| top setup slack, routed, SS | 0 ps | -258.4 ps (func), -4.4 ns (shift, SDC defect) | `signoff run`, vsa_top, route-4 |
-| top hold slack, routed, FF | 0 ps | -234.1 ps (not repaired at the top) | `signoff run`, vsa_top, route-4 |
-| clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 986.0 ps / 455.2 ps (routed, route-4, both checks) | `make check-flat`, `make check-clocks` |
-| top channels (tiles, band, SRAMs) | 10 um | tiles 8.6 um; band pin channels 19.0 to 21.2 um (missed) | `make check-channels`, route-4 |
-| keep-out, cells and wiring below M6 | none | none | `make check-keepout`, route-4 (routed) |
-| top routing and DRC | clean | 144,270 router markers after two iterations (global-route overflow 142,610) | run route-4 |
-| top static IR drop | 1.5% | 2.33% (VDD), 2.32% (VSS) | `signoff run`, vsa_top, route-4 |
+| tile die area | 8,600 um2 | 8,280 um2 (112.75 x 73.44 um) | tile LEF, route-2 |
+| top die area | 152,000 um2 | 150,977 um2 (550.37 x 274.32 um) | floorplan, route-5b |
+| top setup slack, SS | 0 ps | -258.4 ps routed (route-4); -159.3 ps after the tree (route-5, `greq_ready`, registered in synth-3) | `signoff run`, route-4; flow report, route-5 |
+| top hold slack | 0 ps | -234.1 ps at FF routed (route-4, not repaired); -273.4 ps at FF after capped repair (route-5, scan inputs) | `signoff run`, route-4; flow report, route-5 |
+| clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 986.0 ps / 455.2 ps (routed, route-4) | `make check-flat`, `make check-clocks` |
+| top channels (tiles, band, stacked SRAMs) | 10 um | tiles 8.64 um, tile rows to the band 4.35 to 4.57 um, back-to-back SRAMs 2.12 to 2.17 um, stacked 8.40 um | `make check-channels`, route-5b (placed) |
+| keep-out, cells and wiring below M6 | none | none | `make check-keepout`, route-4 (routed); `check-floorplan-top`, route-5b |
+| top global-route overflow | 0 | 24,247 (M7 12,076, M6 6,900); route-4 142,610 | run route-5b |
+| top routing and DRC | clean | 144,270 router markers after two iterations | run route-4 |
+| top static IR drop | 1.5% | 2.33% (VDD), 2.32% (VSS), tiles drawing no power | `signoff run`, vsa_top, route-4 |
 | tile views against flat timing | 10 ps | setup over on 5 of 4,459 tile pins at SS (worst 12.7 ps), hold on 1,005 (worst 19.7 ps, outputs) | `make check-flat`, views-1 on route-4 |
 | SLVT share | 35% at most | 2.8% (tile), 6.9% (top, routed) | `make check-slvt`, route-4 |
-| block period, full 256-key lists | 17,200 cycles | 16,909 cycles | bench `+test=workload`, synth-3 |
+| block period, full 256-key lists | 17,200 cycles | 16,909 cycles | bench `+test=workload`, synth-2 and synth-3 |
 | block period at `LANES` = 8 | 33,600 cycles | 33,292 cycles (12 of 12 bench runs pass) | `make sim-lanes8`, run lanes-8b |
-| probe, selection and first merge, N = 384 | reported | 51,504 cycles | bench `+test=workload`, synth-3 |
+| probe, selection and first merge, N = 384 | reported | 51,504 cycles | bench `+test=workload`, synth-2 and synth-3 |
 | K read to score buffer | 20 cycles | 17 cycles | `make check-latency`, synth-3 |
 | coverage, lines / branches | 90% | 100% / 100% (both levels) | `signoff run --only coverage` |
-| mutants caught, all / control | 85% / 70% | tile 100% / 95%, top 30 of 30 / 19 of 20 (the control survivor is equivalent, `make check-probe-go`) | `signoff run --only mutants` |
+| mutants caught, all / control | 85% / 70% | tile 100% / 95%, top 30 of 30 / 19 of 20 (the control survivor is equivalent, `make check-probe-go`) | `signoff run --only mutants`, synth-3 |
 | tile cells (LANES = 16) | about 28,000 | 31,385 synthesized, 37,465 routed | runs synth-1, route-1 |
 | tile cells (LANES = 8) | about 28,000 | 20,797 synthesized (top with eight tiles 218,711) | run lanes-8 |
-| top cells of its own | about 16,000 | 51,148 synthesized, 48,270 without buffers and ties | run synth-3 |
+| top cells of its own | about 16,000 (ceiling 96,000) | 51,148 synthesized, 48,270 without buffers and ties | run synth-3 |
+| top and eight tiles, placed | about 240,000 | 364,740 (route-4) | *Integration notes* |
 | scan shift, every chain | pass | tile 8 chains of 531 flops; top 16 chains, 14,518 flops (both routed) | `make check-scan-tile`, `make check-scan-top`, route-4 |
 
 `LANES` is 16: the tile synthesizes to 31,385 cells at 16 lanes and 20,797 at
@@ -127,37 +138,42 @@ run in `make check-own` and `make signoff`, their faults in
 Every check that is not met has a row in `signoff/pending` with its figure.
 The main ones:
 
-- The top (route-4) is routed to GDS with 144,270 router markers after two
-  detailed-routing iterations; global routing overflowed by 142,610, over
-  the band and over both tile rows (M6 and M4 most). Setup misses by
-  258 ps at SS, hold is not yet repaired at the top (-234 ps at FF), and
-  the clock through the hierarchy reaches 986.0 ps with 455.2 ps of skew
-  (flat, SS).
-- The pclk scan chain of route-4 ends on a reset synchronizer's first stage
-  (sign-off's crossings check); the stitch is fixed in the flow but not yet
-  run at the top.
-- The band's SRAM pin channels are 19 to 21 um wide against the 10 um of
-  the requirements: they were widened in route-3 to relieve the overflow at
-  the pin edges.
-- Shift mode times scan_en into the pclk flops against the clk to pclk
-  maximum delay (a miss of 4.5 ns), a defect of the top's SDC; the gather's
-  clock-gate copies share one scan enable leaf (2.73 ns of slew).
-- The top's static IR drop is 2.33% against the 1.5% of the split.
+- Global routing of the re-planned top (route-5b) overflows by 24,247:
+  12,076 on M7 over the tile rows where the return and result bits cross
+  them, 6,900 on M6 in the band at bank 0's pin region. The global router
+  counts little M7 over the tiles although only a few dozen nets cross a
+  27.5 um span of a row there; the cause is not found (`runs/route5.rst`).
+  No detailed routing has been run on the re-planned band, so routing, DRC,
+  LVS, IR drop, the port registers' spread and the clock slew stand at
+  their route-4 figures.
+- The clock tree spreads the top's registers over about 300 ps at the tree
+  (route-5, SS), so hold misses by up to 302 ps on scan inputs, and capped
+  hold repair (3,767 buffers, 5% of the cells) leaves -273 ps. The clock
+  through the hierarchy read 986.0 ps with 455.2 ps of skew on route-4 (flat,
+  SS). A re-design of the tree from the data flow is in progress
+  (`runs/clock.rst`).
+- Setup after the tree misses by 159 ps on the request port (`greq_ready`);
+  the port is registered in synth-3, which has not yet been placed.
+- The shift-mode SDC no longer bounds scan_en into the pclk flops by the
+  clock crossing's 941 ps, and the clock stage now buffers the scan enable
+  of the clock-gate copies; neither fix has reached a sign-off run.
+- The top's static IR drop was 2.33% against the 1.5% of the split in
+  route-4, with the tiles drawing no power in the drop analysis. Each tile
+  now draws its own run's 11.23 mW, and the grid over the SRAMs is denser;
+  no drop analysis of the re-planned top has run.
 - The tile's Liberty views (views-1, from the route-4 tile) read hold on
   paths launched inside the tile up to 20 ps better than flat timing at SS,
   because one Liberty arc carries only the late clock-to-output delay, and
-  setup on a few outputs up to 17 ps better (`make check-flat`). The
-  released views must be rebuilt (`make tile-views`).
-- The ECO stage repairs on the routed database (it clears the detailed
-  router's access points before the session's global route), but its first
-  run on route-4 has only been seen through setup repair (-257.3 to
-  -249.8 ps with global-route estimates on the changed nets); its routed
-  and extracted result is open.
-- The top's own logic is 48,106 cells by the size check's count, over the
-  48,000 that the locked limit allows and about three times the
-  requirements' estimate. The locked limits plan 56,000 cells for the tile
-  and 32,000 for the top, twice the requirements' estimates; this is a
-  project row in `signoff/pending`, and the limits are kept as locked.
+  setup on a few outputs up to 17 ps better (`make check-flat`).
+- The top's ECO stage (`flow/eco_top.tcl`) repairs on the routed database
+  (it clears the detailed router's access points before the session's
+  global route), but its first run on route-4 has only been seen through
+  setup repair (-257.3 to -249.8 ps with global-route estimates on the
+  changed nets); its routed and extracted result is open.
+- The interface promises full throughput with a round trip of at most
+  `LEAD` cycles, but a request slot stays busy from its push to a cycle
+  after its return is taken, so the bound in the RTL may be a few cycles
+  less; the bench never runs a round trip of exactly `LEAD`.
 - The sign-off's mutants check counts a survivor at the top that is
   equivalent at the ports: `probe_go` inverted as the load condition of
   `unit_final` in `vsa_sequencer` (rtl/vsa_sequencer.sv:104). `make
