@@ -41,6 +41,10 @@ views-1     vsa_tile    views, flat                                             
 lanes-8     vsa_tile    synthesis                                                              2,736 (20,797 cells)
 lanes-8     vsa_top     synthesis                                                              7,404 (52,343 cells)
 eco-1       vsa_top     ECO, hold repair  -249.8     -37,168     open                          not kept
+place-8     vsa_top     global route      -120.3                              29,126             not kept
+place-8b    vsa_top     global route                                        31,131             not kept
+route-5     vsa_top     global route      -159.3     -7,388.8    -273.4     155,821            10,486 (73.9%)
+route-5b    vsa_top     global route      -128.9     -5,480.4    -223.2     24,247             10,554 (74.0%)
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:
@@ -54,12 +58,15 @@ Records:
 * *Tile views against flat timing (views-1)*
 * *The design at eight lanes (lanes-8)*
 * *ECO stage on the routed top (eco-1)*
+* *Top route-5: the band re-planned*
 
 The layout pictures (drawn by ``scripts/layout_image.py``) of the placed
 levels are ``vsa_tile_place.png`` (route-2) and ``vsa_top_place.png``
-(route-4), of the routed tile
-``vsa_tile_route.png`` (route-2) and of the routed top ``vsa_top_route.png``
-(route-4, cells and macros). The
+(route-5b), of the routed tile ``vsa_tile_route.png`` (route-2) and of the
+routed top ``vsa_top_route.png`` (route-4, cells and macros);
+``vsa_top_route5_congestion.png`` and
+``vsa_top_route5b_congestion.png`` (``scripts/congestion_image.py``) map the
+global router's overflow of route-5 and route-5b. The
 route-1 tile figures come from its whole sign-off run (extracted, SS for
 setup and FF for hold), the top's from the flow's report after the clock
 tree, since its global routing did not finish without overflow.
