@@ -197,17 +197,22 @@ sign-off; a finding whose fix did not land says so.
        crossing wires to M7. Pins stand five tracks apart, so a bank's 256
        return bits spread over its width. The track count is kept as an
        estimate, and global-route overflow is the acceptance test.
-     - route-5 global route (``5_1_grt.log``, congestion report)
+     - route-5 global route (155,821 overflow) and route-5b (24,247, of it
+       12,076 on M7 over the tile rows); not met
    * - F2
      - The plan places logic by data flow, but no script did: the return
        port nets crossed the south row, and the ten worst setup paths ran
        from ``rret_valid`` across the row (-114.6 ps on the trial).
      - major
-     - The return is registered at its port (RTL, synth-2), and the flops
-       that take it from the pins are placed above their pins in the south
-       edge strip before timing-driven placement. The operand registers,
-       result assembly and APB logic are left to the placer; no fence.
-     - route-5 placement picture and setup report
+     - The return is registered at its port (RTL, synth-2), and so is the
+       request's ready (synth-3). Route-5 placed the return port registers
+       above their pins in the south edge strip, which drew the return's
+       east-west wiring into the 4.32 um strip and overflowed it (31,973
+       horizontal overflow); route-5b leaves them to the placer and cuts
+       the edge strips' rows. The operand registers, result assembly and
+       APB logic are left to the placer; no fence. Not met as the plan
+       states it.
+     - route-5 and route-5b placement and global route (*Top route-5*)
    * - F3
      - The pin regions (20.3 um) pass only because they are no channels by
        definition, and the 8.40 um gap between the stacked register files
