@@ -228,9 +228,14 @@ sign-off; a finding whose fix did not land says so.
        read 2.33% at ``u_rowstat_1``, and only the M5 straps over the macros
        had changed.
      - major
-     - M7 straps every 5.4 um instead of 10.8 um, and M5 over the macros at
-       2.16 um. The feed points are regenerated for the new outline.
-     - sign-off ``ir`` on route-5, ``make check-ir``
+     - M5 over the macros at 2.16 um, and each tile draws its own run's
+       power in the drop analysis, which route-4 left out. M7 straps every
+       5.4 um were tried in route-5 and taken back in route-5b, since M7
+       then overflowed by 40,403 over the tiles. The feed points are
+       regenerated for the new outline. No drop analysis of the re-planned
+       top has run.
+     - sign-off ``ir`` and ``make check-ir`` on the first routed run of the
+       new floorplan; not yet run
    * - F5
      - The chain's turn from tile 3 to tile 4 is 119 to 131 um with no
        repeater: ``u_tile_3/chain_out_sum[4]`` drives 23.4 fF (the tile closed
