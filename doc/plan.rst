@@ -160,7 +160,7 @@ Floorplan
 
 .. code-block:: text
 
-   N    edge strip: result port registers, res_* pins                 [keep-out 30 x 30]
+   N    res_* pins across the north edge                              [keep-out 30 x 30]
         tile0 R0 -> tile1 R0 -> tile2 R0 -> tile3 R0 ---+
         ---- gap 4.32 um ----                           |  turn hop
         band strip: operand registers of the north row  |
@@ -168,7 +168,7 @@ Floorplan
         band strip: operand registers of the south row  |
         ---- gap 4.32 um ----                           |
         tile7 R180 <- tile6 R180 <- tile5 R180 <- tile4 R180 <-+
-   S    edge strip: return port registers, rret_* and greq_* pins, grouped by bank
+   S    rret_* and greq_* pins across the south edge, grouped by bank
 
 * Two rows of four tiles sit around the central band. The north row runs
   west to east in R0. The south row runs east to west in R180, so the chain
@@ -184,8 +184,10 @@ Floorplan
 * Bank ``b`` feeds tiles ``2b`` and ``2b+1``. Banks 0 and 3 are in the west
   half of the band, banks 1 and 2 in the east half, so every bank is next
   to both of its tiles. Return bits ``[256b+255:256b]`` enter the south
-  edge below bank ``b``'s columns and are registered in the south edge
-  strip. Results leave across the north edge. APB, resets, clocks and scan
+  edge below bank ``b``'s columns, and their port registers stand in the
+  band. Results leave across the north edge. The edge strips along the tile
+  rows hold no rows, only the pins' wiring (route-5 placed the return port
+  registers there and overflowed the strip). APB, resets, clocks and scan
   enter on the west edge beside the band, and the west column (41 um) holds
   their logic.
 * The turn from tile 3 to tile 4 crosses the band in the east column, which
