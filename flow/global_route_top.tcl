@@ -38,26 +38,13 @@ foreach inst [$block getInsts] {
 global_route -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $level_dir/5_1_grt.congestion.rpt -verbose
 
-# REPAIR ON THE GLOBAL ROUTES
-# Route-2's repair here had not finished a pass after 30 minutes on 223,605
-# overflow. With the band re-planned the routes are near final, so the
-# misses that the routes show are repaired, with incremental rerouting of
-# the nets that change. scan_en is free during hold repair, as after the
-# tree.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 2} message]} {
-  puts "hold repair stopped: $message"
-}
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-global_route -end_incremental -congestion_report_file $level_dir/5_1_grt.congestion.rpt
-
-# ANTENNAS
-repair_antennas -ratio_margin 30 -iterations 3
+# NO REPAIR ON THE GLOBAL ROUTES
+# Repair here, with incremental rerouting of each changed net, had not
+# finished its first repair_design pass after 30 minutes in route-2 (223,605
+# overflow) nor after 18 minutes in route-5b (24,247), so this stage routes
+# the tree's database as it is. Setup and hold stay as the clock stage left
+# them, and the ECO stage repairs on the routed database. Antenna repair,
+# which reroutes incrementally too, is left to the detailed router's report.
 check_placement
 
 # CHECKPOINT
