@@ -128,8 +128,11 @@ M4, as the review found (F6: bank 3's region is 100 to 230 um from tile 6).
 .. image:: vsa_top_route5b_congestion.png
 
 With 24,247 of overflow, detailed routing was not started. The repair on
-the global routes that follows in the same stage was still in its first
-``repair_design`` pass when this record was written.
+the global routes that followed in the same stage (``repair_design``,
+setup and capped hold repair with incremental rerouting) had not finished
+its first ``repair_design`` pass after 18 minutes and was stopped, as in
+route-2. The stage no longer repairs, and the figures above are those
+before it.
 
 =============  ========  ========  ==========  ==========  ==========
 run            setup     hold      cells       overflow    routed
