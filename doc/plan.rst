@@ -289,6 +289,10 @@ Clocks
   sit on one branch within 30 ps of their mean. The integration notes give
   their insertion delay.
 * SRAM clock pins hang on the register tree, not on a separate macro tree.
+* Clock gates sit at the leaves of the register tree. Each synthesized gate
+  is copied for every group of at most 24 of its flops within 40 um, and a
+  copy drives its group directly, so a gated flop is no deeper in the tree
+  than a free one.
 * A chain hop is one cycle. The tile constraints give 191 ps from the
   ``chain_out`` register to the tile pin, 120 ps to the channel and the clock
   offset between neighbouring tiles, and 600 ps from the ``chain_in`` pin

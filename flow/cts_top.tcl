@@ -63,103 +63,98 @@ $port_buffer setPlacementStatus PLACED
 
 # CLOCK GATES AT THEIR LEAVES
 # Synthesis gives each enable one clock gate however many registers it
-# drives. In route-1 the return landing gate drove 1,024 flops over 451 x
-# 172 um and the window gate 1,885 over 281 um, so the tree builder put the
-# gates near the root and built deep trees behind them, and the registers
-# arrived between 344 and 860 ps. Each gate whose flops spread over more than
-# one bin of 60 um is copied into every bin that holds its flops, with the
-# same enable and test enable, and placed at their centre. Bins with fewer
-# than 8 flops join the nearest larger bin.
-set gate_bin [expr {round(60.0 * [$block getDbUnitsPerMicron])}]
-set gate_copies 0
-set gates_split 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![string match ICG* [$master getName]]} {
-    continue
+# drives, up to 1,885 flops over 281 um. Each gate's flops are split in two
+# until no group holds more than 24 or spans more than 40 um (half the
+# perimeter of its box), and every group gets its own copy of the gate at
+# its centre, with the same enable and test enable. A copy drives its flops
+# without a tree of its own, so it can take the place of a leaf buffer in
+# the register tree below. A group is split at the widest gap between
+# neighbouring flops, in x or in y, within its middle half: the value
+# registers lie in two columns 56 um apart at the pin edges of two buffers,
+# and a split at the median of the longer side had put both columns in one
+# group (80 x 89 um, 50 ps from the gate to its last flop, in clock-3).
+set gate_limit 24
+set gate_span [expr {40 * $dbu}]
+proc split_loads {loads limit span} {
+  set count [llength $loads]
+  if {$count < 2} {
+    return [list $loads]
   }
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  if {$count <= $limit && [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] <= $span} {
+    return [list $loads]
+  }
+  set best_gap -1
+  foreach axis {1 2} values [list $xs $ys] {
+    for {set index [expr {$count / 4}]} {$index < $count - $count / 4 && $index < $count - 1} {incr index} {
+      set gap [expr {[lindex $values [expr {$index + 1}]] - [lindex $values $index]}]
+      if {$gap > $best_gap} {
+        set best_gap $gap
+        set best_axis $axis
+        set best_index $index
+      }
+    }
+  }
+  set sorted [lsort -integer -index $best_axis $loads]
+  return [concat [split_loads [lrange $sorted 0 $best_index] $limit $span] \
+    [split_loads [lrange $sorted [expr {$best_index + 1}] end] $limit $span]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set gate_copies 0
+foreach inst $gates {
   set gclk [[$inst findITerm GCLK] getNet]
   if {$gclk eq "NULL"} {
     continue
   }
-  set bins [dict create]
+  set loads {}
   foreach iterm [$gclk getITerms] {
     if {[$iterm getInst] eq $inst || [$iterm getIoType] ne "INPUT"} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
-    dict lappend bins "[expr {$x / $gate_bin}] [expr {$y / $gate_bin}]" [list $iterm $x $y]
+    lappend loads [list $iterm $x $y]
   }
-  if {[dict size $bins] < 2} {
+  if {[llength $loads] == 0} {
     continue
   }
-  set large {}
-  set small {}
-  dict for {key members} $bins {
-    if {[llength $members] >= 8} {
-      lappend large $key
-    } else {
-      lappend small $key
-    }
-  }
-  if {[llength $large] < 2} {
-    continue
-  }
-  foreach key $small {
-    lassign $key bx by
-    set nearest ""
-    foreach other $large {
-      lassign $other ox oy
-      set distance [expr {abs($ox - $bx) + abs($oy - $by)}]
-      if {$nearest eq "" || $distance < $nearest_distance} {
-        set nearest $other
-        set nearest_distance $distance
-      }
-    }
-    dict set bins $nearest [concat [dict get $bins $nearest] [dict get $bins $key]]
-    dict unset bins $key
-  }
-  # The largest bin keeps the original gate.
-  set keys [lsort -command [list apply {{bins a b} {
-    expr {[llength [dict get $bins $b]] - [llength [dict get $bins $a]]}
-  }} $bins] [dict keys $bins]]
   set copy 0
-  foreach key $keys {
-    set members [dict get $bins $key]
+  foreach group [split_loads $loads $gate_limit $gate_span] {
     set sum_x 0
     set sum_y 0
-    foreach member $members {
-      incr sum_x [lindex $member 1]
-      incr sum_y [lindex $member 2]
+    foreach load $group {
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
     }
-    set x [expr {$sum_x / [llength $members]}]
-    set y [expr {$sum_y / [llength $members]}]
-    if {$copy == 0} {
-      $inst setLocation $x $y
-      incr copy
-      continue
+    set gate $inst
+    if {$copy > 0} {
+      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_leaf$copy"]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gclk getName]_leaf$copy"]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr gate_copies
     }
-    set name "[$inst getName]_leaf$copy"
-    set clone [odb::dbInst_create $block $master $name]
-    foreach pin {CLK ENA SE} {
-      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
-    }
-    set net [odb::dbNet_create $block "[$gclk getName]_leaf$copy"]
-    $net setSigType CLOCK
-    [$clone findITerm GCLK] connect $net
-    foreach member $members {
-      set iterm [lindex $member 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    $clone setLocation $x $y
-    $clone setPlacementStatus PLACED
+    $gate swapMaster [[ord::get_db] findMaster [expr {[llength $group] > 12 ? "ICGx5_ASAP7_75t_SL" : "ICGx3_ASAP7_75t_SL"}]]
+    $gate setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $gate setPlacementStatus PLACED
     incr copy
-    incr gate_copies
   }
-  incr gates_split
 }
-puts "clock gates: $gates_split gates split, $gate_copies copies added"
+puts "clock gates: [llength $gates] gates, $gate_copies copies added"
 # The enables and the scan enable now reach every copy, so their nets are
 # buffered again. repair_design leaves constant nets alone, so the case
 # analysis on scan_en is lifted while it runs: in route-4 the copies stayed
@@ -174,6 +169,31 @@ detailed_placement -max_displacement {1000 200}
 # The tree's default non-default rule (double spacing) made global routing
 # disable it net by net and start its extra iterations again, for over an
 # hour, so the top builds its tree without one.
+# The builder treats clock gates as macros. With route-5's stage (clock-1) it
+# put them on a tree of their own, clustered by four over 226 um and seven
+# levels deep, so their flops came 430 to 640 ps after the port and the free
+# flops 344 to 433 ps, and it then padded the free flops' tree with 270
+# delay buffers. Each gate is therefore stood in for by a flop at its place
+# while the tree is built, so that gates and flops share one register tree.
+set stand_ins {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  set net [$clock getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set stand_in [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_SL] "[$inst getName]_stand_in"]
+  lassign [$inst getLocation] x y
+  $stand_in setLocation $x $y
+  $stand_in setPlacementStatus PLACED
+  $clock disconnect
+  [$stand_in findITerm CLK] connect $net
+  lappend stand_ins $inst $stand_in
+}
+
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
@@ -181,11 +201,11 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
   -repair_clock_nets
 
 # DELAY BUFFERS
-# The builder pads branches with chains of delay buffers to balance the
-# register tree against the clock gates' branches, even with its delay
-# buffer derate at 0: seven at the root of the register tree (120 ps) and up
-# to four above clock gates. The leaf balance below evens the leaves out
-# where they need it, so the chains are taken out again.
+# With the gates stood in for, the builder sees one register tree and
+# balanced nothing in clock-2 to clock-4. In route-5 it padded the free
+# flops' tree with 270 delay buffers to meet the gates' branches. Any chain
+# it inserts is taken out again, since the leaf balance below evens the
+# leaves out where they need it.
 set removed 0
 foreach inst [$block getInsts] {
   if {![string match delaybuf_* [$inst getName]]} {
@@ -205,10 +225,50 @@ foreach inst [$block getInsts] {
 }
 puts "delay buffers: $removed removed"
 
+# GATES ON THE REGISTER TREE
+# A gate's own delay stands in for that of a leaf buffer, so a gate whose
+# stand-in shared its leaf buffer with flops takes its clock from the net
+# above that buffer. Where a leaf buffer drove more than four stand-ins, its
+# gates stay on it: in clock-2 all of them moved up, and the parent nets,
+# one of them 476 um along the south edge with 64 gates of the return
+# landing, came 100 ps late. The leaf balance below then pads the free
+# flops' leaves to the gates' flops. A leaf buffer left without loads is
+# removed.
+set leaf_gates [dict create]
+foreach {gate stand_in} $stand_ins {
+  set net [[$stand_in findITerm CLK] getNet]
+  odb::dbInst_destroy $stand_in
+  [$gate findITerm CLK] connect $net
+  dict lappend leaf_gates [$net getName] $gate
+}
+set moved 0
+set freed 0
+dict for {name members} $leaf_gates {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {[llength $members] > 4 || $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set parent [[$buffer findITerm A] getNet]
+  foreach gate $members {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $parent
+    incr moved
+  }
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr freed
+  }
+}
+puts "clock gates: [expr {[llength $stand_ins] / 2}] gates on the register tree, $moved one level up, $freed leaf buffers removed"
+
 # LEAF BALANCE
-# The builder balances gated against free branches coarsely, and some leaf
-# nets reach their flops 20 to 40 ps before the mean. Port budgets count from
-# the mean, so such a leaf gets a buffer between its driver and its flops,
+# A gate that stays on its leaf buffer adds its own delay (36 ps on average
+# in clock-3) to its flops, so the free flops' leaves reach their flops 20 to
+# 50 ps before the mean. Port budgets count from the mean, so such a leaf
+# gets a buffer between its driver and its flops,
 # sized to the delay that is missing. The chain adder's capture registers aim
 # 10 ps past the mean, since the hop budget counts from the mean and port
 # registers may stand up to 30 ps from it.
@@ -555,45 +615,97 @@ proc tile_arrival {} {
   }
   return [expr {$sum / [llength $::tile_clocks]}]
 }
-set register_mean [mean_arrival [concat {*}[dict values [leaf_pins]]]]
-set target [expr {$register_mean - $tile_latency}]
-set root_buffer [[$root_net getFirstOutput] getInst]
-set delay_masters_root {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
-  BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set delays 0
-while {[tile_arrival] < $target - 8 && $delays < 40} {
-  # One more buffer between the port and the root buffer.
-  incr delays
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "tile_clock_delay_$delays"]
-  set net [odb::dbNet_create $block "tile_clock_delay_net_$delays"]
+proc register_arrival {} {
+  return [mean_arrival [concat {*}[dict values [leaf_pins]]]]
+}
+
+proc register_middle {} {
+  set arrivals [lsort -real [lmap pin [concat {*}[dict values [leaf_pins]]] {get_property $pin arrival_max_rise}]]
+  return [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}]
+}
+
+# One more buffer ahead of a tree's root pin.
+proc delay_buffer {iterm name} {
+  global block port_x port_y dbu
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
-  set input [[$root_buffer findITerm A] getNet]
-  [$root_buffer findITerm A] disconnect
+  set input [$iterm getNet]
+  $iterm disconnect
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
-  [$root_buffer findITerm A] connect $net
+  $iterm connect $net
   $inst setLocation [expr {$port_x + 2 * $dbu}] $port_y
   $inst setPlacementStatus PLACED
-  estimate_parasitics -placement
-  if {[tile_arrival] > $target + 8} {
-    set best ""
-    foreach name $delay_masters_root {
-      $inst swapMaster [[ord::get_db] findMaster $name]
-      estimate_parasitics -placement
-      set error [expr {abs([tile_arrival] - $target)}]
-      if {$best eq "" || $error < $best_error} {
-        set best $name
-        set best_error $error
+  return $inst
+}
+
+# Buffers ahead of the root pin until the measured arrival meets the target.
+# The first buffer's delay sets how many follow at once, and the size of the
+# last one takes up the remainder.
+proc delay_chain {iterm prefix measure target} {
+  set masters {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+    BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+  set delays 0
+  set arrival [$measure]
+  while {$arrival < $target - 8 && $delays < 40} {
+    set before $arrival
+    set inst [delay_buffer $iterm "${prefix}_[incr delays]"]
+    estimate_parasitics -placement
+    set arrival [$measure]
+    set step [expr {$arrival - $before}]
+    if {$delays == 1 && $step > 5} {
+      set more [expr {int(($target - $arrival) / $step) - 1}]
+      for {set index 0} {$index < $more} {incr index} {
+        set inst [delay_buffer $iterm "${prefix}_[incr delays]"]
       }
+      estimate_parasitics -placement
+      set arrival [$measure]
     }
-    $inst swapMaster [[ord::get_db] findMaster $best]
-    break
+    if {$arrival > $target + 8} {
+      set best ""
+      foreach name $masters {
+        $inst swapMaster [[ord::get_db] findMaster $name]
+        estimate_parasitics -placement
+        set error [expr {abs([$measure] - $target)}]
+        if {$best eq "" || $error < $best_error} {
+          set best $name
+          set best_error $error
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      break
+    }
   }
+  return $delays
+}
+
+# The registers' arrivals are centred on the tiles' flops: the middle of the
+# earliest and the latest register meets the tile pins plus the mean of the
+# view's clock-tree paths. Their mean sits lower, since the late side holds
+# a few gates' flops (the return landing along the south edge came 40 ps
+# after the others in clock-3), and skew through the hierarchy counts from
+# the extremes. Whichever side is early gets the delay at its root: the
+# tiles' tree ahead of its root buffer, the register tree ahead of the port
+# buffer.
+set register_mid [register_middle]
+set tile_mean [tile_arrival]
+set root_buffer [[$root_net getFirstOutput] getInst]
+set tile_delays 0
+set register_delays 0
+if {$tile_mean + $tile_latency < $register_mid - 8} {
+  set tile_delays [delay_chain [$root_buffer findITerm A] tile_clock_delay tile_arrival [expr {$register_mid - $tile_latency}]]
+} elseif {$tile_mean + $tile_latency > $register_mid + 8} {
+  set register_delays [delay_chain [$port_buffer findITerm A] register_clock_delay register_middle [expr {$tile_mean + $tile_latency}]]
 }
 detailed_placement -max_displacement {1000 200}
 estimate_parasitics -placement
-puts [format "tile clock tree: registers at %.1f ps, tile view latency %.1f ps, tile pins at %.1f ps (target %.1f), %d delay buffers" \
-  $register_mean $tile_latency [tile_arrival] $target $delays]
+set arrivals [lsort -real [lmap pin [concat {*}[dict values [leaf_pins]]] {get_property $pin arrival_max_rise}]]
+set register_mean [register_arrival]
+set tile_pins [lsort -real [lmap iterm $tile_clocks {get_property [get_pins [[$iterm getInst] getName]/clk] arrival_max_rise}]]
+puts [format "tile clock tree: registers at %.1f ps (%.1f to %.1f), tile view latency %.1f ps, tile pins at %.1f ps (%.1f to %.1f, target %.1f), %d delay buffers at the tiles, %d at the registers" \
+  $register_mean [lindex $arrivals 0] [lindex $arrivals end] $tile_latency [tile_arrival] [lindex $tile_pins 0] [lindex $tile_pins end] \
+  [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0 - $tile_latency}] $tile_delays $register_delays]
 
 write_db $level_dir/4_1_tree.odb
 
@@ -616,6 +728,7 @@ repair_timing -setup -repair_tns 100
 # In route-5 the cap was reached with hold at -273 ps on scan inputs
 # (RSZ-0060, an error), so the stage goes on with what remains.
 unset_case_analysis [get_ports scan_en]
+puts [format "hold before repair: %.1f ps, %d endpoints" [sta::worst_slack -min] [sta::endpoint_violation_count min]]
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5} message]} {
   puts "hold repair stopped: $message"
 }
@@ -630,5 +743,9 @@ write_db $level_dir/4_cts.odb
 write_def $level_dir/4_cts.def
 set reports $level_dir/4_cts
 source flow/report.tcl
-report_clock_skew -setup
-report_clock_latency -include_internal_latency
+# One corner at a time: with both, the minimum column reads the fast corner
+# against the slow one's maximum (route-5: 251 to 740 ps).
+foreach corner {ss ff} {
+  report_clock_skew -setup -scenes $corner
+  report_clock_latency -scenes $corner -include_internal_latency
+}

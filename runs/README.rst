@@ -45,6 +45,15 @@ place-8     vsa_top     global route      -120.3                              29
 place-8b    vsa_top     global route                                        31,131             not kept
 route-5     vsa_top     global route      -159.3     -7,388.8    -273.4     155,821            10,486 (73.9%)
 route-5b    vsa_top     global route      -128.9     -5,480.4    -223.2     24,247             10,554 (74.0%)
+clock-1     vsa_top     tree, no repair                          open                          route-5 placement
+clock-2     vsa_top     clock tree        -124.9     -3,747.8    -186.9                        10,093 (73.7%)
+clock-3     vsa_top     clock tree        -104.9     -2,805.1    -88.2                         10,075 (73.6%)
+clock-4     vsa_top     clock tree        -115.0     -3,832.7    -63.4                         10,171 (73.7%)
+clock-5     vsa_top     clock tree        -115.6     -3,060.6    -70.7                         10,326 (73.8%)
+clock-6     vsa_top     tree, no repair                          open                          not kept
+clock-7     vsa_top     clock tree        -115.0     -3,832.7    -63.4                         10,171 (73.7%)
+clock-8     vsa_top     clock tree        -95.9      -2,934.4    -104.8                        10,140 (73.7%)
+clock-9     vsa_top     clock tree        -94.8      -2,908.5    -88.6                         10,130 (73.7%)
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:
@@ -59,6 +68,7 @@ Records:
 * *The design at eight lanes (lanes-8)*
 * *ECO stage on the routed top (eco-1)*
 * *Top route-5: the band re-planned*
+* *Top clock tree from the data flow (clock-1 to clock-7)*
 
 The layout pictures (drawn by ``scripts/layout_image.py``) of the placed
 levels are ``vsa_tile_place.png`` (route-2) and ``vsa_top_place.png``
