@@ -45,6 +45,7 @@ place-8     vsa_top     global route      -120.3                              29
 place-8b    vsa_top     global route                                        31,131             not kept
 route-5     vsa_top     global route      -159.3     -7,388.8    -273.4     155,821            10,486 (73.9%)
 route-5b    vsa_top     global route      -128.9     -5,480.4    -223.2     24,247             10,554 (74.0%)
+place-9     vsa_top     global route      -146.4     -1,448.5               35,841             not kept
 clock-1     vsa_top     tree, no repair                          open                          route-5 placement
 clock-2     vsa_top     clock tree        -124.9     -3,747.8    -186.9                        10,093 (73.7%)
 clock-3     vsa_top     clock tree        -104.9     -2,805.1    -88.2                         10,075 (73.6%)

@@ -147,6 +147,19 @@ route-4's from its flow report after the tree. Cells are counted after
 routing for route-4 and after the tree otherwise. The last column is
 route-4's router markers.
 
+A trial (place-9) spread the pins evenly: the two banks' return bits of
+each half interleaved over that half of the south edge and the result bits
+over the whole north edge. On the synth-2 netlist without a clock tree, its
+global routing overflowed M7 by 21,717 (35,841 in all) and setup read
+-146.4 ps at placement, against -38.7 ps for route-5b's placement, so the
+pins stay grouped by bank.
+
+Route-5c
+--------
+
+Route-5c runs the synth-3 netlist (the request port registered) with the
+clock stage of the clock record (clock-4), on route-5b's floorplan.
+
 Not done
 --------
 
