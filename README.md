@@ -146,12 +146,14 @@ The main ones:
   No detailed routing has been run on the re-planned band, so routing, DRC,
   LVS, IR drop, the port registers' spread and the clock slew stand at
   their route-4 figures.
-- The clock tree spreads the top's registers over about 300 ps at the tree
-  (route-5, SS), so hold misses by up to 302 ps on scan inputs, and capped
-  hold repair (3,767 buffers, 5% of the cells) leaves -273 ps. The clock
-  through the hierarchy read 986.0 ps with 455.2 ps of skew on route-4 (flat,
-  SS). A re-design of the tree from the data flow is in progress
-  (`runs/clock.rst`).
+- The clock stage now builds the clock gates into the register tree
+  (`runs/clock.rst`, clock-4): on route-5's placement the top's registers
+  span 507.5 to 627.4 ps at SS after the tree (431.5 to 739.6 ps before),
+  the tile pins lie within 1.7 ps of each other, and hold before repair is
+  -110.4 ps (-302.6 ps before), -70.3 ps after the capped repair. Estimated
+  with the tile's internal latency, insertion through the hierarchy is
+  627 ps and skew 120 ps against 595 and 100 ps. The clock through the
+  hierarchy read 986.0 ps with 455.2 ps of skew on route-4 (flat, SS).
 - Setup after the tree misses by 159 ps on the request port (`greq_ready`);
   the port is registered in synth-3, which has not yet been placed.
 - The shift-mode SDC no longer bounds scan_en into the pclk flops by the
