@@ -113,6 +113,21 @@ Still open
 * ``make check-flat-fault`` still fails the SS view with one arc slowed by
   20 ps: "the slowed view fails setup on out_data[3] of all 8 tiles, the
   view as written on none".
-* The top was not rerun against the new views, and no sign-off run was made
-  with them. The released views in the build folder must be rebuilt with
-  ``make tile-views``.
+* No sign-off run of the top was made with the new views.
+
+Released views
+--------------
+
+``make tile-views`` rebuilt the released views from the route-2 tile with
+this generation (8 threads). Routes 5b and 5c of the top read these files.
+Two rebuilds gave the same LEF and Liberty (checksums compared); the GDS
+copy differs between builds.
+
+============================  ==================================================================
+file                          SHA-256
+============================  ==================================================================
+``vsa_tile.lef``              86bd96c4d4bd6a70cdc68e53c295f2b8b52b215aa8e85fe063bdcb7cffce113c
+``vsa_tile_ss.lib``           dcbded1fa396cfe46ddbffdaa0bcad1fb2c23d11fe4428bcbc00fd97508cfd53
+``vsa_tile_tt.lib``           9d67af76b669edde713eb187f57302f94033a7c363b7172e862d0a90602df52f
+``vsa_tile_ff.lib``           aa01573c8fc765e6d3badec8b54cf9955ad146cca241b123008acd78ff1802ff
+============================  ==================================================================
