@@ -46,6 +46,7 @@ place-8b    vsa_top     global route                                        31,1
 route-5     vsa_top     global route      -159.3     -7,388.8    -273.4     155,821            10,486 (73.9%)
 route-5b    vsa_top     global route      -128.9     -5,480.4    -223.2     24,247             10,554 (74.0%)
 place-9     vsa_top     global route      -146.4     -1,448.5               35,841             not kept
+route-5c    vsa_top     global route      -155.2     -16,714.3   -50.0      21,751             10,138 (73.7%)
 clock-1     vsa_top     tree, no repair                          open                          route-5 placement
 clock-2     vsa_top     clock tree        -124.9     -3,747.8    -186.9                        10,093 (73.7%)
 clock-3     vsa_top     clock tree        -104.9     -2,805.1    -88.2                         10,075 (73.6%)
@@ -73,11 +74,11 @@ Records:
 
 The layout pictures (drawn by ``scripts/layout_image.py``) of the placed
 levels are ``vsa_tile_place.png`` (route-2) and ``vsa_top_place.png``
-(route-5b), of the routed tile ``vsa_tile_route.png`` (route-2) and of the
+(route-5c), of the routed tile ``vsa_tile_route.png`` (route-2) and of the
 routed top ``vsa_top_route.png`` (route-4, cells and macros);
-``vsa_top_route5_congestion.png`` and
-``vsa_top_route5b_congestion.png`` (``scripts/congestion_image.py``) map the
-global router's overflow of route-5 and route-5b. The
+``vsa_top_route5_congestion.png``, ``vsa_top_route5b_congestion.png`` and
+``vsa_top_route5c_congestion.png`` (``scripts/congestion_image.py``) map the
+global router's overflow of route-5, route-5b and route-5c. The
 route-1 tile figures come from its whole sign-off run (extracted, SS for
 setup and FF for hold), the top's from the flow's report after the clock
 tree, since its global routing did not finish without overflow.

@@ -140,6 +140,7 @@ run            setup     hold      cells       overflow    routed
 route-4        -199.1    open      64,316      142,610     144,270
 route-5        -159.3    -273.4    69,748      155,821     no
 route-5b       -128.9    -223.2    69,451      24,247      no
+route-5c       -64.8     -50.0     66,340      21,751      no
 =============  ========  ========  ==========  ==========  ==========
 
 Setup and hold in ps at SS and FF after the tree (placement parasitics),
@@ -158,15 +159,45 @@ Route-5c
 --------
 
 Route-5c runs the synth-3 netlist (the request port registered) with the
-clock stage of the clock record (clock-4), on route-5b's floorplan.
+clock stage of the clock record (clock-4), on route-5b's floorplan (8
+threads).
+
+=====================  ======================================================
+stage                  result
+=====================  ======================================================
+placement              -8.1 ps (2 endpoints, ``rret_data`` to its port
+                       registers)
+clock tree             140 gates, 762 copies; registers 541.6 to 600.9 ps
+                       (mean 558.4 ps), tile pins 347.3 to 349.2 ps against
+                       a target of 366.0 ps
+after the tree         -64.8 ps, 35 endpoints (``rret_data`` to
+                       ``kbuf_wdata``); hold -94.9 ps on 4,010 endpoints
+                       before repair, -50.0 ps after 3,590 buffers (cap
+                       reached, RSZ-0060); 66,340 cells
+global route           overflow 21,751 (M2 1,076, M3 564, M4 1,708, M5
+                       1,274, M6 6,328, M7 10,801); setup -155.2 ps with the
+                       global routes' parasitics (523 endpoints, the return
+                       pins' long wires to their registers in the band)
+=====================  ======================================================
+
+The clock stage took the register spread at the tree from about 300 ps to
+59 ps, and with the tile pins at 348 ps and the view's 205.2 ps inside the
+tile, the tiles' flops arrive at about 553 ps, within the registers' span.
+The overflow keeps the places of route-5b (map below). Detailed routing was
+not started.
+
+.. image:: vsa_top_route5c_congestion.png
 
 Not done
 --------
 
 * The track count in the plan did not foresee the overflow over the tile
   rows; its method is listed in the design review (F1).
-* The clock tree is unchanged from route-4 apart from the scan enable of the
-  clock-gate copies; its spread (489 ps at the tree) is the cause of the
-  hold misses on the scan inputs.
-* The worst setup path is now the request port's ``greq_ready``; a port
-  register for it is the next RTL change.
+* Why the global router sees so little M7 over the tiles is not found, and
+  no detailed routing ran on the re-planned band, so routing, DRC, LVS, IR
+  drop, port-register spread and clock slew have no figures on it.
+* The band's east-west overflow at bank 0 (M6 6,328 in route-5c) waits for
+  the column reorder of review finding F6.
+* Hold after the capped repair (-50.0 ps in route-5c) and setup on the
+  return pins' long wires (-155.2 ps at global route) are left to the ECO
+  stage, which has not run on the re-planned top.

@@ -21,7 +21,7 @@ route-2). The top went to GDS and through its whole sign-off run in
 route-4, which failed on routing, DRC, LVS, timing, clocks and IR drop. Its
 band has since been re-planned (route-5, route-5b), and the re-planned top
 was judged at global routing: the overflow fell from 142,610 (route-4) to
-24,247 (route-5b), which is not yet low enough to start detailed routing.
+21,751 (route-5c), which is not yet low enough to start detailed routing.
 The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -29,8 +29,8 @@ The open items are listed below and in `signoff/pending`.
 Each figure names its run, and each run the commit its flow came from:
 route-2 (tile) c561175, route-4 (top, previous floorplan) 7426c3e,
 views-1 9faa6fa, route-5b (top, re-planned band, to global routing)
-022216a with the synth-2 netlist (RTL of 581be20), synth-3 f0815f6,
-lanes-8b 9aa172e.
+022216a with the synth-2 netlist (RTL of 581be20), route-5c 6169d7f with
+the synth-3 netlist (RTL of f0815f6), lanes-8b 9aa172e.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -45,12 +45,12 @@ lanes-8b 9aa172e.
 | tile power, workload | reported | 11.2 mW | `signoff run`, vsa_tile, route-2 |
 | tile die area | 8,600 um2 | 8,280 um2 (112.75 x 73.44 um) | tile LEF, route-2 |
 | top die area | 152,000 um2 | 150,977 um2 (550.37 x 274.32 um) | floorplan, route-5b |
-| top setup slack, SS | 0 ps | -258.4 ps routed (route-4); -159.3 ps after the tree (route-5, `greq_ready`, registered in synth-3) | `signoff run`, route-4; flow report, route-5 |
-| top hold slack | 0 ps | -234.1 ps at FF routed (route-4, not repaired); -273.4 ps at FF after capped repair (route-5, scan inputs) | `signoff run`, route-4; flow report, route-5 |
-| clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 986.0 ps / 455.2 ps (routed, route-4) | `make check-flat`, `make check-clocks` |
-| top channels (tiles, band, stacked SRAMs) | 10 um | tiles 8.64 um, tile rows to the band 4.35 to 4.57 um, back-to-back SRAMs 2.12 to 2.17 um, stacked 8.40 um | `make check-channels`, route-5b (placed) |
+| top setup slack, SS | 0 ps | -258.4 ps routed (route-4); -64.8 ps after the tree, -155.2 ps at global route (route-5c, return pins to their registers) | `signoff run`, route-4; flow reports, route-5c |
+| top hold slack | 0 ps | -234.1 ps at FF routed (route-4, not repaired); -50.0 ps at FF after capped repair (route-5c) | `signoff run`, route-4; flow report, route-5c |
+| clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 986.0 ps / 455.2 ps (routed, route-4); registers 541.6 to 600.9 ps and tile flops about 553 ps after the tree (route-5c, estimate) | `make check-flat`, `make check-clocks`; flow report, route-5c |
+| top channels (tiles, band, stacked SRAMs) | 10 um | tiles 8.64 um, tile rows to the band 4.35 to 4.57 um, back-to-back SRAMs 2.12 to 2.17 um, stacked 8.40 um | `make check-channels`, route-5b and route-5c (placed) |
 | keep-out, cells and wiring below M6 | none | none | `make check-keepout`, route-4 (routed); `check-floorplan-top`, route-5b |
-| top global-route overflow | 0 | 24,247 (M7 12,076, M6 6,900); route-4 142,610 | run route-5b |
+| top global-route overflow | 0 | 21,751 (M7 10,801, M6 6,328); route-5b 24,247; route-4 142,610 | run route-5c |
 | top routing and DRC | clean | 144,270 router markers after two iterations | run route-4 |
 | top static IR drop | 1.5% | 2.33% (VDD), 2.32% (VSS), tiles drawing no power | `signoff run`, vsa_top, route-4 |
 | tile views against flat timing | 10 ps | setup over on 5 of 4,459 tile pins at SS (worst 12.7 ps), hold on 1,005 (worst 19.7 ps, outputs) | `make check-flat`, views-1 on route-4 |
@@ -138,24 +138,23 @@ run in `make check-own` and `make signoff`, their faults in
 Every check that is not met has a row in `signoff/pending` with its figure.
 The main ones:
 
-- Global routing of the re-planned top (route-5b) overflows by 24,247:
-  12,076 on M7 over the tile rows where the return and result bits cross
-  them, 6,900 on M6 in the band at bank 0's pin region. The global router
+- Global routing of the re-planned top (route-5c) overflows by 21,751:
+  10,801 on M7 over the tile rows where the return and result bits cross
+  them, 6,328 on M6 in the band at bank 0's pin region. The global router
   counts little M7 over the tiles although only a few dozen nets cross a
   27.5 um span of a row there; the cause is not found (`runs/route5.rst`).
   No detailed routing has been run on the re-planned band, so routing, DRC,
   LVS, IR drop, the port registers' spread and the clock slew stand at
   their route-4 figures.
 - The clock stage now builds the clock gates into the register tree
-  (`runs/clock.rst`, clock-4): on route-5's placement the top's registers
-  span 507.5 to 627.4 ps at SS after the tree (431.5 to 739.6 ps before),
-  the tile pins lie within 1.7 ps of each other, and hold before repair is
-  -110.4 ps (-302.6 ps before), -70.3 ps after the capped repair. Estimated
-  with the tile's internal latency, insertion through the hierarchy is
-  627 ps and skew 120 ps against 595 and 100 ps. The clock through the
-  hierarchy read 986.0 ps with 455.2 ps of skew on route-4 (flat, SS).
-- Setup after the tree misses by 159 ps on the request port (`greq_ready`);
-  the port is registered in synth-3, which has not yet been placed.
+  (`runs/clock.rst`): in route-5c the top's registers span 541.6 to
+  600.9 ps at SS after the tree and the tile pins 347.3 to 349.2 ps, so the
+  tiles' flops (205.2 ps inside the tile) arrive at about 553 ps. Hold is
+  -94.9 ps before repair and -50.0 ps after the capped repair. These are
+  the clock stage's estimates; the clock through the hierarchy read
+  986.0 ps with 455.2 ps of skew on route-4 (flat, SS, routed).
+- Setup misses by 64.8 ps after the tree and by 155.2 ps at global route
+  (route-5c) on the return pins' wires to their port registers in the band.
 - The shift-mode SDC no longer bounds scan_en into the pclk flops by the
   clock crossing's 941 ps, and the clock stage now buffers the scan enable
   of the clock-gate copies; neither fix has reached a sign-off run.
