@@ -19,7 +19,7 @@ The design is **not signed off**, and release 1.0 has not been made. The
 tile runs from RTL to GDS and passes its whole sign-off run (SIGNOFF PASS,
 route-2). The top went to GDS and through its whole sign-off run in
 route-4, which failed on routing, DRC, LVS, timing, clocks and IR drop. Its
-band has since been re-planned (route-5, route-5b), and the re-planned top
+band has since been re-planned (route-5 to route-5c), and the re-planned top
 was judged at global routing: the overflow fell from 142,610 (route-4) to
 21,751 (route-5c), which is not yet low enough to start detailed routing.
 The open items are listed below and in `signoff/pending`.
