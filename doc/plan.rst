@@ -143,6 +143,28 @@ logic, about 240,000 placed cells in all. The tile count is set by ``LANES``
 (16 planned, 8 accepted). The measured counts of the first synthesis and the
 choice of ``LANES`` are recorded in *Runs*.
 
+The top's own logic is planned at 48,000 cells, corrected from its first
+synthesis (synth-1: 48,106 cells without buffers and ties) with its function
+unchanged, and the locked size limit allows twice that. Synthesis flattens
+the top, so only its registers keep their units' names. They divide as
+follows in synth-3 (48,270 cells without buffers and ties, 14,510
+registers):
+
+==========================  =========  =============================================
+unit                        registers  main contents
+==========================  =========  =============================================
+``vsa_band``                4,048      operand registers and skew stages of 8 tiles
+``vsa_probe_reduce``        2,712      column sums and the diagonal window
+``vsa_softmax``             2,281      FP32 scores, score buffer, maxima, sums
+``vsa_result``              2,111      result collection and the stream FIFO
+port and stream registers   1,929      return port (1,024 bits), request and result
+``vsa_merge``               821        key bitmap and list iterator
+``vsa_select``              214        histogram threshold search
+``vsa_gather``              178        request order and landing places
+``vsa_apb``                 143        registers and the crossing
+``vsa_sequencer``           73         job phases and credits
+==========================  =========  =============================================
+
 A tile of 28,000 ASAP7 cells is about 4,600 um2 of cell area. At 60%
 utilization its core is about 7,700 um2, for example 115 x 67 um. The tile's
 long side faces the band, so the 128-bit operand buses and the P·V inputs
