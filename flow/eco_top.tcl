@@ -23,6 +23,12 @@ remove_fillers
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-$top_layer 0.1
+# The global router gets a layer above the top one with no capacity, so that
+# M7 stays open over the tiles (see flow/global_route_top.tcl); the detailed
+# router keeps to M7.
+set router_top_layer [[[ord::get_db_tech] findRoutingLayer [expr {[[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel] + 1}]] getName]
+set_routing_layers -signal M2-$router_top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment $router_top_layer 1.0
 global_route -congestion_iterations 5 -allow_congestion
 estimate_parasitics -global_routing
 
@@ -123,6 +129,7 @@ dict for {name pins} [snapshot $block] {
 }
 puts "eco: $rerouted nets to reroute"
 global_route -end_incremental -congestion_report_file $level_dir/6_1_eco.congestion.rpt
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 detailed_route -output_drc $level_dir/6_1_eco.drc.rpt -droute_end_iter 0 -verbose 1
 check_antennas -report_file $level_dir/6_1_eco.antenna.rpt
 

@@ -349,6 +349,36 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site $row_x $row_y $orientation HORIZONTAL $sites [$site getWidth]
 }
 
+# RESULT ASSEMBLY
+# The result path fills one 256-bit assembly a tile and selects among the
+# eight into the output register, so 2,048 assembly bits meet at one
+# multiplexer. In route-5c the placer put it in the band beside bank 0, where
+# those wires met bank 0's operands and the query broadcast: the band's
+# horizontal layers there held most of the 8,219 overflow left once M7 was
+# open over the tiles, and the result's registers were the largest named part
+# of the cells there (545 um2). Its registers and gates are held in the west
+# column beside the north row, which held under 2% cells, under the result
+# pins; only the tiles' 32-bit beats travel there.
+set north_tile_low [expr {min([[[dict get $tiles 0] getBBox] yMin], [[[dict get $tiles 3] getBBox] yMin])}]
+set result_box [list [[$block getCoreArea] xMin] $north_tile_low \
+  [expr {[[[dict get $tiles 0] getBBox] xMin] - round($back_gap * $dbu)}] [[$block getCoreArea] yMax]]
+set result_region [odb::dbRegion_create $block result_region]
+$result_region setRegionType INCLUSIVE
+odb::dbBox_create $result_region {*}$result_box
+set result_group [odb::dbGroup_create $result_region result_group]
+set result_cells 0
+foreach inst [$block getInsts] {
+  if {[string match u_result.* [$inst getName]]} {
+    $result_group addInst $inst
+    incr result_cells
+  }
+}
+if {$result_cells == 0} {
+  error "floorplan: no result cells for the result region"
+}
+puts [format "floorplan: %d result cells in the region %.2f %.2f %.2f %.2f" $result_cells \
+  {*}[lmap value $result_box {expr {double($value) / $dbu}}]]
+
 # PINS
 source flow/pins_$level.tcl
 

@@ -5,7 +5,20 @@ read_sdc $::env(SDC)
 source flow/rc.tcl
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set top_layer $::env(TOP_LAYER)
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# LAYER RANGE OF THE GLOBAL ROUTER
+# The global router blocks its top layer over any macro that is obstructed on
+# the layer below, since no via could reach it there. With M7 as the top
+# layer it blocked M7 over all eight tiles, whose abstracts obstruct M1 to M6:
+# route-5c's 10,801 overflow on M7 lay over the tile rows in gcells of
+# capacity 0, where the return and result bits cross. The router is given M8
+# with no capacity, so that M7 is no longer its top layer and stays open over
+# the tiles (a trial on route-5c's tree: M7 overflow 10,801 to 28, total
+# 21,751 to 8,219). No guide may lie on M8, and the stored range is set back
+# to M7 for the detailed router.
+set router_top_layer [[[ord::get_db_tech] findRoutingLayer [expr {[[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel] + 1}]] getName]
+set_routing_layers -signal M2-$router_top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment $router_top_layer 1.0
 
 # ROUTING RESOURCES
 # The band overflows with the tile's adjustments, so the top reserves less of
@@ -37,6 +50,25 @@ foreach inst [$block getInsts] {
 }
 global_route -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $level_dir/5_1_grt.congestion.rpt -verbose
+
+proc guides_above {top_layer} {
+  set level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] > $level} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+set high_guides [guides_above $top_layer]
+if {$high_guides > 0} {
+  error "global route: $high_guides guides above $top_layer"
+}
+puts "global route: no guide above $top_layer"
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # NO REPAIR ON THE GLOBAL ROUTES
 # Repair here, with incremental rerouting of each changed net, had not

@@ -70,8 +70,10 @@ set_io_pin_constraint -pin_names [get_ports {rret_valid rret_ready greq_*}] \
   -region bottom:[expr {$gap_low - 10.0}]-[expr {$gap_high + 10.0}]
 
 # NORTH EDGE
-# Results leave across the north edge, clear of the keep-out.
-set_io_pin_constraint -pin_names [get_ports res_*] -region top:0-[expr {$die_width - 30.0}]
+# Results leave across the north edge above the result assembly, which
+# stands in the west column beside the north row (see the floorplan). At five
+# M7 tracks apart their 259 pins take 83 um, so they get the first 100 um.
+set_io_pin_constraint -pin_names [get_ports res_*] -region top:0-100
 
 # Pins stand at least five tracks apart, so that the return bits spread over
 # their bank's width: at two tracks the 256 bits of a bank sat in 33 um and
