@@ -356,28 +356,73 @@ foreach row [$block getRows] {
 # those wires met bank 0's operands and the query broadcast: the band's
 # horizontal layers there held most of the 8,219 overflow left once M7 was
 # open over the tiles, and the result's registers were the largest named part
-# of the cells there (545 um2). Its registers and gates are held in the west
-# column beside the north row, which held under 2% cells, under the result
-# pins; only the tiles' 32-bit beats travel there.
+# of the cells there (545 um2). The assembly, the output register and the
+# multiplexer between them are held in the west column beside the north row,
+# which held under 2% cells, under the result pins. Only the tiles' 32-bit
+# beats travel there. The detailed placer keeps every other cell out of a
+# region, so the column's top 5.4 um stays free for the result pins' buffers.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 1
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK" || [string match -nocase clk [$mterm getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set result_cells {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match u_result.* $name] || [regexp {^res_(data\[[0-9]+\]|valid|last)_reg$} $name]} {
+    dict set result_cells [$inst getName] $inst
+  }
+}
+set output_registers [dict size $result_cells]
+set frontier [lmap inst [dict values $result_cells] {
+  if {![string match res_* [$inst getName]]} { continue }
+  set inst
+}]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set source [$driver getInst]
+        if {![$driver isOutputSignal] || [dict exists $result_cells [$source getName]] || [is_register $source]} {
+          continue
+        }
+        dict set result_cells [$source getName] $source
+        lappend next $source
+      }
+    }
+  }
+  set frontier $next
+}
+
 set north_tile_low [expr {min([[[dict get $tiles 0] getBBox] yMin], [[[dict get $tiles 3] getBBox] yMin])}]
 set result_box [list [[$block getCoreArea] xMin] $north_tile_low \
-  [expr {[[[dict get $tiles 0] getBBox] xMin] - round($back_gap * $dbu)}] [[$block getCoreArea] yMax]]
+  [expr {[[[dict get $tiles 0] getBBox] xMin] - round($back_gap * $dbu)}] \
+  [expr {[[$block getCoreArea] yMax] - round(5.4 * $dbu)}]]
 set result_region [odb::dbRegion_create $block result_region]
 $result_region setRegionType INCLUSIVE
 odb::dbBox_create $result_region {*}$result_box
 set result_group [odb::dbGroup_create $result_region result_group]
-set result_cells 0
-foreach inst [$block getInsts] {
-  if {[string match u_result.* [$inst getName]]} {
-    $result_group addInst $inst
-    incr result_cells
-  }
+foreach inst [dict values $result_cells] {
+  $result_group addInst $inst
 }
-if {$result_cells == 0} {
-  error "floorplan: no result cells for the result region"
+if {$output_registers < 258} {
+  error "floorplan: $output_registers result registers and gates found"
 }
-puts [format "floorplan: %d result cells in the region %.2f %.2f %.2f %.2f" $result_cells \
-  {*}[lmap value $result_box {expr {double($value) / $dbu}}]]
+puts [format "floorplan: %d result cells (%d before the multiplexer) in the region %.2f %.2f %.2f %.2f" \
+  [dict size $result_cells] $output_registers {*}[lmap value $result_box {expr {double($value) / $dbu}}]]
 
 # PINS
 source flow/pins_$level.tcl
