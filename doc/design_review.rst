@@ -64,8 +64,9 @@ First round
      - One rule: a fixed request order, at most ``LEAD`` outstanding, and the
        landing rules of the interface. The integration notes give the memory's
        rate and round trip.
-     - bench runs ``test=workload`` (round trip near ``LEAD``, prints
-       ``block_cycles``) and ``test=gaps``
+     - bench runs ``test=workload`` (round trip ``LEAD`` - 7, prints
+       ``block_cycles``) and ``test=gaps`` (gaps in the returns, then a round
+       trip of exactly ``LEAD`` against 17,200 cycles)
    * - R6
      - The top grid on M7 to M9 contradicts "the top to M7".
      - serious

@@ -546,7 +546,35 @@ module vsa_tb;
     end
   endtask
 
+  // ROUND TRIP
+  // Counted from the request's transfer to its return's transfer at the port.
+  // The shortest over a job is the memory's own, since longer ones waited on
+  // rret_ready.
+  function automatic longint shortest_round_trip();
+    longint shortest;
+    longint trip;
+    shortest = -1;
+    for (int i = 0; i < memory.request_count; i++) begin
+      trip = memory.return_cycle[i] - memory.request_cycle[i];
+      if (shortest < 0 || trip < shortest)
+        shortest = trip;
+    end
+    return shortest;
+  endfunction
+
+  function automatic longint longest_round_trip();
+    longint longest;
+    longest = 0;
+    for (int i = 0; i < memory.request_count; i++)
+      if (memory.return_cycle[i] - memory.request_cycle[i] > longest)
+        longest = memory.return_cycle[i] - memory.request_cycle[i];
+    return longest;
+  endfunction
+
   // TESTS
+  localparam int BLOCK_LIMIT = 17200;              // full list, 16 lanes
+  localparam int BLOCK_LIMIT_HALF_RATE = 33600;    // full list, 8 lanes
+
   task automatic test_workload();
     longint probe_cycles;
     longint block_cycles;
@@ -570,7 +598,40 @@ module vsa_tb;
     if (list_length(4) != 256 || list_length(5) != 256)
       fail($sformatf("blocks 4 and 5 list %0d and %0d keys, not full lists", list_length(4), list_length(5)));
     block_cycles = results.beat_cycle[8 * 320] - results.beat_cycle[8 * 256];
+    $display("round trip %0d to %0d cycles", shortest_round_trip(), longest_round_trip());
     $display("FIGURE block_cycles %0d", block_cycles);
+  endtask
+
+  // The memory returns one row a cycle with a round trip of exactly LEAD,
+  // the longest for which the block period must stay within its limit.
+  task automatic test_round_trip();
+    longint block_cycles;
+    longint shortest;
+    int limit;
+
+    if (case_name != "workload")
+      load_case("workload");
+    memory.ready_percent = 100;
+    memory.gap_percent = 0;
+    results.ready_percent = 100;
+    memory.latency = lead - 1;
+    configure();
+    start_job();
+    finish_job();
+
+    shortest = shortest_round_trip();
+    $display("round trip %0d to %0d cycles", shortest, longest_round_trip());
+    if (shortest != lead)
+      fail($sformatf("the memory's round trip is %0d cycles, not LEAD = %0d", shortest, lead));
+
+    if (list_length(4) != 256 || list_length(5) != 256)
+      fail($sformatf("blocks 4 and 5 list %0d and %0d keys, not full lists", list_length(4), list_length(5)));
+    limit = steps == 2 ? BLOCK_LIMIT_HALF_RATE : BLOCK_LIMIT;
+    block_cycles = results.beat_cycle[8 * 320] - results.beat_cycle[8 * 256];
+    if (block_cycles > limit)
+      fail($sformatf("block period %0d cycles at a round trip of LEAD = %0d, limit %0d", block_cycles, lead, limit));
+    else
+      $display("block period %0d cycles at a round trip of LEAD = %0d, limit %0d", block_cycles, lead, limit);
   endtask
 
   task automatic test_gaps();
@@ -1038,6 +1099,7 @@ module vsa_tb;
 
     case (test)
       "workload": test_workload();
+      "round_trip": test_round_trip();
       "masked": begin
         run_case("masked");
         run_case("wide");
@@ -1057,7 +1119,10 @@ module vsa_tb;
         run_case("short_80");
       end
       "lead_small": test_lead_small();
-      "gaps": test_gaps();
+      "gaps": begin
+        test_gaps();
+        test_round_trip();
+      end
       "rst_core": test_rst_core();
       "rst_cross": test_rst_cross();
       "rst_apb": test_rst_apb();
