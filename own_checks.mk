@@ -35,7 +35,7 @@ clock_check = { test -n "$(1)" || { echo "FAIL  $(2) at $(3): no database with a
 .PHONY: check-own check-util check-channels check-keepout check-clocks check-slvt check-ir check-latency \
         check-landing check-landing-fault check-requests check-requests-fault check-own-faults check-util-fault check-channels-fault check-channels-band-fault check-keepout-fault check-clocks-fault \
         check-clocks-wire-fault \
-        check-slvt-fault check-ir-fault check-latency-fault
+        check-slvt-fault check-ir-fault check-latency-fault check-round-trip-fault
 
 check-own: check-util check-channels check-keepout check-clocks check-slvt check-ir check-latency check-landing check-requests
 
@@ -95,7 +95,8 @@ fault_run = $(5) $(CHECK_OPENROAD) -db $(3) scripts/$(2) > $(CHECKS_DIR)/$(1).go
   $(call fault_verdict,$(1),$(CHECKS_DIR)/$(1).good.log,$(CHECKS_DIR)/$(1).bad.log,$(4))
 
 check-own-faults: check-util-fault check-channels-fault check-channels-band-fault check-keepout-fault check-clocks-fault \
-  check-clocks-wire-fault check-slvt-fault check-ir-fault check-latency-fault check-landing-fault check-release-sdc-fault
+  check-clocks-wire-fault check-slvt-fault check-ir-fault check-latency-fault check-landing-fault check-release-sdc-fault \
+  check-round-trip-fault
 
 check-util-fault:
 	@$(call fault_edit,util_tall_core,$(call placed_db,vsa_tile))
@@ -162,6 +163,24 @@ check-landing-fault:
 	  --patch tests/cases/checks/landing_query_overwrite.patch --tests gaps --jobs $(CHECK_THREADS) \
 	  > $(CHECKS_DIR)/landing_query_overwrite.bad.log 2>&1 || { echo "fault landing_query_overwrite: the check passed"; exit 1; }; \
 	$(call fault_verdict,landing_query_overwrite,$(CHECKS_DIR)/landing_query_overwrite.good.log,$(CHECKS_DIR)/landing_query_overwrite.bad.log,landing)
+
+# A request window of half LEAD at a round trip of LEAD slows the block
+# fetch past the block period's limit. The bench's good side is the sign-off's
+# bench check, where the same run passes.
+ROUND_TRIP_FAULT_DIR = $(CHECKS_DIR)/round_trip_half_window
+ROUND_TRIP_BENCH := $(sort $(wildcard tb/models/*.v)) $(sort $(wildcard tb/vsa_tb_*.sv)) tb/vsa_tb.sv
+
+check-round-trip-fault:
+	@rm -rf $(ROUND_TRIP_FAULT_DIR) && mkdir -p $(ROUND_TRIP_FAULT_DIR) && cp -r rtl $(ROUND_TRIP_FAULT_DIR)/rtl
+	@patch -p1 -s -d $(ROUND_TRIP_FAULT_DIR) < tests/cases/checks/round_trip_half_window.patch \
+	  || { echo "fault round_trip_half_window: the patch does not apply"; exit 1; }
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(CHECK_THREADS) \
+	  --top-module vsa_tb -Mdir $(ROUND_TRIP_FAULT_DIR)/obj $(patsubst rtl/%,$(ROUND_TRIP_FAULT_DIR)/rtl/%,$(vsa_top_RTL)) \
+	  $(ROUND_TRIP_BENCH) > $(ROUND_TRIP_FAULT_DIR)/build.log 2>&1 || { tail -20 $(ROUND_TRIP_FAULT_DIR)/build.log; exit 1; }
+	@$(ROUND_TRIP_FAULT_DIR)/obj/Vvsa_tb +test=round_trip +period_ns=0.941 > $(ROUND_TRIP_FAULT_DIR)/bench.log 2>&1; \
+	  grep '^BENCH FAIL block period' $(ROUND_TRIP_FAULT_DIR)/bench.log \
+	  || { echo "fault round_trip_half_window: the block period check passed"; exit 1; }; \
+	  echo "fault round_trip_half_window: caught"
 
 # RELEASED SDC
 # Each released SDC of the top is read alone in sta with its corner's netlist
