@@ -270,7 +270,9 @@ taken, so after a request that finds none outstanding ``rret_ready`` rises two
 cycles after the transfer at the earliest.
 
 The throughput of one key a cycle holds when the memory returns one row a
-cycle with a round trip of at most ``LEAD`` cycles.
+cycle with a round trip of at most ``LEAD`` cycles. The round trip of a
+request runs from the edge at which the request is transferred to the edge
+at which its return is transferred.
 
 Block 0's first key request is offered (``greq_valid`` high) no later than the
 latest of

@@ -105,7 +105,10 @@ value rows after the last query's value reads. With the pipeline this gives
 about 16,384 + 512 + 54 = 16,950 cycles between block starts, against the
 limit of 17,200. Memory latency is hidden as long as the round trip stays
 within ``LEAD`` cycles: the next block's key requests go out when its last
-query starts, 256 cycles before their landing places are free.
+query starts, 256 cycles before their landing places are free. A request
+holds its place in the window from its push until a cycle after its return,
+longer than its round trip, so near ``LEAD`` the period grows a little (run
+trip-1: no change up to ``LEAD`` - 6, 9 cycles more at ``LEAD``).
 
 The read return is registered at the port, and the gather acts on a row one
 cycle after taking it. ``rret_ready`` therefore drops a cycle longer at each
