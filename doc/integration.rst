@@ -163,6 +163,12 @@ The engine's throughput of one key a cycle (a block of 64 queries with a full
 list in 16,909 cycles in the bench of synth-2 and synth-3, against 17,200)
 assumes the memory side below.
 
+We count the round trip of a request from the clock edge at which the memory
+takes it (``greq_valid`` and ``greq_ready`` high) to the edge at which its
+return is transferred (``rret_valid`` and ``rret_ready`` high). A return that
+waits on ``rret_ready`` is the engine's delay, not the memory's, so the
+memory's round trip is the one it gives while ``rret_ready`` is high.
+
 ===============================  =================================================
 figure                           value
 ===============================  =================================================
@@ -170,8 +176,10 @@ request rate                     the memory takes one request a cycle
 return rate                      one 1,024-bit row a cycle, in request order
 requests outstanding             at most ``LEAD`` (128 after reset, 1 to 255)
 return buffering needed          ``LEAD`` rows
-round trip for full throughput   at most ``LEAD`` cycles, from a request to the
-                                 transfer of its return at the port
+round trip within 17,200 cycles  at most ``LEAD`` cycles (16,918 cycles at
+                                 exactly 128 with ``LEAD`` = 128, run trip-1)
+round trip with no slowdown      at most ``LEAD`` - 6 cycles (16,909 cycles up
+                                 to 122 with ``LEAD`` = 128, run trip-1)
 ``rret_ready`` after a transfer  reacts one cycle late, because the return is
                                  registered at the port (synth-2). It is low for
                                  two cycles after the last row of a segment and
@@ -180,15 +188,30 @@ round trip for full throughput   at most ``LEAD`` cycles, from a request to the
                                  transferred
 ===============================  =================================================
 
+The block period against the round trip, with ``LEAD`` = 128, case
+``workload`` and no stalls, from run trip-1 on the RTL of synth-3:
+
+==========================  ======  ======  ======  ======  ======  ======  ======
+round trip (cycles)         120     122     124     126     128     130     136
+==========================  ======  ======  ======  ======  ======  ======  ======
+block period (cycles)       16,909  16,909  16,911  16,914  16,918  16,922  16,940
+==========================  ======  ======  ======  ======  ======  ======  ======
+
+Above ``LEAD`` - 6 the block grows by one to three cycles for each cycle of
+round trip. The gather holds a place in its request window from a request's
+push, before the request reaches the port, until a cycle after its return is
+transferred, so near ``LEAD`` the window rather than the memory paces the next
+block's key and value requests. The data matched the reference model at every
+round trip measured.
+
 * A longer round trip is allowed and only slows the engine. ``LEAD`` is set
   over APB and can be raised to 255.
 * The next block's key and value requests are issued when the current
   block's last query starts, up to ``LEAD`` ahead of the slots they land in.
-  The bench's sustained run uses a round trip of 120 cycles with
-  ``LEAD`` = 128.
-* The gather counts a request as returned one cycle after its return is
-  transferred. A round trip of exactly ``LEAD`` cycles is not among the
-  bench's runs.
+  The bench's sustained run (``+test=workload``) uses a round trip of 121
+  cycles with ``LEAD`` = 128, and its ``gaps`` run ends with a job at a round
+  trip of exactly ``LEAD``, whose block period must stay within 17,200
+  cycles.
 * ``rret_ready`` may be low for a bounded time while a landing slot is still
   being read, but it never waits on ``res_ready``. The result stream can be
   stalled for any time without blocking returns, so the memory may share a
