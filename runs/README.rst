@@ -56,6 +56,7 @@ clock-6     vsa_top     tree, no repair                          open           
 clock-7     vsa_top     clock tree        -115.0     -3,832.7    -63.4                         10,171 (73.7%)
 clock-8     vsa_top     clock tree        -95.9      -2,934.4    -104.8                        10,140 (73.7%)
 clock-9     vsa_top     clock tree        -94.8      -2,908.5    -88.6                         10,130 (73.7%)
+trip-1      vsa_top     bench, RTL                                                             RTL of f0815f6
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:
@@ -71,6 +72,7 @@ Records:
 * *ECO stage on the routed top (eco-1)*
 * *Top route-5: the band re-planned*
 * *Top clock tree from the data flow (clock-1 to clock-7)*
+* *Round trip at the memory port (trip-1)*
 
 The layout pictures (drawn by ``scripts/layout_image.py``) of the placed
 levels are ``vsa_tile_place.png`` (route-2) and ``vsa_top_place.png``

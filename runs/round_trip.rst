@@ -1,0 +1,145 @@
+Round trip at the memory port (trip-1)
+======================================
+
+The integration notes promised a block period within 17,200 cycles whenever
+the memory returns one row a cycle with a round trip of at most ``LEAD``
+cycles. The gather counts a request as returned one cycle after its return
+is transferred, and the return is registered at the port, so the real bound
+could lie a few cycles below ``LEAD``. No bench run had a round trip of
+exactly ``LEAD``. Run trip-1 measured it on the RTL of f0815f6 (synth-3)
+with the bench of 76b7ca2.
+
+Round trip
+----------
+
+*Interface and behaviour* gave no definition, and the integration notes
+counted "from a request to the transfer of its return at the port". We now
+count it from the clock edge at which the memory takes the request
+(``greq_valid`` and ``greq_ready`` high) to the edge at which its return is
+transferred (``rret_valid`` and ``rret_ready`` high), in the interface, the
+integration notes and the bench.
+
+The bench's memory model takes a request at edge ``c`` and raises
+``rret_valid`` for it at the first edge at or after ``c + latency``, so the
+row can be transferred at ``c + latency + 1``. A ``+latency=L`` run therefore
+has a round trip of ``L + 1`` while ``rret_ready`` is high, and longer for a
+row that waits on it. The bench now prints the shortest and longest round
+trip of the job, and the shortest is the memory's own. The sustained run
+(latency 120) printed::
+
+   round trip 121 to 376 cycles
+   FIGURE block_cycles 16909
+
+So the existing run is at ``LEAD`` - 7, not ``LEAD`` - 8. The longest round
+trips are query rows that wait for their landing place.
+
+Block period against the round trip
+-----------------------------------
+
+Each point is the ``workload`` run (case ``workload``, N = 384, ``LEAD`` =
+128, no stalls) with ``+latency`` set to the round trip less one. The period
+is taken between the first beats of blocks 4 and 5, which hold full lists,
+so the job must run through the probe of 384 keys first. A job takes
+141,055 to 141,234 cycles and about 1.5 s, and no shorter run gives a
+period at steady state. Every run ended with ``BENCH PASS``, so every result
+beat matched the reference model.
+
+==========  =============  ==========  ============  ============
+round trip  from ``LEAD``  latency     block period  probe cycles
+==========  =============  ==========  ============  ============
+64                                63   16,909        51,447
+120         -8                   119   16,909        51,503
+121         -7                   120   16,909        51,504
+122         -6                   121   16,909        51,505
+123         -5                   122   16,910        51,506
+124         -4                   123   16,911        51,507
+125         -3                   124   16,912        51,508
+126         -2                   125   16,914        51,509
+127         -1                   126   16,916        51,510
+128         0                    127   16,918        51,511
+130         +2                   129   16,922        51,513
+136         +8                   135   16,940        51,519
+==========  =============  ==========  ============  ============
+
+The period is flat up to ``LEAD`` - 6 and then grows by one to three cycles
+for each cycle of round trip, 9 cycles at ``LEAD`` and 31 at ``LEAD`` + 8.
+It stays 282 cycles inside the limit at ``LEAD`` and 260 at ``LEAD`` + 8.
+A request holds its place in the gather's window from its push until a cycle
+after its return, so near ``LEAD`` the window paces the next block's key and
+value requests. We did not trace which requests wait, cycle by cycle, so the
+exact knee at ``LEAD`` - 6 is measured, not derived. The probe grows by one
+cycle for each cycle of round trip throughout, as its first rows wait for
+the memory.
+
+Regression
+----------
+
+The bench has twelve runs, the most that sign-off accepts, so the new job
+ends the ``gaps`` run rather than standing alone. It loads case
+``workload``, sets the memory to a latency of ``LEAD`` - 1 with no stalls,
+and fails when the shortest round trip of the job is not ``LEAD`` or the
+block period exceeds 17,200 cycles (33,600 with ``+lanes=8``), both limits
+of the requirements. ``+test=round_trip`` runs the job alone. The
+``workload`` run, whose figure sign-off reads, is unchanged.
+
+``signoff run signoff/vsa_top.toml --only lock,design,bench``::
+
+   PASS  bench        16 of 16 items passed, 49 s
+   figures: bench_probe_cycles=51504 bench_block_cycles=16909
+
+and in its ``gaps`` log::
+
+   round trip 128 to 382 cycles
+   block period 16918 cycles at a round trip of LEAD = 128, limit 17200
+   BENCH PASS
+
+``make sim-lanes8`` passed 12 of 12 runs, the ``gaps`` log reading::
+
+   block period 33301 cycles at a round trip of LEAD = 128, limit 33600
+
+``make check-round-trip-fault`` builds the bench on a copy of the RTL in
+which the request window is half of ``LEAD``
+(``tests/cases/checks/round_trip_half_window.patch``). The data still
+matches, and the job fails on its period alone::
+
+   round trip 128 to 374 cycles
+   BENCH FAIL block period 17376 cycles at a round trip of LEAD = 128, limit 17200 (135113837)
+   fault round_trip_half_window: caught
+
+The fault took 3 minutes, nearly all of it the Verilator build.
+
+Small ``LEAD``
+--------------
+
+*Interface and behaviour* allows ``LEAD`` from 1 to 255 and makes the same
+promise for each. We ran ``+test=round_trip`` on copies of case ``workload``
+with only ``LEAD`` changed in ``cfg.hex``, made in the build folder and not
+kept (the expected data does not depend on ``LEAD``):
+
+========  ==========  ============  =======
+``LEAD``  round trip  block period  verdict
+========  ==========  ============  =======
+1         2           18,952        fail
+2         2           17,674        fail
+4         4           17,290        fail
+8         8           17,098        pass
+16        16          17,002        pass
+32        32          16,954        pass
+64        64          16,930        pass
+========  ==========  ============  =======
+
+At ``LEAD`` 4 and below the promise is missed. At ``LEAD`` = 1 the round trip
+cannot be 1, because ``rret_ready`` rises two cycles after a request that
+finds none outstanding, as the interface states, and the job also failed
+on the round-trip check. The integration notes now ask for ``LEAD`` of 8 or
+more, and the README lists the miss.
+
+What was not run
+----------------
+
+* No round trip other than ``LEAD`` with ``LEAD`` below 128, and no
+  ``LEAD`` between 4 and 8.
+* No run with gaps in the returns or ``greq_ready`` stalls near ``LEAD``.
+* The sign-off's coverage, mutant and gate-level runs, and the tile's bench
+  (which runs the same twelve runs), were not repeated with the new job.
+* Nothing was synthesized, placed or timed. The RTL is unchanged.
