@@ -176,8 +176,11 @@ request rate                     the memory takes one request a cycle
 return rate                      one 1,024-bit row a cycle, in request order
 requests outstanding             at most ``LEAD`` (128 after reset, 1 to 255)
 return buffering needed          ``LEAD`` rows
-round trip within 17,200 cycles  at most ``LEAD`` cycles (16,918 cycles at
-                                 exactly 128 with ``LEAD`` = 128, run trip-1)
+round trip within 17,200 cycles  at most ``LEAD`` cycles with ``LEAD`` of 8 or
+                                 more (16,918 cycles at exactly 128 with
+                                 ``LEAD`` = 128, 17,098 at 8 with ``LEAD`` = 8,
+                                 run trip-1); ``LEAD`` of 4 or less misses
+                                 (17,290 cycles at 4 with ``LEAD`` = 4)
 round trip with no slowdown      at most ``LEAD`` - 6 cycles (16,909 cycles up
                                  to 122 with ``LEAD`` = 128, run trip-1)
 ``rret_ready`` after a transfer  reacts one cycle late, because the return is

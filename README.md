@@ -30,7 +30,8 @@ Each figure names its run, and each run the commit its flow came from:
 route-2 (tile) c561175, route-4 (top, previous floorplan) 7426c3e,
 views-1 9faa6fa, route-5b (top, re-planned band, to global routing)
 022216a with the synth-2 netlist (RTL of 581be20), route-5c 6169d7f with
-the synth-3 netlist (RTL of f0815f6), lanes-8b 9aa172e.
+the synth-3 netlist (RTL of f0815f6), lanes-8b 9aa172e, trip-1 76b7ca2
+(bench) on the RTL of f0815f6.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -56,6 +57,7 @@ the synth-3 netlist (RTL of f0815f6), lanes-8b 9aa172e.
 | tile views against flat timing | 10 ps | setup over on 5 of 4,459 tile pins at SS (worst 12.7 ps), hold on 1,005 (worst 19.7 ps, outputs) | `make check-flat`, views-1 on route-4 |
 | SLVT share | 35% at most | 2.8% (tile), 6.9% (top, routed) | `make check-slvt`, route-4 |
 | block period, full 256-key lists | 17,200 cycles | 16,909 cycles | bench `+test=workload`, synth-2 and synth-3 |
+| block period at a round trip of exactly `LEAD` (128) | 17,200 cycles | 16,918 cycles; 16,909 up to `LEAD` - 6, 16,940 at `LEAD` + 8 | bench `+test=gaps`, run trip-1 |
 | block period at `LANES` = 8 | 33,600 cycles | 33,292 cycles (12 of 12 bench runs pass) | `make sim-lanes8`, run lanes-8b |
 | probe, selection and first merge, N = 384 | reported | 51,504 cycles | bench `+test=workload`, synth-2 and synth-3 |
 | K read to score buffer | 20 cycles | 17 cycles | `make check-latency`, synth-3 |
@@ -131,7 +133,10 @@ Verilator, and we keep every CI step under about two minutes. The landing
 check took 179 s (two threads) and its fault 198 s (one thread, two builds),
 the request check 191 s and its fault 191 s (one thread each). The checks
 run in `make check-own` and `make signoff`, their faults in
-`make check-own-faults`.
+`make check-own-faults`. Among these, `make check-round-trip-fault` builds
+the bench on a copy of the RTL with half the request window, where the
+`gaps` run's job at a round trip of `LEAD` must fail on its block period
+(178 s, two threads).
 
 ## Open items
 
@@ -171,10 +176,12 @@ The main ones:
   global route), but its first run on route-4 has only been seen through
   setup repair (-257.3 to -249.8 ps with global-route estimates on the
   changed nets); its routed and extracted result is open.
-- The interface promises full throughput with a round trip of at most
-  `LEAD` cycles, but a request slot stays busy from its push to a cycle
-  after its return is taken, so the bound in the RTL may be a few cycles
-  less; the bench never runs a round trip of exactly `LEAD`.
+- The interface promises the block period for any `LEAD` (1 to 255) with a
+  round trip of at most `LEAD` cycles. At `LEAD` = 128 it holds (16,918
+  cycles at exactly 128), but at `LEAD` of 4 or less it is missed: 17,290
+  cycles at `LEAD` = 4, 17,674 at 2 and 18,952 at 1, where the round trip
+  cannot be 1 (run trip-1, *Round trip at the memory port*). `LEAD` of 8 gives
+  17,098. The integration notes ask for `LEAD` of 8 or more.
 - The sign-off's mutants check counts a survivor at the top that is
   equivalent at the ports: `probe_go` inverted as the load condition of
   `unit_final` in `vsa_sequencer` (rtl/vsa_sequencer.sv:104). `make
