@@ -355,12 +355,15 @@ foreach row [$block getRows] {
 # multiplexer. In route-5c the placer put it in the band beside bank 0, where
 # those wires met bank 0's operands and the query broadcast: the band's
 # horizontal layers there held most of the 8,219 overflow left once M7 was
-# open over the tiles, and the result's registers were the largest named part
-# of the cells there (545 um2). The assembly, the output register and the
-# multiplexer between them are held in the west column beside the north row,
-# which held under 2% cells, under the result pins. Only the tiles' 32-bit
-# beats travel there. The detailed placer keeps every other cell out of a
-# region, so the column's top 5.4 um stays free for the result pins' buffers.
+# open over the tiles. Route-6a held it in the west column beside the north
+# row, under the result pins, and that column then overflowed by about 2,600
+# on 37 x 72 um. It is split by output word: words 0 to 3 (result bits 0 to
+# 127) with the control beside the north row, and words 4 to 7 beside the
+# south row. Each half takes every tile's beats, so only the 256 beat bits
+# and the upper half's 128 result bits run along the column. A group holds
+# its words' assembly registers, output registers and the multiplexer cone
+# between them. The detailed placer keeps every other cell out of a region,
+# so the north column's top 5.4 um stays free for the result pins' buffers.
 proc is_register {inst} {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -374,55 +377,77 @@ proc is_register {inst} {
   return 0
 }
 
-set result_cells {}
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {[string match u_result.* $name] || [regexp {^res_(data\[[0-9]+\]|valid|last)_reg$} $name]} {
-    dict set result_cells [$inst getName] $inst
+proc result_half {name} {
+  set plain [string map {\\ {}} $name]
+  if {[regexp {^res_data\[([0-9]+)\]_reg$} $plain -> bit]} {
+    return [expr {$bit < 128 ? "north" : "south"}]
   }
-}
-set output_registers [dict size $result_cells]
-set frontier [lmap inst [dict values $result_cells] {
-  if {![string match res_* [$inst getName]]} { continue }
-  set inst
-}]
-while {[llength $frontier] > 0} {
-  set next {}
-  foreach inst $frontier {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-        continue
-      }
-      foreach driver [$net getITerms] {
-        set source [$driver getInst]
-        if {![$driver isOutputSignal] || [dict exists $result_cells [$source getName]] || [is_register $source]} {
-          continue
-        }
-        dict set result_cells [$source getName] $source
-        lappend next $source
-      }
-    }
+  if {[regexp {^u_result\.g_(tile\[[0-9]+\]\.g_slice|output)\[([0-9]+)\]} $plain -> kind word]} {
+    return [expr {$word < 4 ? "north" : "south"}]
   }
-  set frontier $next
+  if {[string match u_result.* $plain] || [regexp {^res_(valid|last)_reg$} $plain]} {
+    return north
+  }
+  return ""
 }
 
-set north_tile_low [expr {min([[[dict get $tiles 0] getBBox] yMin], [[[dict get $tiles 3] getBBox] yMin])}]
-set result_box [list [[$block getCoreArea] xMin] $north_tile_low \
-  [expr {[[[dict get $tiles 0] getBBox] xMin] - round($back_gap * $dbu)}] \
-  [expr {[[$block getCoreArea] yMax] - round(5.4 * $dbu)}]]
-set result_region [odb::dbRegion_create $block result_region]
-$result_region setRegionType INCLUSIVE
-odb::dbBox_create $result_region {*}$result_box
-set result_group [odb::dbGroup_create $result_region result_group]
-foreach inst [dict values $result_cells] {
-  $result_group addInst $inst
+set result_cells [dict create north {} south {}]
+set owner [dict create]
+foreach inst [$block getInsts] {
+  set half [result_half [$inst getName]]
+  if {$half ne ""} {
+    dict lappend result_cells $half $inst
+    dict set owner [$inst getName] $half
+  }
 }
-if {$output_registers < 258} {
-  error "floorplan: $output_registers result registers and gates found"
+set result_registers [dict size $owner]
+if {$result_registers < 2400} {
+  error "floorplan: only $result_registers result registers and gates found"
 }
-puts [format "floorplan: %d result cells (%d before the multiplexer) in the region %.2f %.2f %.2f %.2f" \
-  [dict size $result_cells] $output_registers {*}[lmap value $result_box {expr {double($value) / $dbu}}]]
+foreach half {north south} {
+  set frontier [lmap inst [dict get $result_cells $half] {
+    if {![string match res_* [$inst getName]]} { continue }
+    set inst
+  }]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          set source [$driver getInst]
+          if {![$driver isOutputSignal] || [dict exists $owner [$source getName]] || [is_register $source]} {
+            continue
+          }
+          dict set owner [$source getName] $half
+          dict lappend result_cells $half $source
+          lappend next $source
+        }
+      }
+    }
+    set frontier $next
+  }
+}
+
+set core [$block getCoreArea]
+set column_east [expr {[[[dict get $tiles 0] getBBox] xMin] - round($back_gap * $dbu)}]
+set boxes [dict create \
+  north [list [$core xMin] [[[dict get $tiles 0] getBBox] yMin] $column_east [expr {[$core yMax] - round(5.4 * $dbu)}]] \
+  south [list [$core xMin] [$core yMin] $column_east [[[dict get $tiles 7] getBBox] yMax]]]
+foreach half {north south} {
+  set region [odb::dbRegion_create $block result_$half]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[dict get $boxes $half]
+  set group [odb::dbGroup_create $region result_$half]
+  foreach inst [dict get $result_cells $half] {
+    $group addInst $inst
+  }
+  puts [format "floorplan: %d result cells in the %s region %.2f %.2f %.2f %.2f" \
+    [llength [dict get $result_cells $half]] $half {*}[lmap value [dict get $boxes $half] {expr {double($value) / $dbu}}]]
+}
 
 # PINS
 source flow/pins_$level.tcl
