@@ -28,8 +28,11 @@ set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4 0.1
 set_global_routing_layer_adjustment M5 0.5
-set_global_routing_layer_adjustment M6 0.1
+set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.0
+# M6 is the only layer that crosses an SRAM from east to west, and the band's
+# overflow in route-6b was such through-traffic (M6 1,156 of 1,707), which
+# needs no reserve for pin access, so M6 keeps its whole capacity like M7.
 
 # The router put the wires that cross a tile row on M3 and M5, which the
 # tiles block, and left M7 over the tiles nearly empty (a trial on the
