@@ -51,8 +51,25 @@ foreach inst [$block getInsts] {
     set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
   }
 }
-global_route -congestion_iterations 5 -allow_congestion \
+# The router's extra iterations were capped at five for route-1's overflow.
+# From route-6c on the overflow left after them is a few hundred, and twenty
+# give the router room to clear it.
+global_route -congestion_iterations 20 -allow_congestion \
   -congestion_report_file $level_dir/5_1_grt.congestion.rpt -verbose
+
+# SETUP REPAIR ON THE GLOBAL ROUTES
+# With global-route parasitics, long nets that the placement estimate read
+# as short lose up to 150 ps each (route-6c: -284.8 ps, against -77.2 ps after
+# the tree). Repair had not finished a pass at 24,247 overflow (route-5b); at
+# 361 it took 1.5 minutes for 677 resized cells and 79 buffers (-284.8 to
+# -100.9 ps in a trial on route-6c). Changed nets are routed again
+# incrementally. Hold stays as the clock stage left it, for the ECO stage.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+detailed_placement
+global_route -end_incremental -congestion_report_file $level_dir/5_1_grt.incremental.rpt
+check_placement
 
 proc guides_above {top_layer} {
   set level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
@@ -72,15 +89,6 @@ if {$high_guides > 0} {
 }
 puts "global route: no guide above $top_layer"
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-
-# NO REPAIR ON THE GLOBAL ROUTES
-# Repair here, with incremental rerouting of each changed net, had not
-# finished its first repair_design pass after 30 minutes in route-2 (223,605
-# overflow) nor after 18 minutes in route-5b (24,247), so this stage routes
-# the tree's database as it is. Setup and hold stay as the clock stage left
-# them, and the ECO stage repairs on the routed database. Antenna repair,
-# which reroutes incrementally too, is left to the detailed router's report.
-check_placement
 
 # CHECKPOINT
 global_connect
