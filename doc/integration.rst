@@ -89,6 +89,11 @@ west   M4     ``scan_in[15:0]``, ``scan_out[15:0]``,   33     95.052 to 178.812
 east   \-     none                                     0
 =====  =====  =======================================  =====  =====================
 
+From route-6a on, the result pins are held to the first 100 um of the north
+edge, above the result assembly in the west column, so the ``res_*`` rows of
+the table (route-5b) no longer hold; their route-6 positions will be read
+from the routed database.
+
 The return bits of bank b enter below that bank's K and V buffers, so the
 four groups are not in bit order along the edge. The request and return
 handshakes enter within 10 um of the gap between the two south-row tiles

@@ -210,7 +210,9 @@ Floorplan
   half of the band, banks 1 and 2 in the east half, so every bank is next
   to both of its tiles. Return bits ``[256b+255:256b]`` enter the south
   edge below bank ``b``'s columns, and their port registers stand in the
-  band. Results leave across the north edge. The edge strips along the tile
+  band. Results leave across the north edge, above the result assembly,
+  which stands in the west column split by output word beside the two tile
+  rows (route-6b), so that its 2,048-bit multiplexer stays out of the band. The edge strips along the tile
   rows hold no rows, only the pins' wiring (route-5 placed the return port
   registers there and overflowed the strip). APB, resets, clocks and scan
   enter on the west edge beside the band, and the west column (41 um) holds

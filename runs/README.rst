@@ -56,6 +56,11 @@ clock-6     vsa_top     tree, no repair                          open           
 clock-7     vsa_top     clock tree        -115.0     -3,832.7    -63.4                         10,171 (73.7%)
 clock-8     vsa_top     clock tree        -95.9      -2,934.4    -104.8                        10,140 (73.7%)
 clock-9     vsa_top     clock tree        -94.8      -2,908.5    -88.6                         10,130 (73.7%)
+grt-1       vsa_top     global route      -139.5     -15,750.7   -50.0      8,219              not kept
+route-6a    vsa_top     global route      -272.5     -41,515.6   open       5,275              10,124 (73.7%)
+route-6b    vsa_top     global route      -192.7     -19,656.3   open       1,707              10,308 (73.8%)
+route-6c    vsa_top     global route      -284.8     -27,593.6   open       361                10,308 (73.8%)
+route-6d    vsa_top     global route      -387.9                open       181                10,308 (73.8%)
 trip-1      vsa_top     bench, RTL                                                             RTL of f0815f6
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
@@ -73,6 +78,7 @@ Records:
 * *Top route-5: the band re-planned*
 * *Top clock tree from the data flow (clock-1 to clock-7)*
 * *Round trip at the memory port (trip-1)*
+* *Route-6: M7 over the tiles, and the result assembly*
 
 The layout pictures (drawn by ``scripts/layout_image.py``) of the placed
 levels are ``vsa_tile_place.png`` (route-2) and ``vsa_top_place.png``
@@ -80,7 +86,8 @@ levels are ``vsa_tile_place.png`` (route-2) and ``vsa_top_place.png``
 routed top ``vsa_top_route.png`` (route-4, cells and macros);
 ``vsa_top_route5_congestion.png``, ``vsa_top_route5b_congestion.png`` and
 ``vsa_top_route5c_congestion.png`` (``scripts/congestion_image.py``) map the
-global router's overflow of route-5, route-5b and route-5c. The
+global router's overflow of route-5, route-5b and route-5c, and
+``vsa_top_route6a_congestion.png`` that of route-6a. The
 route-1 tile figures come from its whole sign-off run (extracted, SS for
 setup and FF for hold), the top's from the flow's report after the clock
 tree, since its global routing did not finish without overflow.

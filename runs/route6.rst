@@ -81,3 +81,54 @@ placement. The SRAM clocks stood 60 to 80 ps ahead of the registers' mean,
 which costs the same paths at the SRAM's setup.
 
 .. image:: vsa_top_route6a_congestion.png
+
+Route-6b to route-6d
+--------------------
+
+Route-6b splits the result path by output word: words 0 to 3 with the
+control beside the north row, words 4 to 7 beside the south row, so only the
+256 beat bits and the upper half's 128 result bits run along the west column.
+Route-6c gives M6 its whole capacity, since over the SRAMs it is the only
+east-west layer and carries only through-traffic (the GRT stage alone was
+run again). Route-6d adds setup repair on the global routes with incremental
+rerouting and twenty extra router iterations in place of five.
+
+=========  ==========  ==========  ========  ========================================
+run        placement   tree        overflow  global route
+=========  ==========  ==========  ========  ========================================
+route-5c   -8.1        -64.8       21,751    -155.2 ps
+route-6a   -94.2       -154.7      5,275     -272.5 ps
+route-6b   -12.0       -77.2       1,707     -192.7 ps (M4 390, M6 1,156)
+route-6c   (6b)        (6b)        361       -284.8 ps (M4 94, M6 214)
+route-6d   (6b)        (6b)        181       -387.9 ps before repair (M6 142)
+=========  ==========  ==========  ========  ========================================
+
+Setup in ps at SS. After route-6b's tree the registers stood at 533.6 to
+606.4 ps (mean 554.2 ps) and the tile pins at 347.3 to 348.6 ps; 67,189
+cells. The worst paths at global route start at the configuration register
+``cfg_n`` (to the diagonal collector's ``write_keep`` and the east banks'
+addresses), with 90 to 100 ps of clock skew against them and long unrepaired
+wires (up to 150 ps a stage). A trial of the setup repair on route-6c's
+database took it from -284.8 to -100.9 ps in 1.5 minutes (677 cells resized,
+79 buffers).
+
+Route-6d's twenty iterations took 40 minutes (5 in route-6c) and cleared
+half of the overflow, but the detours lengthened the wires (1,934,495 um)
+and setup before repair fell to -387.9 ps on 1,928 endpoints. Its repair was
+still running when this record was written, so its figures after repair are
+not given.
+
+Not done
+--------
+
+* No run reached zero overflow, so detailed routing was not started on the
+  re-planned top, and routing, DRC, LVS, IR drop, port-register spread and
+  clock slew still have route-4's figures only.
+* The remaining overflow lies on M6 at bank 0's north strip and over
+  ``u_kbuf_1``, where the landing registers of all four banks meet the query
+  rows' write port and the query broadcast leaves it. The column order
+  (design review F6) and the query row write path were not changed.
+* ``cfg_n`` feeds logic across the whole die from one register; no
+  duplicate was made.
+* The twenty router iterations cost 35 minutes for 180 overflow; whether
+  five with the repair serve better was not run.

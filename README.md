@@ -19,9 +19,10 @@ The design is **not signed off**, and release 1.0 has not been made. The
 tile runs from RTL to GDS and passes its whole sign-off run (SIGNOFF PASS,
 route-2). The top went to GDS and through its whole sign-off run in
 route-4, which failed on routing, DRC, LVS, timing, clocks and IR drop. Its
-band has since been re-planned (route-5 to route-5c), and the re-planned top
+band has since been re-planned (route-5 to route-6d), and the re-planned top
 was judged at global routing: the overflow fell from 142,610 (route-4) to
-21,751 (route-5c), which is not yet low enough to start detailed routing.
+21,751 (route-5c) and 181 (route-6d), which is not yet zero, so detailed
+routing has not been started on it.
 The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -51,7 +52,7 @@ the synth-3 netlist (RTL of f0815f6), lanes-8b 9aa172e, trip-1 76b7ca2
 | clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 986.0 ps / 455.2 ps (routed, route-4); registers 541.6 to 600.9 ps and tile flops about 553 ps after the tree (route-5c, estimate) | `make check-flat`, `make check-clocks`; flow report, route-5c |
 | top channels (tiles, band, stacked SRAMs) | 10 um | tiles 8.64 um, tile rows to the band 4.35 to 4.57 um, back-to-back SRAMs 2.12 to 2.17 um, stacked 8.40 um | `make check-channels`, route-5b and route-5c (placed) |
 | keep-out, cells and wiring below M6 | none | none | `make check-keepout`, route-4 (routed); `check-floorplan-top`, route-5b |
-| top global-route overflow | 0 | 21,751 (M7 10,801, M6 6,328); route-5b 24,247; route-4 142,610 | run route-5c |
+| top global-route overflow | 0 | 181 (M6 142; route-6d); 361 (route-6c); 21,751 (route-5c); route-4 142,610 | runs route-6c, route-6d |
 | top routing and DRC | clean | 144,270 router markers after two iterations | run route-4 |
 | top static IR drop | 1.5% | 2.33% (VDD), 2.32% (VSS), tiles drawing no power | `signoff run`, vsa_top, route-4 |
 | tile views against flat timing | 10 ps | setup over on 5 of 4,459 tile pins at SS (worst 12.7 ps), hold on 1,005 (worst 19.7 ps, outputs) | `make check-flat`, views-1 on route-4 |
@@ -143,11 +144,13 @@ the bench on a copy of the RTL with half the request window, where the
 Every check that is not met has a row in `signoff/pending` with its figure.
 The main ones:
 
-- Global routing of the re-planned top (route-5c) overflows by 21,751:
-  10,801 on M7 over the tile rows where the return and result bits cross
-  them, 6,328 on M6 in the band at bank 0's pin region. The global router
-  counts little M7 over the tiles although only a few dozen nets cross a
-  27.5 um span of a row there; the cause is not found (`runs/route5.rst`).
+- Global routing of the re-planned top overflows by 181 (route-6d), on M6
+  at bank 0's north strip and over `u_kbuf_1`, where the four banks' landing
+  registers meet the query rows' write port. The global router had blocked
+  M7 over every tile (its top layer over a macro obstructed below); it now
+  gets M8 with no capacity, and the result assembly stands in the west
+  column (`runs/route6.rst`). Setup at global route is -387.9 ps before
+  repair in route-6d, led by the configuration register `cfg_n`.
   No detailed routing has been run on the re-planned band, so routing, DRC,
   LVS, IR drop, the port registers' spread and the clock slew stand at
   their route-4 figures.
