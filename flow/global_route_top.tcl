@@ -1,5 +1,23 @@
 source flow/setup.tcl
-read_db $level_dir/4_cts.odb
+
+# SESSIONS
+# The stage runs in two sessions. The first routes the tree's database and
+# writes 5_1_grt.first.odb; the second repairs setup on those routes and
+# routes again. In one session the resizer reroutes every net that it changes
+# with the live global router, which rechecks the whole die's edges after each
+# move (seen in a stack of the process): route-6d's repair ran for about 40
+# minutes, and a rerun without incremental routing had not finished its first
+# iteration after 10. A session that reads the routes from the database (as
+# the trial on route-6c did) repaired in 1.5 minutes.
+if {[info exists ::env(GRT_PASS)] && $::env(GRT_PASS) eq "first"} {
+  set pass first
+  read_db $level_dir/4_cts.odb
+} else {
+  set pass final
+  exec env GRT_PASS=first openroad -no_init -exit flow/global_route_top.tcl \
+    > $level_dir/5_1_grt.first.log 2>@1
+  read_db $level_dir/5_1_grt.first.odb
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source flow/rc.tcl
@@ -51,25 +69,45 @@ foreach inst [$block getInsts] {
     set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
   }
 }
-# The router's extra iterations were capped at five for route-1's overflow.
-# From route-6c on the overflow left after them is a few hundred, and twenty
-# give the router room to clear it.
-global_route -congestion_iterations 20 -allow_congestion \
-  -congestion_report_file $level_dir/5_1_grt.congestion.rpt -verbose
+# The first pass, with five extra iterations, gives the parasitics for the
+# setup repair.
+if {$pass eq "first"} {
+  global_route -congestion_iterations 5 -allow_congestion \
+    -congestion_report_file $level_dir/5_1_grt.first.rpt -verbose
+  write_db $level_dir/5_1_grt.first.odb
+  exit
+}
 
 # SETUP REPAIR ON THE GLOBAL ROUTES
 # With global-route parasitics, long nets that the placement estimate read
 # as short lose up to 150 ps each (route-6c: -284.8 ps, against -77.2 ps after
-# the tree). Repair had not finished a pass at 24,247 overflow (route-5b); at
-# 361 it took 1.5 minutes for 677 resized cells and 79 buffers (-284.8 to
-# -100.9 ps in a trial on route-6c). Changed nets are routed again
-# incrementally. Hold stays as the clock stage left it, for the ECO stage.
+# the tree). A trial of this repair on route-6c's database took it from
+# -284.8 to -100.9 ps in 1.5 minutes (677 cells resized, 79 buffers). With
+# incremental rerouting around it (global_route -start_incremental) the same
+# repair had not finished its first iteration after 10 minutes, and in
+# route-6d it ran for about 40, so the repair runs on the first pass's routes
+# read from the database (see SESSIONS), and the changed cells are legalized
+# and routed again from scratch. Hold
+# stays as the clock stage left it, for the ECO stage.
 estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -setup -repair_tns 20 -max_passes 50 -skip_last_gasp
 detailed_placement
-global_route -end_incremental -congestion_report_file $level_dir/5_1_grt.incremental.rpt
 check_placement
+
+# FINAL GLOBAL ROUTE
+# The router's extra iterations are capped at five. Twenty took route-6d
+# from 361 to 181 overflow in 40 minutes, but their detours cost setup: after
+# the repair, twenty gave 209 overflow at -331.7 ps in 45 minutes (grt-2),
+# five gave 402 at -147.0 ps in 4.5 minutes (route-7), and the detailed
+# router cleared route-7's overflow.
+# The first pass's guides are cleared, since the router would read them back
+# in place of routing (a session that opened the routed route-4 database
+# took 16 s for a global route, against 6 minutes in this stage).
+foreach net [[ord::get_db_block] getNets] {
+  $net clearGuides
+}
+global_route -congestion_iterations 5 -allow_congestion \
+  -congestion_report_file $level_dir/5_1_grt.congestion.rpt -verbose
 
 proc guides_above {top_layer} {
   set level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
