@@ -108,8 +108,39 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# The detailed placer keeps every cell that belongs to no group out of the
+# result regions of the west column (see flow/floorplan_vsa_top.tcl), so a
+# buffer that the repair put inside one had no place within reach: in
+# route-7's first ECO pass 18 of 1,512 cells failed (DPL-0036). A new cell
+# inside a region joins that region's group.
+set joined 0
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region eq "NULL"} {
+    continue
+  }
+  foreach box [$region getBoundaries] {
+    foreach inst [$block getInsts] {
+      if {[dict exists $masters_before [$inst getName]] || [$inst getGroup] ne "NULL"} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        incr joined
+      }
+    }
+  }
+}
+puts "eco: $joined new cells joined a result region's group"
 global_route -start_incremental
-detailed_placement
+# A cell that still finds no place within the placer's default reach (500
+# sites, 100 rows) is placed with five times that reach, and the stage says
+# so.
+if {[catch {detailed_placement} message]} {
+  puts "eco: legalization within the default reach failed ($message); placing with 2500 sites and 500 rows"
+  detailed_placement -max_displacement {2500 500}
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -128,9 +159,16 @@ dict for {name pins} [snapshot $block] {
   incr rerouted
 }
 puts "eco: $rerouted nets to reroute"
-global_route -end_incremental -congestion_report_file $level_dir/6_1_eco.congestion.rpt
+# Without -allow_congestion the closing call stops on any overflow that the
+# session's first global route left (GRT-0232, as in the global-route stage of
+# route-6d); the detailed router below resolves it.
+global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+  -congestion_report_file $level_dir/6_1_eco.congestion.rpt
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-detailed_route -output_drc $level_dir/6_1_eco.drc.rpt -droute_end_iter 0 -verbose 1
+# The router runs to convergence as in the routing stage (at most 20
+# iterations), so that the markers of the rerouted nets and any that the
+# routing stage left are repaired; iteration 0 alone leaves them.
+detailed_route -output_drc $level_dir/6_1_eco.drc.rpt -droute_end_iter 20 -verbose 1
 check_antennas -report_file $level_dir/6_1_eco.antenna.rpt
 
 # FILLER CELLS
