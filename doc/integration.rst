@@ -11,10 +11,11 @@ macro: pins, clocks, resets, supply, the memory port and test.
 The floorplan was re-planned after route-4 (*Plan*, sections Floorplan,
 Channels, Outline and Tracks). The outline, pins, supply pins, feed points,
 keep-out and scan chains below describe the current flow and were read from
-the global placement of run route-5b. No routed database of the new
-floorplan exists yet, so clock insertion, power, drop and cell counts after
-routing are still those of route-4, whose die was 541.728 x 261.360 um with
-the previous band. They are marked route-4 and come from its routed top and
+the global placement of run route-5b. Route-7 is the first routed
+database of the new floorplan; its sign-off figures are in the open items
+at the end. The clock insertion, power and drop sections below still give
+route-4's figures, whose die was 541.728 x 261.360 um with the previous
+band. They are marked route-4 and come from its routed top and
 sign-off run (``signoff run signoff/vsa_top.toml``, and
 ``signoff/vsa_tile.toml`` for the tile). That run is not signed off, and the
 open items at the end apply to every figure taken from it. SRAM power and
@@ -355,30 +356,34 @@ Open items
 ----------
 
 Every sign-off miss stands in ``signoff/pending`` with its figure. The items
-that concern the cluster are below, all from route-4 on the previous
-floorplan.
+that concern the cluster are below, from run route-7, the first routed top
+of the current floorplan (``signoff run signoff/vsa_top.toml`` on its routed
+database without ECO repair, and the project's own checks; record
+*Route-7* in ``runs/``). Route-4's figures are in brackets.
 
 ====================================  ===============================================
 item                                  figure (limit)
 ====================================  ===============================================
-top routing                           144,270 router markers after two iterations
-                                      (global-route overflow 142,610), 85,227 in
-                                      sign-off's routing check
-top DRC and LVS                       9,860 DRC markers, 519 shorts between nets
-top setup, SS                         -258.4 ps (``func``); ``shift`` -4.4 ns from a
-                                      defect of the shift mode's SDC
-top hold, FF                          -234.1 ps, not yet repaired at the top
-clock through the hierarchy, SS       986.0 ps insertion, 455.2 ps skew (595 and 100)
-port registers from their mean, SS    231 ps (47)
-clock slew, TT                        291 ps (60)
-slew, SS                              2.52 ns at the scan enable of the gather's
-                                      clock-gate copies (0.32 ns)
-static IR drop, top                   2.33% VDD, 2.32% VSS (1.5%), tiles unloaded
-static IR drop through the hierarchy  2.63% VDD, 2.58% VSS (2%)
-tile views against flat timing, SS    setup over 10 ps on 5 of 4,459 tile pins,
-                                      hold on 1,005 (10 ps)
-``pclk`` scan chain                   route-4: ends on a reset synchronizer's
-                                      first stage (in the route-5b placement it
-                                      ends on ``u_apb.p_core_rst_n_reg``)
+top routing                           87 router markers after 20 iterations
+                                      (global-route overflow 402), 89 in sign-off's
+                                      routing check [144,270]
+top DRC and LVS                       DRC clean on the windows judged; 9 shorts
+                                      between nets [9,860 and 519]
+top setup, SS                         -156.4 ps (``func``); ``shift`` no setup miss
+                                      [-258.4 ps, -4.4 ns]
+top hold, FF                          -73.5 ps on 3,797 endpoints [-234.1 ps]
+clock through the hierarchy, SS       654.0 ps insertion, 171.5 ps skew (595 and
+                                      100) [986.0, 455.2]
+port registers from their mean, SS    within 47 ps [231 ps]
+clock slew, TT                        116.9 ps (60) [291 ps]
+slew, SS                              0.535 ns on 885 pins (0.32 ns) [2.52 ns]
+static IR drop, top                   2.33% VDD, 2.28% VSS (1.5%), each tile
+                                      drawing 11.23 mW [tiles unloaded]
+static IR drop through the hierarchy  2.62% VDD, 2.54% VSS (2%) [2.63%, 2.58%]
+tile views against flat timing        setup over 10 ps on 0 / 7 / 10 of 4,459
+                                      tile pins at SS / TT / FF, hold on 1,011 /
+                                      473 / 3 (10 ps)
+``pclk`` scan chain                   sign-off's crossing check passes [ended on
+                                      a synchronizer's first stage]
 signed-off run                        none
 ====================================  ===============================================

@@ -60,7 +60,11 @@ grt-1       vsa_top     global route      -139.5     -15,750.7   -50.0      8,21
 route-6a    vsa_top     global route      -272.5     -41,515.6   open       5,275              10,124 (73.7%)
 route-6b    vsa_top     global route      -192.7     -19,656.3   open       1,707              10,308 (73.8%)
 route-6c    vsa_top     global route      -284.8     -27,593.6   open       361                10,308 (73.8%)
-route-6d    vsa_top     global route      -387.9                open       181                10,308 (73.8%)
+route-6d    vsa_top     GRT, stopped      -387.9                 open       181                10,308 (73.8%)
+grt-2       vsa_top     global route      -331.7     -90,573.6   open       209                10,318 (73.8%)
+route-7     vsa_top     detailed route    -147.0     -15,938.8   -49.9      402       87       10,318 (73.8%)
+eco-2       vsa_top     ECO, stopped      -151.3                 -56.0                         route-7 database
+route-7     vsa_top     GDS, sign-off     -156.4     -58,670     -73.5      402       87       10,318 (73.8%)
 trip-1      vsa_top     bench, RTL                                                             RTL of f0815f6
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
@@ -79,15 +83,18 @@ Records:
 * *Top clock tree from the data flow (clock-1 to clock-7)*
 * *Round trip at the memory port (trip-1)*
 * *Route-6: M7 over the tiles, and the result assembly*
+* *Route-7: setup repair on the global routes, and the first routed re-planned top*
 
 The layout pictures (drawn by ``scripts/layout_image.py``) of the placed
 levels are ``vsa_tile_place.png`` (route-2) and ``vsa_top_place.png``
-(route-5c), of the routed tile ``vsa_tile_route.png`` (route-2) and of the
-routed top ``vsa_top_route.png`` (route-4, cells and macros);
+(route-6b, which route-7 kept), of the routed tile ``vsa_tile_route.png``
+(route-2) and of the routed top ``vsa_top_route.png`` (route-7, cells and
+macros);
 ``vsa_top_route5_congestion.png``, ``vsa_top_route5b_congestion.png`` and
 ``vsa_top_route5c_congestion.png`` (``scripts/congestion_image.py``) map the
 global router's overflow of route-5, route-5b and route-5c, and
-``vsa_top_route6a_congestion.png`` that of route-6a. The
+``vsa_top_route6a_congestion.png`` and ``vsa_top_route7_congestion.png``
+those of route-6a and route-7. The
 route-1 tile figures come from its whole sign-off run (extracted, SS for
 setup and FF for hold), the top's from the flow's report after the clock
 tree, since its global routing did not finish without overflow.

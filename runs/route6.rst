@@ -115,8 +115,8 @@ database took it from -284.8 to -100.9 ps in 1.5 minutes (677 cells resized,
 Route-6d's twenty iterations took 40 minutes (5 in route-6c) and cleared
 half of the overflow, but the detours lengthened the wires (1,934,495 um)
 and setup before repair fell to -387.9 ps on 1,928 endpoints. Its repair was
-still running when this record was written, so its figures after repair are
-not given.
+still running when this record was written; it stopped at the closing
+incremental route on GRT-0232, without figures after repair (see *Route-7*).
 
 Not done
 --------

@@ -10,19 +10,19 @@ against the reference model. The 128 head dimensions are split over eight
 copies of a hardened tile, `vsa_tile`, placed in the top level `vsa_top`
 with 15 SRAMs, in ASAP7 at 1.0625 GHz.
 
-![routed top, route-4](runs/vsa_top_route.png)
+![routed top, route-7](runs/vsa_top_route.png)
 
-*The routed top of run route-4 (commit 7426c3e), the last floorplan that
-went to GDS: eight tiles around the SRAM band.*
+*The routed top of run route-7 (commit 3a1fe83): eight tiles around the
+SRAM band, the result assembly in the west column.*
 
 The design is **not signed off**, and release 1.0 has not been made. The
 tile runs from RTL to GDS and passes its whole sign-off run (SIGNOFF PASS,
-route-2). The top went to GDS and through its whole sign-off run in
-route-4, which failed on routing, DRC, LVS, timing, clocks and IR drop. Its
-band has since been re-planned (route-5 to route-6d), and the re-planned top
-was judged at global routing: the overflow fell from 142,610 (route-4) to
-21,751 (route-5c) and 181 (route-6d), which is not yet zero, so detailed
-routing has not been started on it.
+route-2). The top's band was re-planned after route-4 (route-5 to route-6d),
+and route-7 is the first re-planned top to be routed in detail: global-route
+overflow 402 (route-4: 142,610), 87 router markers after 20 iterations
+(route-4: 144,270). Its ECO stage stops in the detailed router (DRT-1231),
+so route-7's sign-off run judged the routed database without ECO repair
+(SIGNOFF FAIL, 19 checks passed; see *Route-7* in `runs/`).
 The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -31,8 +31,9 @@ Each figure names its run, and each run the commit its flow came from:
 route-2 (tile) c561175, route-4 (top, previous floorplan) 7426c3e,
 views-1 9faa6fa, route-5b (top, re-planned band, to global routing)
 022216a with the synth-2 netlist (RTL of 581be20), route-5c 6169d7f with
-the synth-3 netlist (RTL of f0815f6), lanes-8b 9aa172e, trip-1 76b7ca2
-(bench) on the RTL of f0815f6.
+the synth-3 netlist (RTL of f0815f6), route-7 3a1fe83 to detailed routing
+and e4a584e for its final stage and sign-off run (route-6b's placement and
+tree), lanes-8b 9aa172e, trip-1 76b7ca2 (bench) on the RTL of f0815f6.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -45,18 +46,19 @@ the synth-3 netlist (RTL of f0815f6), lanes-8b 9aa172e, trip-1 76b7ca2
 | tile static IR drop | 0.5% | 0.29% (VDD), 0.26% (VSS) | `signoff run`, vsa_tile, route-2 |
 | tile DRC, LVS, antennas, routing | clean | clean | `signoff run`, vsa_tile, route-2 |
 | tile power, workload | reported | 11.2 mW | `signoff run`, vsa_tile, route-2 |
+| top power, workload | reported | 252.6 mW (the sign-off run's figure for the top with its tiles) | `signoff run`, vsa_top, route-7 |
 | tile die area | 8,600 um2 | 8,280 um2 (112.75 x 73.44 um) | tile LEF, route-2 |
 | top die area | 152,000 um2 | 150,977 um2 (550.37 x 274.32 um) | floorplan, route-5b |
-| top setup slack, SS | 0 ps | -258.4 ps routed (route-4); -64.8 ps after the tree, -155.2 ps at global route (route-5c, return pins to their registers) | `signoff run`, route-4; flow reports, route-5c |
-| top hold slack | 0 ps | -234.1 ps at FF routed (route-4, not repaired); -50.0 ps at FF after capped repair (route-5c) | `signoff run`, route-4; flow report, route-5c |
-| clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 986.0 ps / 455.2 ps (routed, route-4); registers 541.6 to 600.9 ps and tile flops about 553 ps after the tree (route-5c, estimate) | `make check-flat`, `make check-clocks`; flow report, route-5c |
+| top setup slack, SS | 0 ps | -156.4 ps routed, without ECO repair (route-7; `u_tile_3/out_valid` to the result assembly in the west column); -258.4 ps routed (route-4) | `signoff run`, route-7 and route-4 |
+| top hold slack | 0 ps | -73.5 ps at FF routed on 3,797 endpoints (route-7, the clock stage's capped repair only); -234.1 ps (route-4, not repaired) | `signoff run`, route-7 and route-4 |
+| clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 654.0 ps / 171.5 ps (routed, route-7; 480.5 / 149.8 ps at FF); 986.0 ps / 455.2 ps (route-4) | `make check-flat`, `make check-clocks`, route-7 |
 | top channels (tiles, band, stacked SRAMs) | 10 um | tiles 8.64 um, tile rows to the band 4.35 to 4.57 um, back-to-back SRAMs 2.12 to 2.17 um, stacked 8.40 um | `make check-channels`, route-5b and route-5c (placed) |
-| keep-out, cells and wiring below M6 | none | none | `make check-keepout`, route-4 (routed); `check-floorplan-top`, route-5b |
-| top global-route overflow | 0 | 181 (M6 142; route-6d); 361 (route-6c); 21,751 (route-5c); route-4 142,610 | runs route-6c, route-6d |
-| top routing and DRC | clean | 144,270 router markers after two iterations | run route-4 |
-| top static IR drop | 1.5% | 2.33% (VDD), 2.32% (VSS), tiles drawing no power | `signoff run`, vsa_top, route-4 |
-| tile views against flat timing | 10 ps | setup over on 5 of 4,459 tile pins at SS (worst 12.7 ps), hold on 1,005 (worst 19.7 ps, outputs) | `make check-flat`, views-1 on route-4 |
-| SLVT share | 35% at most | 2.8% (tile), 6.9% (top, routed) | `make check-slvt`, route-4 |
+| keep-out, cells and wiring below M6 | none | none | `make check-keepout`, route-7 (routed) |
+| top global-route overflow | 0 | 402 (route-7, five router iterations); 209 with twenty (grt-2, setup -331.7 ps); route-4 142,610 | runs route-7, grt-2 |
+| top routing and DRC | clean | 87 router markers after 20 iterations (route-7), 89 in sign-off's routing check, 68 of them via stacks inside tile outlines; 9 LVS shorts; DRC clean on the 314 windows judged (route-4: 144,270 markers, 519 shorts, 9,860 DRC markers) | `signoff run`, route-7 |
+| top static IR drop | 1.5% | 2.33% (VDD), 2.28% (VSS) at `u_rowstat_1` (7.84 mW), each tile drawing 11.23 mW; 2.62% and 2.54% through the hierarchy against 2% | `signoff run`, `make check-ir`, route-7 |
+| tile views against flat timing | 10 ps | setup over on 0 / 7 / 10 of 4,459 tile pins at SS / TT / FF (worst 13.2 ps), hold on 1,011 / 473 / 3 (worst 19.6 ps, outputs) | `make check-flat`, views-1 on route-7 |
+| SLVT share | 35% at most | 2.8% (tile), 6.7% (top, routed) | `make check-slvt`, route-2 and route-7 |
 | block period, full 256-key lists | 17,200 cycles | 16,909 cycles | bench `+test=workload`, synth-2 and synth-3 |
 | block period at a round trip of exactly `LEAD` (128) | 17,200 cycles | 16,918 cycles; 16,909 up to `LEAD` - 6, 16,940 at `LEAD` + 8 | bench `+test=gaps`, run trip-1 |
 | block period at `LANES` = 8 | 33,600 cycles | 33,292 cycles (12 of 12 bench runs pass) | `make sim-lanes8`, run lanes-8b |
@@ -67,8 +69,8 @@ the synth-3 netlist (RTL of f0815f6), lanes-8b 9aa172e, trip-1 76b7ca2
 | tile cells (LANES = 16) | about 28,000 | 31,385 synthesized, 37,465 routed | runs synth-1, route-1 |
 | tile cells (LANES = 8) | about 28,000 | 20,797 synthesized (top with eight tiles 218,711) | run lanes-8 |
 | top cells of its own | about 16,000 (ceiling 96,000) | 51,148 synthesized, 48,270 without buffers and ties | run synth-3 |
-| top and eight tiles, placed | about 240,000 | 364,740 (route-4) | *Integration notes* |
-| scan shift, every chain | pass | tile 8 chains of 531 flops; top 16 chains, 14,518 flops (both routed) | `make check-scan-tile`, `make check-scan-top`, route-4 |
+| top and eight tiles, placed | about 240,000 | 367,685 (route-7: 67,261 at the top and 8 x 37,553 in the tiles; route-4 364,740) | flow report and `make check-slvt`, route-7 and route-2 |
+| scan shift, every chain | pass | tile 8 chains of 531 flops; top 16 chains, 14,510 flops (both routed) | `make check-scan-tile`, route-2; `make check-scan-top`, route-7 |
 
 `LANES` is 16: the tile synthesizes to 31,385 cells at 16 lanes and 20,797 at
 8 (run lanes-8), so 16 lanes come nearest the estimate of 28,000.
@@ -144,41 +146,31 @@ the bench on a copy of the RTL with half the request window, where the
 Every check that is not met has a row in `signoff/pending` with its figure.
 The main ones:
 
-- Global routing of the re-planned top overflows by 181 (route-6d), on M6
-  at bank 0's north strip and over `u_kbuf_1`, where the four banks' landing
-  registers meet the query rows' write port. The global router had blocked
-  M7 over every tile (its top layer over a macro obstructed below); it now
-  gets M8 with no capacity, and the result assembly stands in the west
-  column (`runs/route6.rst`). Setup at global route is -387.9 ps before
-  repair in route-6d, led by the configuration register `cfg_n`.
-  No detailed routing has been run on the re-planned band, so routing, DRC,
-  LVS, IR drop, the port registers' spread and the clock slew stand at
-  their route-4 figures.
-- The clock stage now builds the clock gates into the register tree
-  (`runs/clock.rst`): in route-5c the top's registers span 541.6 to
-  600.9 ps at SS after the tree and the tile pins 347.3 to 349.2 ps, so the
-  tiles' flops (205.2 ps inside the tile) arrive at about 553 ps. Hold is
-  -94.9 ps before repair and -50.0 ps after the capped repair. These are
-  the clock stage's estimates; the clock through the hierarchy read
-  986.0 ps with 455.2 ps of skew on route-4 (flat, SS, routed).
-- Setup misses by 64.8 ps after the tree and by 155.2 ps at global route
-  (route-5c) on the return pins' wires to their port registers in the band.
-- The shift-mode SDC no longer bounds scan_en into the pclk flops by the
-  clock crossing's 941 ps, and the clock stage now buffers the scan enable
-  of the clock-gate copies; neither fix has reached a sign-off run.
-- The top's static IR drop was 2.33% against the 1.5% of the split in
-  route-4, with the tiles drawing no power in the drop analysis. Each tile
-  now draws its own run's 11.23 mW, and the grid over the SRAMs is denser;
-  no drop analysis of the re-planned top has run.
-- The tile's Liberty views (views-1, from the route-4 tile) read hold on
-  paths launched inside the tile up to 20 ps better than flat timing at SS,
-  because one Liberty arc carries only the late clock-to-output delay, and
-  setup on a few outputs up to 17 ps better (`make check-flat`).
-- The top's ECO stage (`flow/eco_top.tcl`) repairs on the routed database
-  (it clears the detailed router's access points before the session's
-  global route), but its first run on route-4 has only been seen through
-  setup repair (-257.3 to -249.8 ps with global-route estimates on the
-  changed nets); its routed and extracted result is open.
+- Route-7, the first routed re-planned top, fails sign-off (`runs/route7.rst`).
+  Setup misses by 156.4 ps at SS on 1,182 endpoints, led by the tiles'
+  outputs on the east end into the result assembly in the west column
+  (about 400 um); the configuration register `cfg_n` to the K and V
+  buffers' addresses follows. Hold misses by 73.5 ps at FF on 3,797
+  endpoints, led by paths into the tile pins.
+- The top's ECO stage repairs and legalizes on the routed database
+  (route-7: setup -156.4 to -151.3 ps, hold -75.1 to -56.0 ps with
+  global-route estimates) but then stops in the detailed router
+  (`DRT-1231` at `u_colsum.u_macro/rd_out[235]`), which rerouted the whole
+  die; route-7's sign-off run judged the routed database without it.
+- Global routing leaves 402 overflow (route-7) and detailed routing 87
+  markers; 68 of sign-off's 89 are via stacks inside a tile's outline at its
+  west or east edge, 9 become LVS shorts.
+- Clock through the hierarchy: 654.0 / 171.5 ps at SS (route-7, limits 595 /
+  100 ps); the SRAM clocks are the earliest sinks and the tile pins spread
+  46 ps after routing. Clock slew at TT reaches 116.9 ps on 203 pins
+  (limit 60 ps). The port registers' spread now passes.
+- Static IR drop 2.33% at the top against 1.5% (2.62% through the
+  hierarchy against 2%), at `u_rowstat_1`, which draws 7.84 mW; each tile
+  instance draws 11.23 mW in the analysis.
+- The tile's Liberty views (views-1) read hold on paths launched inside the
+  tile up to 19.6 ps better than flat timing at SS, because one Liberty arc
+  carries only the late clock-to-output delay, and setup on a few outputs
+  up to 13.2 ps better (`make check-flat` on route-7).
 - The interface promises the block period for any `LEAD` (1 to 255) with a
   round trip of at most `LEAD` cycles. At `LEAD` = 128 it holds (16,918
   cycles at exactly 128), but at `LEAD` of 4 or less it is missed: 17,290
