@@ -129,9 +129,13 @@ Three faults followed, in this order:
    the placer is run again with five times its reach when the default
    fails (5 cells, all placed). Both are in the stage.
 2. The session's global route, rebuilt from the stored guides after the
-   access points were cleared, gave no route to 1,001 pins (``EST-0026``,
-   788 of them on ``u_colsum.u_macro``, 212 on ``u_tile_4`` and
-   ``u_tile_5``).
+   access points were cleared, gave no route to macro pins: ``EST-0026``
+   reached its limit of 1,000 messages, 788 of them on
+   ``u_colsum.u_macro`` and 212 on ``u_tile_4`` and ``u_tile_5``, so the
+   count of pins without a route is not known. A trial that kept the
+   macros' access points (clearing only the standard cells') gave the same
+   warnings on ``u_colsum`` and, 24 minutes later, the same ``DRT-1231`` at
+   the same pin, so clearing the access points is not its cause.
 3. The detailed router rerouted the whole die, not only the 3,014 changed
    nets (16,354 markers at 10% of iteration 1, like a first routing), and
    stopped::
