@@ -248,7 +248,12 @@ Causes and next steps
   84 ps later than after the tree. The clock stage's capped repair is the
   only hold repair in this database, since the ECO stage did not finish.
 * The ECO stage has to keep the routed nets: in this OpenROAD build the
-  detailed router rerouted the whole die from the session's guides.
+  detailed router rerouted the whole die from the session's guides. The
+  installed flow's own detailed-route script (``$FLOW_HOME/scripts/
+  detail_route.tcl``) repairs antennas and calls ``detailed_route`` again in
+  the session that routed, where the router keeps its state; a repair in
+  the routing stage's session, before the database is written, is the next
+  candidate (not tried).
 * Routing: the via stacks inside the tiles' outlines at their west and east
   edges come from global-route cells that straddle a tile's edge; the band's
   M6 markers at bank 0's north strip follow its overflow.
