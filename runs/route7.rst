@@ -3,7 +3,12 @@ Route-7: setup repair on the global routes, and the first routed re-planned top
 
 Route-7 starts from route-6b's tree database (the route-6b floorplan with
 the result assembly in the west column, synth-3) and changes only the
-global-route stage and what follows it. Every run used 8 threads.
+global-route stage and what follows it. Every run used 8 threads. Route-7's
+global-route, detailed-route and final stages ran outside make in a folder
+of their own, side by side with grt-2 in the build folder; its
+global-route script was a copy of the stage that differs from the one
+committed after it (3a1fe83) only in its own path and in comments, and the
+detailed-route and final stages used the committed scripts.
 
 Route-6d's global-route stage
 -----------------------------
