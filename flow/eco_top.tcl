@@ -4,33 +4,24 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source flow/rc.tcl
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
-set top_layer $::env(TOP_LAYER)
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set block [ord::get_db_block]
 
-# ROUTER STATE
-# The resizer reroutes every net that it changes, so the session needs global
-# routes that reach every pin. The detailed router left an access point on
-# each pin, and routes rebuilt from the stored guides with those points in
-# place miss pins (EST-0026, then RSZ-0074 at the first repair). The points
-# are cleared here, and the detailed router finds them again.
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-}
-remove_fillers
-set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-$top_layer 0.1
-# The global router gets a layer above the top one with no capacity, so that
-# M7 stays open over the tiles (see flow/global_route_top.tcl); the detailed
-# router keeps to M7.
-set router_top_layer [[[ord::get_db_tech] findRoutingLayer [expr {[[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel] + 1}]] getName]
-set_routing_layers -signal M2-$router_top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment $router_top_layer 1.0
-global_route -congestion_iterations 5 -allow_congestion
-estimate_parasitics -global_routing
+# REPAIR MOVES
+# The repair keeps every routed wire: it only swaps a cell for its variant of
+# another threshold voltage, whose pins and obstructions in the kit's LEF are
+# the same shapes (the variants differ only in their implant layers), so no
+# net needs a new route. The stage used to buffer and resize as well, then
+# reroute incrementally; on route-7 the detailed router rerouted the whole
+# die from the session's fresh global routes and stopped on DRT-1231 at an
+# SRAM pin (see runs/route7.rst), so moves that change geometry are not used
+# here. The resizer's own threshold-voltage move (repair_timing -sequence
+# vt_swap) crashed on this database at its first swap, in the global
+# router's database callback (grt::GlobalRouter::addDirtyNet under
+# odb::dbInst::swapMaster), with or without the router's layers set, so the
+# swaps are made below with replace_cell and timed by the analyzer. No
+# parasitics are estimated in this session: with placement estimates set, a
+# swapped cell's nets lost their extracted parasitics to estimates, and the
+# first trial's pass went from -156.4 to -1,327.5 ps.
 
 # EXTRACTED TIMING
 # Extraction drops the router's patches from the database, so it runs in a
@@ -45,136 +36,177 @@ proc extract {database spef} {
 }
 extract $level_dir/5_2_route.odb $level_dir/5_2_route.spef
 
+# Worst slack from the worst path of each path group. After replace_cell the
+# analyzer's running worst slack (sta::worst_slack) went stale in this build:
+# on route-7 it read -1,327.5 ps where every group's worst path read -131.6 ps,
+# and -1,371.9 ps after every swap was taken back.
+proc worst {kind} {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay $kind -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 proc report_misses {stage} {
   report_check_types -max_slew -max_capacitance -violators > $::level_dir/6_1_eco.$stage.electrical.rpt
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
   puts [format "eco: %s setup %.1f ps (%d endpoints), hold %.1f ps (%d endpoints), slew %d pins, capacitance %d pins" \
-    $stage [sta::worst_slack -max] [sta::endpoint_violation_count max] \
-    [sta::worst_slack -min] [sta::endpoint_violation_count min] $slew $cap]
+    $stage [worst max] [sta::endpoint_violation_count max] \
+    [worst min] [sta::endpoint_violation_count min] $slew $cap]
 }
 report_misses before
 
-# NETLIST SNAPSHOT
-# Each net is keyed by its pins, with the master, location and orientation
-# of every pin's cell, so that a net whose pins were changed, resized or moved
-# differs from its snapshot.
-proc snapshot {block} {
-  set nets [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]
-    }
-    dict set nets [$net getName] [lsort $pins]
+# Each instance's master before the repair, and its place, to show that the
+# repair moved nothing and changed only threshold voltages.
+proc masters {block} {
+  set result [dict create]
+  foreach inst [$block getInsts] {
+    dict set result [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
-  return $nets
+  return $result
 }
-
-set nets_before [snapshot $block]
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
+set before [masters $block]
 
 # REPAIR
-# Unchanged nets keep their extracted parasitics, and the resizer routes the
-# nets that it changes itself. Routes taken from guides are not in the
-# router's own net structures, so removing a buffer, which merges two nets,
-# stops with GRT-0013: setup repair keeps every buffer. Hold repair stops at
-# its buffer budget with RSZ-0060, and the buffers that it placed until then
-# stay.
-repair_design
-repair_timing -setup -skip_buffer_removal -repair_tns 30 -max_passes 10
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 1} message]} {
-  puts "eco: hold repair stopped: $message"
-}
-report_misses repaired
-
-# LEGALIZATION
-# Cells that the repair left alone are locked, so that only new and resized
-# cells move.
-set locked {}
+# Each pass takes the worst path of every failing setup endpoint and moves
+# each cell on it one step faster (R to L, L to SL), provided its pins keep
+# ECO_HOLD_GUARD of hold slack, the faster variant is not a don't-use cell,
+# and the share of SLVT cells stays under ECO_SLVT_SHARE (the requirements
+# allow 35%). Passes end when no cell can move, or when neither the worst slack nor the
+# count of failing endpoints improves.
+set hold_guard [expr {[info exists ::env(ECO_HOLD_GUARD)] ? $::env(ECO_HOLD_GUARD) : 20.0}]
+set slvt_share [expr {[info exists ::env(ECO_SLVT_SHARE)] ? $::env(ECO_SLVT_SHARE) : 0.30}]
+set std_cells 0
+set slvt_cells 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-# The detailed placer keeps every cell that belongs to no group out of the
-# result regions of the west column (see flow/floorplan_vsa_top.tcl), so a
-# buffer that the repair put inside one had no place within reach: in
-# route-7's first ECO pass 18 of 1,512 cells failed (DPL-0036). A new cell
-# inside a region joins that region's group.
-set joined 0
-foreach group [$block getGroups] {
-  set region [$group getRegion]
-  if {$region eq "NULL"} {
-    continue
-  }
-  foreach box [$region getBoundaries] {
-    foreach inst [$block getInsts] {
-      if {[dict exists $masters_before [$inst getName]] || [$inst getGroup] ne "NULL"} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-        incr joined
-      }
+  set master [[$inst getMaster] getName]
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt] && ![string match "FILLER*" $master]
+      && ![string match "TAPCELL*" $master] && ![string match "DECAP*" $master]} {
+    incr std_cells
+    if {$vt eq "SL"} {
+      incr slvt_cells
     }
   }
 }
-puts "eco: $joined new cells joined a result region's group"
-global_route -start_incremental
-# A cell that still finds no place within the placer's default reach (500
-# sites, 100 rows) is placed with five times that reach, and the stage says
-# so.
-if {[catch {detailed_placement} message]} {
-  puts "eco: legalization within the default reach failed ($message); placing with 2500 sites and 500 rows"
-  detailed_placement -max_displacement {2500 500}
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# REROUTING
-set rerouted 0
-dict for {name pins} [snapshot $block] {
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
-    continue
+proc faster_cell {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} {
+    return ""
   }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set next [dict get {R L L SL} $vt]
+  set cells [get_lib_cells -quiet */${base}_ASAP7_75t_$next]
+  if {[llength $cells] == 0 || [get_property [lindex $cells 0] dont_use]} {
+    return ""
   }
-  incr rerouted
+  return [lindex $cells 0]
 }
-puts "eco: $rerouted nets to reroute"
-# Without -allow_congestion the closing call stops on any overflow that the
-# session's first global route left (GRT-0232, as in the global-route stage of
-# route-6d); the detailed router below resolves it.
-global_route -end_incremental -allow_congestion -congestion_iterations 5 \
-  -congestion_report_file $level_dir/6_1_eco.congestion.rpt
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-# The router runs to convergence as in the routing stage (at most 20
-# iterations), so that the markers of the rerouted nets and any that the
-# routing stage left are repaired; iteration 0 alone leaves them.
-detailed_route -output_drc $level_dir/6_1_eco.drc.rpt -droute_end_iter 20 -verbose 1
-check_antennas -report_file $level_dir/6_1_eco.antenna.rpt
+proc hold_slack {inst_name} {
+  set worst 1e30
+  foreach pin [get_pins -quiet $inst_name/*] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set swaps 0
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set wns [worst max]
+  set failing [sta::endpoint_violation_count max]
+  if {$wns >= 0} {
+    break
+  }
+  set candidates [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      dict set candidates [get_full_name $inst] 1
+    }
+  }
+  set moved 0
+  set undo {}
+  set pass_slvt 0
+  foreach name [dict keys $candidates] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set cell [faster_cell [[$inst getMaster] getName]]
+    if {$cell eq ""} {
+      continue
+    }
+    set to_slvt [string match "*_SL" [get_name $cell]]
+    if {$to_slvt && $slvt_cells + 1 > $slvt_share * $std_cells} {
+      continue
+    }
+    if {[hold_slack $name] < $hold_guard} {
+      continue
+    }
+    lappend undo $name [get_name [get_lib_cells -of_objects [get_cells $name]]]
+    replace_cell $name $cell
+    incr moved
+    if {$to_slvt} {
+      incr slvt_cells
+      incr pass_slvt
+    }
+  }
+  set wns_after [worst max]
+  # A pass that makes the worst slack worse is taken back whole.
+  if {$wns_after < $wns - 0.1} {
+    foreach {name master} $undo {
+      replace_cell $name [lindex [get_lib_cells */$master] 0]
+    }
+    incr slvt_cells -$pass_slvt
+    puts [format "eco: pass %d made setup worse (%.2f to %.2f ps) and was taken back" $pass $wns $wns_after]
+    break
+  }
+  incr swaps $moved
+  puts [format "eco: pass %d, %d cells on %d failing paths' cells moved, setup %.1f to %.1f ps" \
+    $pass $moved [dict size $candidates] $wns $wns_after]
+  if {$moved == 0 || ($wns_after <= $wns && [sta::endpoint_violation_count max] >= $failing)} {
+    break
+  }
+}
+puts [format "eco: SLVT share after the repair %.1f%% of %d cells" [expr {100.0 * $slvt_cells / $std_cells}] $std_cells]
 
-# FILLER CELLS
-filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
-global_connect
-check_placement
+# CHECK OF THE MOVES
+# Every change must be the same cell name with another suffix (_R, _L,
+# _SL), in the same place and orientation, and no instance may appear or
+# disappear; anything else stops the stage.
+set after [masters $block]
+if {[dict size $after] != [dict size $before]} {
+  error "eco: the repair changed the instance count ([dict size $before] to [dict size $after])"
+}
+set swapped 0
+dict for {name record} $after {
+  if {![dict exists $before $name]} {
+    error "eco: the repair added instance $name"
+  }
+  lassign [dict get $before $name] master0 location0 orient0
+  lassign $record master1 location1 orient1
+  if {$location0 ne $location1 || $orient0 ne $orient1} {
+    error "eco: the repair moved $name"
+  }
+  if {$master0 ne $master1} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master0 {} base0
+    regsub {_ASAP7_75t_(R|L|SL)$} $master1 {} base1
+    if {$base0 ne $base1 || $base0 eq $master0} {
+      error "eco: $name changed from $master0 to $master1, not a threshold-voltage swap"
+    }
+    incr swapped
+  }
+}
+puts "eco: $swapped cells swapped to another threshold voltage, none moved, added or removed"
+report_misses repaired
 
 # CHECKPOINT
 write_db $level_dir/6_1_eco.odb

@@ -111,7 +111,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
     make top-final            # the top to GDS, after the tile's views
     make top-views            # the top's LEF, GDS, netlist, SPEF, Liberty at SS, TT and FF, SDC by mode and corner
     make check-release-sdc    # each released SDC of the top read alone in sta
-    make signoff              # both levels to GDS, signoff run on each, then the project's checks
+    make -j4 signoff          # both levels to GDS, signoff run on each, then the project's checks; writes runs/signoff.csv
+    make -j5 -k signoff release-bars   # the same with `signoff run --release` on each level beside it
     make ci                   # the test command that CI runs
     make check-own            # utilization, channels, keep-out, clocks, SLVT, IR split, K-read latency, landing, requests
     make check-landing        # every returned row written once and unchanged (bench with a bound monitor)
