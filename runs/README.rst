@@ -64,6 +64,8 @@ route-6d    vsa_top     GRT, stopped      -387.9                 open       181 
 grt-2       vsa_top     global route      -331.7     -90,573.6   open       209                10,318 (73.8%)
 route-7     vsa_top     detailed route    -147.0     -15,938.8   -49.9      402       87       10,318 (73.8%)
 eco-2       vsa_top     ECO, stopped      -151.3                 -56.0                         route-7 database
+eco-3       vsa_top     ECO, VT swaps     -131.6                 -75.1                         route-7 database
+grt-3       vsa_top     GRT, stopped                             -61.6                         not kept
 route-7     vsa_top     GDS, sign-off     -156.4     -58,670     -73.5      402       87       10,318 (73.8%)
 trip-1      vsa_top     bench, RTL                                                             RTL of f0815f6
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================

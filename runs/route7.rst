@@ -238,6 +238,85 @@ routed database, and the SRAM clocks stay the earliest sinks: the skew
 through the hierarchy is the SRAMs' early clocks against the tile flops'
 late ones.
 
+ECO stage with threshold-voltage swaps (eco-3)
+----------------------------------------------
+
+The stage was rewritten so that it keeps every route: it swaps cells for
+their variant of another threshold voltage only. The kit's LEF of the three
+variants of each cell differ only in their implant layers (a comparison of
+the 212 cells of each LEF with the site, foreign and class lines and the
+implant layer names left out found no other difference), so the routed
+wires still land on the same pin shapes and no net is rerouted.
+
+Two faults came first, each from the tool's own lines:
+
+1. ``repair_timing -setup -sequence vt_swap`` crashed at its first swap,
+   with or without ``set_routing_layers`` in the session::
+
+      Signal 11 received
+       2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+       3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+       4# odb::dbInst::swapMaster(odb::dbMaster*)
+       5# rsz::BaseMove::replaceCell(sta::Instance*, sta::LibertyCell const*)
+       6# rsz::VTSwapSpeedMove::doMove(sta::Path const*, float)
+
+   The swaps are therefore made in the stage's own Tcl with
+   ``replace_cell``: each pass moves every cell on the worst path of each
+   failing setup endpoint one step faster (RVT to LVT, LVT to SLVT), where
+   its pins keep 20 ps of hold slack, the faster cell is not a don't-use
+   cell and SLVT stays under 30% of the cells (the requirements allow 35%).
+2. After ``replace_cell`` the analyzer's running worst slack
+   (``sta::worst_slack -max``) read -1,327.5 ps where the worst path of
+   every path group read -131.6 ps, and -1,371.9 ps after every swap had
+   been taken back, while the count of failing endpoints stayed right. The
+   stage reads the worst slack from the worst path of each group instead.
+   Placement estimates in the session also replaced the extracted
+   parasitics of swapped cells' nets, so none are set.
+
+The stage's own lines on route-7's routed database (run outside make,
+reading route-7's extraction instead of extracting it again, with the
+script as committed except that a pass was then taken back when it made
+setup worse by more than 0.001 ps, where the committed stage allows 0.1 ps
+and prints two decimals)::
+
+   eco: before setup -156.4 ps (1173 endpoints), hold -75.1 ps (3938 endpoints), slew 885 pins, capacitance 0 pins
+   eco: pass 1, 1912 cells on 3642 failing paths' cells moved, setup -156.4 to -137.0 ps
+   eco: pass 2, 173 cells on 1035 failing paths' cells moved, setup -137.0 to -131.6 ps
+   eco: pass 3 made setup worse (-131.6 to -131.6 ps) and was taken back
+   eco: SLVT share after the repair 7.8% of 67261 cells
+   eco: 1940 cells swapped to another threshold voltage, none moved, added or removed
+   eco: after setup -131.6 ps (219 endpoints), hold -75.1 ps (3938 endpoints), slew 849 pins, capacitance 0 pins
+
+The figures after the swaps come from a new extraction of the changed
+database. The worst path keeps its three long-wire buffers, already SLVT:
+what is left is wire. Hold is not repaired by this stage; a hold repair
+needs delay cells and so new routes, which the stage no longer makes.
+
+===========================  ===================  ==================
+figure (extracted, route-7)  before the ECO       after (eco-3)
+===========================  ===================  ==================
+setup, SS                    -156.4 ps            -131.6 ps
+failing setup endpoints      1,173                219
+hold                         -75.1 ps (3,938)     -75.1 ps (3,938)
+slew over 0.32 ns            885 pins             849 pins
+SLVT share                   6.7%                 7.8%
+===========================  ===================  ==================
+
+Hold repair in the global-route stage (grt-3)
+---------------------------------------------
+
+A trial added ``repair_timing -hold`` (margin 5 ps, scan_en free, at most
+10% buffers) after the setup repair of the global-route stage, on route-7's
+clock-tree database. It found 5,530 endpoints with hold misses (-76.1 ps)
+and stopped after its first iteration with 291 buffers and -61.6 ps on
+4,160 endpoints, and the following legalization failed on one of them
+(``DPL-0036``, ``hold34037``). The trial was not taken further: the misses
+sit at the tile pins, where the tiles' clock arrives 40 to 85 ps later after
+routing than after the tree (see above), so the cause is the clock and not
+the data path. Each tile's clock pin is driven by its own BUFx16f placed
+about 5 um from the pin (read from route-7's final database), so the spread
+comes from the tree above those buffers.
+
 Causes and next steps
 ---------------------
 
