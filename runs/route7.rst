@@ -317,6 +317,30 @@ the data path. Each tile's clock pin is driven by its own BUFx16f placed
 about 5 um from the pin (read from route-7's final database), so the spread
 comes from the tree above those buffers.
 
+That tree is a chain of BUFx16f buffers (``tile_clock_buf_1`` to ``_24``).
+The expanded clock path of a hold check at ``u_tile_0/scan_in[0]`` at SS
+reads, after the tree with placement estimates and routed with extraction
+(``report_checks -format full_clock_expanded`` on route-7's tree and final
+databases):
+
+=====================  ======================  ======================
+chain stage            after the tree          routed
+=====================  ======================  ======================
+``tile_clock_buf_3``   16.3 fF, 106.6 ps       29.3 fF, 102.5 ps
+``tile_clock_buf_4``   17.5 fF, 145.7 ps       27.9 fF, 160.2 ps
+``tile_clock_buf_6``   25.6 fF, 240.8 ps       35.5 fF, 306.8 ps
+``tile_clock_buf_8``   25.5 fF, 311.2 ps       40.7 fF, 403.2 ps
+``u_tile_0/clk``       348.5 ps                448.1 ps
+=====================  ======================  ======================
+
+The chain's nets carry 1.4 to 1.8 times the load that the tree stage
+estimated. In the routed DEF they run 56 to 194 um on a mix of M4 to M7
+(``tile_clock_net_5`` 193.6 um, 110 um of it on M5 and 49 um on M7;
+``tile_clock_net_6`` 130 um, 121 um on M4), while the tree stage estimates
+every clock wire with M5's resistance and capacitance over a Steiner tree.
+The next candidate is to route the chain first, on fixed layers with a
+wider rule, and to balance the tree against those routes.
+
 Causes and next steps
 ---------------------
 
