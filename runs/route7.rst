@@ -338,6 +338,10 @@ estimated. In the routed DEF they run 56 to 194 um on a mix of M4 to M7
 (``tile_clock_net_5`` 193.6 um, 110 um of it on M5 and 49 um on M7;
 ``tile_clock_net_6`` 130 um, 121 um on M4), while the tree stage estimates
 every clock wire with M5's resistance and capacitance over a Steiner tree.
+The routed lengths are 1.1 to 1.4 times the nets' half-perimeters between
+the chain's buffers (``tile_clock_net_3`` 116.2 um against 82.2 um,
+``tile_clock_net_5`` 193.6 against 138.5 um, ``tile_clock_net_8`` 163.5
+against 121.4 um), so both the detours and the layers add load.
 The next candidate is to route the chain first, on fixed layers with a
 wider rule, and to balance the tree against those routes.
 
