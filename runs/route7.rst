@@ -342,6 +342,14 @@ The routed lengths are 1.1 to 1.4 times the nets' half-perimeters between
 the chain's buffers (``tile_clock_net_3`` 116.2 um against 82.2 um,
 ``tile_clock_net_5`` 193.6 against 138.5 um, ``tile_clock_net_8`` 163.5
 against 121.4 um), so both the detours and the layers add load.
+The balance between the two trees moved the other way at the registers: the
+clock stage's own line put them at 533.6 to 606.4 ps and the tile pins at
+347.3 to 348.6 ps (tile view latency 205.2 ps), while the routed database
+reads 500.6 to 600.4 ps and 386.5 to 432.6 ps (``make check-clocks``, SS).
+The tiles' flops thus moved 40 to 85 ps later against the top's registers,
+which is the hold margin that the tile pins lack. A correction measured on
+route-7's extraction for the chain's long wires, or a chain routed on fixed
+layers, is the next candidate at the clock stage.
 The next candidate is to route the chain first, on fixed layers with a
 wider rule, and to balance the tree against those routes.
 
