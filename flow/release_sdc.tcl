@@ -12,7 +12,7 @@ proc release_sdc {sdc mode corner arrivals file} {
   $child eval {
     set ::lines {}
     set ::clocks {}
-    set ::kinds {port clock lib_cell all}
+    set ::kinds {port clock lib_cell all registers}
 
     # COLLECTIONS
     # An object is a pair {kind pattern}. Nested lists, as lappend makes
@@ -23,6 +23,25 @@ proc release_sdc {sdc mode corner arrivals file} {
     proc all_clocks {} { lmap name $::clocks { list clock $name } }
     proc all_inputs {} { list {all inputs} }
     proc all_outputs {} { list {all outputs} }
+    # The registers of a clock, for the crossings' bounds; no other option of
+    # the command is written out.
+    proc all_registers {args} {
+      if {[llength $args] != 2 || [lindex $args 0] ne "-clock"} {
+        error "released SDC: all_registers only with -clock, not '$args'"
+      }
+      set value [lindex $args 1]
+      if {[is_objects $value]} {
+        set names [lmap object [objects $value] {
+          if {[lindex $object 0] ne "clock"} {
+            error "released SDC: all_registers -clock with a [lindex $object 0]"
+          }
+          lindex $object 1
+        }]
+      } else {
+        set names $value
+      }
+      lmap name $names { list registers $name }
+    }
 
     proc objects {value} {
       if {[llength $value] == 2 && [lindex $value 0] in $::kinds} {
@@ -53,6 +72,7 @@ proc release_sdc {sdc mode corner arrivals file} {
       dict for {kind patterns} $groups {
         switch $kind {
           all { return "\[all_[lindex $patterns 0]\]" }
+          registers { return "\[all_registers -clock \[get_clocks {[join $patterns]}\]\]" }
           default { return "\[get_${kind}s {[join $patterns]}\]" }
         }
       }
