@@ -11,15 +11,13 @@ macro: pins, clocks, resets, supply, the memory port and test.
 The floorplan was re-planned after route-4 (*Plan*, sections Floorplan,
 Channels, Outline and Tracks). The outline, pins, supply pins, feed points,
 keep-out and scan chains below describe the current flow and were read from
-the global placement of run route-5b. Route-7 is the first routed
-database of the new floorplan; its sign-off figures are in the open items
-at the end. The clock insertion, power and drop sections below still give
-route-4's figures, whose die was 541.728 x 261.360 um with the previous
-band. They are marked route-4 and come from its routed top and
-sign-off run (``signoff run signoff/vsa_top.toml``, and
-``signoff/vsa_tile.toml`` for the tile). That run is not signed off, and the
-open items at the end apply to every figure taken from it. SRAM power and
-timing rest on the kit's typical-only SRAM models and are estimates.
+the global placement of run route-5b. The clock insertion, power, drop and
+size figures come from release 1.0 (run release-1, commit f23fcb4: a clean
+``make signoff`` of both levels, record *Release 1.0* in ``runs/``), whose
+sign-off runs are ``signoff run signoff/vsa_top.toml`` and
+``signoff/vsa_tile.toml``. The top is not signed off, and the open items at
+the end apply to every figure taken from it. SRAM power and timing rest on
+the kit's typical-only SRAM models and are estimates.
 
 Views
 -----
@@ -62,8 +60,8 @@ Pins
 ----
 
 Pin positions come from ``flow/pins_vsa_top.tcl`` and were read from the
-route-5b global placement database (``3_1_place_global.odb``) with a short
-OpenROAD query. Positions
+released LEF of release-1 (``vsa_top.lef``, first rectangle of each pin)
+with a short Python query. Positions
 are in um along the edge, from the southwest corner, at the pin centre.
 Signal pins on M7 are 0.032 x 0.069 um, pins on M4 are 0.084 x 0.024 um
 (``clk`` 0.240 x 0.024 um). Pins stand at least five tracks apart, 0.32 um
@@ -72,8 +70,8 @@ on M7 and 0.24 um on M4.
 =====  =====  =======================================  =====  =====================
 edge   layer  pins                                     count  position (um)
 =====  =====  =======================================  =====  =====================
-north  M7     ``res_data[255:0]``                      256    136.656 to 247.696
-north  M7     ``res_valid``, ``res_ready``,            3      320.016 to 320.656
+north  M7     ``res_data[255:0]``                      256    0.976 to 83.536
+north  M7     ``res_valid``, ``res_ready``,            3      37.776 to 45.456
               ``res_last``
 south  M7     ``rret_data[255:0]`` (bank 0)            256    99.856 to 181.456
 south  M7     ``rret_data[511:256]`` (bank 1)          256    372.496 to 454.096
@@ -83,17 +81,16 @@ south  M7     ``rret_valid``, ``rret_ready``,          36     265.296 to 293.776
               ``greq_valid``, ``greq_ready``,
               ``greq_addr[31:0]``
 west   M4     ``clk``                                  1      137.052
-west   M4     APB (``apb_*``), ``pclk``, ``presetn``,  84     155.292 to 178.572
+west   M4     APB (``apb_*``), ``pclk``, ``presetn``,  84     155.052 to 178.812
               ``rst_n``
-west   M4     ``scan_in[15:0]``, ``scan_out[15:0]``,   33     95.052 to 178.812
+west   M4     ``scan_in[15:0]``, ``scan_out[15:0]``,   33     95.052 to 178.092
               ``scan_en``
 east   \-     none                                     0
 =====  =====  =======================================  =====  =====================
 
 From route-6a on, the result pins are held to the first 100 um of the north
-edge, above the result assembly in the west column, so the ``res_*`` rows of
-the table (route-5b) no longer hold; their route-6 positions will be read
-from the routed database.
+edge, above the result assembly in the west column; the handshakes lie among
+the data pins. The APB and scan groups interleave on the west edge.
 
 The return bits of bank b enter below that bank's K and V buffers, so the
 four groups are not in bit order along the edge. The request and return
@@ -109,21 +106,25 @@ Clocks
 budgets count from the mean clock arrival at the top's registers, so the
 cluster's tree must deliver ``clk`` and ``pclk`` to the macro's pins early by
 that insertion delay, to clock the macro's port registers together with its
-own flops. The insertion delays below are those of route-4, on the previous
-floorplan. The new floorplan has not been through the clock stage yet.
+own flops. The insertion delays below are those of release 1.0 (run
+release-1).
 
 ========  =========  =========  =========
 clock     SS         TT         FF
 ========  =========  =========  =========
-``clk``   660.0 ps   542.0 ps   480.6 ps
-``pclk``  203.5 ps   155.4 ps   132.9 ps
+``clk``   541.2 ps   429.2 ps   369.8 ps
+``pclk``  126.6 ps   89.8 ps    70.5 ps
 ========  =========  =========  =========
 
-These are the ``clock_arrival`` figures of route-4's sign-off (the mean over
-the top's registers), and ``make top-views`` measured the same values. They
-exceed the hierarchy's 595 ps for ``clk`` at SS. With the 5% derates the register that
-the budgets refer to is reached 613.6 ps early and 706.3 ps late at SS for
-``clk``, and 190.0 and 220.7 ps for ``pclk``. With its tree balanced to these
+These are the ``clock_arrival`` figures of release-1's sign-off (the mean
+over the top's registers), and its ``make top-views`` measured the same
+values. With the 5% derates the register that the budgets refer to is
+reached 501.6 ps early and 580.8 ps late at SS for ``clk`` (398.3 and
+460.1 ps at TT, 344.1 and 395.5 ps at FF), and 116.9 and 136.3 ps for
+``pclk`` at SS. Each released SDC states its corner's two arrivals as
+numbers. The arrival of ``clk`` at the tiles' flops, through their own
+trees, reaches 654.0 ps at SS, more than the hierarchy's 595 ps (an open
+item). With its tree balanced to these
 figures, the cluster gets the outside share of each budget and the engine
 keeps the rest of the cycle, less the setup uncertainty:
 
@@ -139,9 +140,9 @@ scan, ``shift`` mode  both       4.0 ns                  5.9 to 6.0 ns
 ====================  =========  ======================  ======================
 
 Minimum delays are 0 ps against the same arrival, with 8 ps of hold
-uncertainty. In route-4 the ``clk`` port registers spread up to 231 ps from
-their mean at SS (the limit is 47 ps), so single ports see up to that much
-less than the table. This is an open item.
+uncertainty. In release-1 the ``clk`` port registers lie within 44.2 ps of
+their mean at SS (the limit is 47 ps) and the ``pclk`` ones within 2.0 ps,
+so single ports see up to that much less than the table.
 
 Resets
 ------
@@ -256,7 +257,8 @@ Flop counts are per chain, traced from each ``scan_in`` pin to its
 stitched. The top holds 14,509 scan flops of its own (synth-2), nine fewer
 than route-4. The tile chains are those of the released tile. The longest
 chain sets 4,248 shift cycles. ``make check-scan-top`` shifts a pattern
-through every chain of the routed netlist and was last run on route-4.
+through every chain of the routed netlist and passed in release-1 (160 s;
+the tile's 30 s).
 
 Power
 -----
@@ -279,48 +281,45 @@ figures rest on that pitch. Three straps of each net cross the keep-out and
 are fed at y = 260 um.
 
 The static IR-drop limit of 2% per rail is shared as 1.5% for the top,
-measured to the tile pins, and 0.5% inside the tiles. The figures below are
-from route-4 on the previous floorplan, with M5 straps every 5.4 um over the
-SRAMs and 300 ``VDD`` and 303 ``VSS`` feed points:
+measured to the tile pins, and 0.5% inside the tiles. In release-1 the
+top's analysis gives each tile instance the 11.23 mW of the tile's own
+sign-off run (``macro_mw`` in ``[power]``), fed at the 361 points of each
+net above:
 
 =======  ========  ==========  ============  ===========
 rail     limit     top         tile          sum
 =======  ========  ==========  ============  ===========
-VDD      2%        2.33%       0.29%         2.63%
-VSS      2%        2.32%       0.26%         2.58%
+VDD      2%        2.33%       0.29%         2.62%
+VSS      2%        2.28%       0.26%         2.54%
 =======  ========  ==========  ============  ===========
 
-The top's worst point in route-4 is the row-statistics SRAM ``u_rowstat_1``
-(330.4, 151.7 um). The route-4 analysis of the top loaded no current into
-the eight tiles, so its figure leaves out their 89.8 mW, which flows through
-the top's M7 straps into the tiles' M6 pins. The top's analysis now gives
-each tile instance the 11.23 mW of the tile's own sign-off run
-(``macro_mw`` in ``[power]``), but has not been run on the new floorplan.
+The top's worst point is the row-statistics SRAM ``u_rowstat_1`` (335.4,
+158.2 um), which draws 7.84 mW through its M4 supply pins. The sums are
+those of ``make check-ir``, which adds the two levels' worst drops.
 
 Power of the sustained workload (bench ``+test=workload``, 133.2 us), at TT
-and 0.7 V, from the route-4 sign-off runs of both levels (previous
-floorplan):
+and 0.7 V, from release-1's sign-off runs of both levels:
 
 ==============================  =========  ===================
 part                            power      current per supply
 ==============================  =========  ===================
-top, clock network              19.2 mW    27.4 mA
-top, sequential cells           11.0 mW    15.7 mA
-top, combinational cells        7.4 mW     10.5 mA
-SRAMs, from their Liberty       53.9 mW    77.0 mA
+top, clock network              18.0 mW    25.8 mA
+top, sequential cells           11.3 mW    16.1 mA
+top, combinational cells        5.7 mW     8.2 mA
+SRAMs, from their Liberty       53.7 mW    76.8 mA
+SRAMs, the requirements' share  74.0 mW    105.7 mA
 one tile                        11.2 mW    16.0 mA
 eight tiles                     89.8 mW    128.3 mA
-**engine**                      181.2 mW   258.9 mA
+**sign-off's total**            252.6 mW   360.9 mA
 ==============================  =========  ===================
 
 The same current enters at ``VDD`` and leaves at ``VSS``. For the drop
 analysis the requirements give each 256x256 SRAM 6 mW and every other SRAM
-2 mW, 74.0 mW in all. With that figure in place of the Liberty's, the engine
-draws 201.3 mW, or 288 mA per supply, about 0.8 mA per feed point, and this
-is the figure for sizing the cluster's grid. The top's own sign-off figure of
-165.4 mW counts both the SRAMs' Liberty power and that allowance, and none
-of the tiles. Leakage at TT is 2.2 mW at the top, SRAMs included, and
-0.07 mW per tile.
+2 mW, 74.0 mW in all, and sign-off's total (252.6 mW) adds that share to the
+SRAMs' Liberty power. With the requirements' share alone for the SRAMs, the
+engine draws 198.9 mW, or 284 mA per supply, about 0.8 mA per feed point,
+and this is the figure for sizing the cluster's grid. Leakage at TT is
+2.1 mW at the top, SRAMs included, and 0.07 mW per tile.
 
 Keep-out
 --------
@@ -329,7 +328,7 @@ The 30 x 30 um at the northeast corner (x 520.368 to 550.368 um, y 244.320
 to 274.320 um in route-5b) is left to the cluster's droop monitor. It holds
 no cell and no wire or via below M6, with a placement blockage and routing
 blockages on M1 to M5. The route-5b global placement has no cell there.
-``make check-keepout`` last passed on the routed route-4 top. The LEF leaves
+``make check-keepout`` passed on the routed top of release-1. The LEF leaves
 it open on M1 to M5 and on the device layers. M6 and M7 are still obstructed
 there, and three ``VDD`` and three ``VSS`` straps cross it on M7.
 
@@ -337,29 +336,31 @@ Size
 ----
 
 The requirements estimate about 240,000 placed cells for the engine (28,000
-a tile and 16,000 for the top's own logic). The sign-off counts of route-4,
-after routing on the previous floorplan, are:
+a tile and 16,000 for the top's own logic). The sign-off counts of
+release-1, after routing, are:
 
 ==================  ===========  =============  ===========
 level               logic cells  placed cells   estimate
 ==================  ===========  =============  ===========
 tile, each          30,128       37,553         28,000
 eight tiles         241,024      300,424        224,000
-top, own            48,106       64,316         16,000
-**engine**          289,130      364,740        240,000
+top, own            48,247       67,261         16,000
+**engine**          289,271      367,685        240,000
 ==================  ===========  =============  ===========
 
-The engine is 52% over the estimate in placed cells. The top's own logic is
-three times its estimate, and the plan gives the reasons.
+Logic cells are sign-off's count without buffers and ties. The engine is
+53% over the estimate in placed cells. The top's own logic is three times
+its estimate, and the plan gives the reasons.
 
 Open items
 ----------
 
 Every sign-off miss stands in ``signoff/pending`` with its figure. The items
-that concern the cluster are below, from run route-7, the first routed top
-of the current floorplan (``signoff run signoff/vsa_top.toml`` on its routed
-database without ECO repair, and the project's own checks; record
-*Route-7* in ``runs/``). Route-4's figures are in brackets.
+that concern the cluster are below, from release 1.0 (run release-1: a
+clean ``make signoff`` of commit f23fcb4, with ``signoff run`` on both
+levels and the project's own checks; record *Release 1.0* in ``runs/``).
+The tile is signed off (SIGNOFF PASS); the top is not (SIGNOFF OPEN, FAIL
+under ``signoff run --release``). Route-4's figures are in brackets.
 
 ====================================  ===============================================
 item                                  figure (limit)
@@ -369,14 +370,15 @@ top routing                           87 router markers after 20 iterations
                                       routing check [144,270]
 top DRC and LVS                       DRC clean on the windows judged; 9 shorts
                                       between nets [9,860 and 519]
-top setup, SS                         -156.4 ps (``func``); ``shift`` no setup miss
+top setup, SS                         -131.6 ps on 228 endpoints (``func``), -30.6 ps
+                                      at TT on one; ``shift`` no setup miss
                                       [-258.4 ps, -4.4 ns]
 top hold, FF                          -73.5 ps on 3,797 endpoints [-234.1 ps]
 clock through the hierarchy, SS       654.0 ps insertion, 171.5 ps skew (595 and
                                       100) [986.0, 455.2]
-port registers from their mean, SS    within 47 ps [231 ps]
-clock slew, TT                        116.9 ps (60) [291 ps]
-slew, SS                              0.535 ns on 885 pins (0.32 ns) [2.52 ns]
+port registers from their mean, SS    44.2 ps (47 ps) [231 ps]
+clock slew, TT                        116.9 ps on 203 pins (60) [291 ps]
+slew, SS                              0.535 ns, 849 pins over (0.32 ns) [2.52 ns]
 static IR drop, top                   2.33% VDD, 2.28% VSS (1.5%), each tile
                                       drawing 11.23 mW [tiles unloaded]
 static IR drop through the hierarchy  2.62% VDD, 2.54% VSS (2%) [2.63%, 2.58%]

@@ -68,6 +68,8 @@ eco-3       vsa_top     ECO, VT swaps     -131.6                 -75.1          
 grt-3       vsa_top     GRT, stopped                             -61.6                         not kept
 route-7     vsa_top     GDS, sign-off     -156.4     -58,670     -73.5      402       87       10,318 (73.8%)
 trip-1      vsa_top     bench, RTL                                                             RTL of f0815f6
+release-1   vsa_tile    GDS, sign-off     +11.5      0.0         +5.1       0         0        4,893 (62.5%)
+release-1   vsa_top     GDS, sign-off     -131.6     -9,139      -73.5      402       87       10,318 (73.8%)
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:
@@ -86,6 +88,7 @@ Records:
 * *Round trip at the memory port (trip-1)*
 * *Route-6: M7 over the tiles, and the result assembly*
 * *Route-7: setup repair on the global routes, and the first routed re-planned top*
+* *Release 1.0 (release-1)*
 
 The layout pictures (drawn by ``scripts/layout_image.py``) of the placed
 levels are ``vsa_tile_place.png`` (route-2) and ``vsa_top_place.png``
@@ -96,7 +99,8 @@ macros);
 ``vsa_top_route5c_congestion.png`` (``scripts/congestion_image.py``) map the
 global router's overflow of route-5, route-5b and route-5c, and
 ``vsa_top_route6a_congestion.png`` and ``vsa_top_route7_congestion.png``
-those of route-6a and route-7. The
+those of route-6a and route-7. Release-1, a clean ``make signoff``, drew the same four
+layout pictures byte for byte. The
 route-1 tile figures come from its whole sign-off run (extracted, SS for
 setup and FF for hold), the top's from the flow's report after the clock
 tree, since its global routing did not finish without overflow.

@@ -10,24 +10,31 @@ against the reference model. The 128 head dimensions are split over eight
 copies of a hardened tile, `vsa_tile`, placed in the top level `vsa_top`
 with 15 SRAMs, in ASAP7 at 1.0625 GHz.
 
-![routed top, route-7](runs/vsa_top_route.png)
+![routed top, release-1](runs/vsa_top_route.png)
 
-*The routed top of run route-7 (commit 3a1fe83): eight tiles around the
-SRAM band, the result assembly in the west column.*
+*The routed top of release 1.0 (run release-1, commit f23fcb4; the same
+picture as route-7's): eight tiles around the SRAM band, the result assembly
+in the west column.*
 
-The design is **not signed off**, and release 1.0 has not been made. The
-tile runs from RTL to GDS and passes its whole sign-off run (SIGNOFF PASS,
-route-2). The top's band was re-planned after route-4 (route-5 to route-6d),
-and route-7 is the first re-planned top to be routed in detail: global-route
-overflow 402 (route-4: 142,610), 87 router markers after 20 iterations
-(route-4: 144,270). Its ECO stage stops in the detailed router (DRT-1231),
-so route-7's sign-off run judged the routed database without ECO repair
-(SIGNOFF FAIL, 19 checks passed; see *Route-7* in `runs/`).
-The open items are listed below and in `signoff/pending`.
+Release 1.0 is commit f23fcb4 (record *Release 1.0* in `runs/`). The design
+is **not signed off**. A clean `make signoff` of that commit (run release-1)
+builds both levels from RTL to GDS and their hand-off views. The tile passes
+its whole sign-off (SIGNOFF PASS, also under `signoff run --release`). The
+top does not: SIGNOFF OPEN with 23 checks passed and routing, IR drop, LVS,
+slack, clocks, electrical and record open (SIGNOFF FAIL under `--release`),
+and the project's `check-own` and `check-flat` fail on the IR drop and the
+clock through the hierarchy and on the tile views against flat timing.
+Closed: function, bench, coverage, mutants, equivalence, gate-level
+simulation, crossings, placement, macros, grid, DRC on the windows judged,
+power, constraints and exceptions, die area, channels, keep-out, scan shift
+and the four-state reset. The open items are listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
 Each figure names its run, and each run the commit its flow came from:
+release-1 f23fcb4 (clean `make signoff`, both levels; its tile equals
+route-2's and its top route-7's routes with the ECO stage's swaps),
 route-2 (tile) c561175, route-4 (top, previous floorplan) 7426c3e,
 views-1 9faa6fa, route-5b (top, re-planned band, to global routing)
 022216a with the synth-2 netlist (RTL of 581be20), route-5c 6169d7f with
@@ -37,40 +44,43 @@ tree), lanes-8b 9aa172e, trip-1 76b7ca2 (bench) on the RTL of f0815f6.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| tile setup slack, routed, SS | 0 ps | +11.5 ps | `signoff run`, vsa_tile, route-2 (SIGNOFF PASS) |
-| tile hold slack, routed, FF | 0 ps | +5.1 ps | `signoff run`, vsa_tile, route-2 |
-| tile slew | 0.32 ns | 0.311 ns (SS) | `signoff run`, vsa_tile, route-2 |
-| tile clock insertion / skew, SS | 350 ps / 80 ps | 263.9 ps / 38.1 ps | `make check-clocks`, tile of route-4 |
-| tile port registers from their mean | 47 ps | 12.9 ps | `signoff run`, vsa_tile, route-2 |
-| tile utilization | 60% | 62.5% (57.1% placed) | `make check-util`, route-2 |
-| tile static IR drop | 0.5% | 0.29% (VDD), 0.26% (VSS) | `signoff run`, vsa_tile, route-2 |
-| tile DRC, LVS, antennas, routing | clean | clean | `signoff run`, vsa_tile, route-2 |
-| tile power, workload | reported | 11.2 mW | `signoff run`, vsa_tile, route-2 |
-| top power, workload | reported | 252.6 mW (the sign-off run's figure for the top with its tiles) | `signoff run`, vsa_top, route-7 |
-| tile die area | 8,600 um2 | 8,280 um2 (112.75 x 73.44 um) | tile LEF, route-2 |
-| top die area | 152,000 um2 | 150,977 um2 (550.37 x 274.32 um) | floorplan, route-5b |
-| top setup slack, SS | 0 ps | -156.4 ps routed, without ECO repair (route-7; `u_tile_3/out_valid` to the result assembly in the west column); -258.4 ps routed (route-4) | `signoff run`, route-7 and route-4 |
-| top hold slack | 0 ps | -73.5 ps at FF routed on 3,797 endpoints (route-7, the clock stage's capped repair only); -234.1 ps (route-4, not repaired) | `signoff run`, route-7 and route-4 |
-| clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 654.0 ps / 171.5 ps (routed, route-7; 480.5 / 149.8 ps at FF); 986.0 ps / 455.2 ps (route-4) | `make check-flat`, `make check-clocks`, route-7 |
-| top channels (tiles, band, stacked SRAMs) | 10 um | tiles 8.64 um, tile rows to the band 4.35 to 4.57 um, back-to-back SRAMs 2.12 to 2.17 um, stacked 8.40 um | `make check-channels`, route-5b and route-5c (placed) |
-| keep-out, cells and wiring below M6 | none | none | `make check-keepout`, route-7 (routed) |
-| top global-route overflow | 0 | 402 (route-7, five router iterations); 209 with twenty (grt-2, setup -331.7 ps); route-4 142,610 | runs route-7, grt-2 |
-| top routing and DRC | clean | 87 router markers after 20 iterations (route-7), 89 in sign-off's routing check, 68 of them via stacks inside tile outlines; 9 LVS shorts; DRC clean on the 314 windows judged (route-4: 144,270 markers, 519 shorts, 9,860 DRC markers) | `signoff run`, route-7 |
-| top static IR drop | 1.5% | 2.33% (VDD), 2.28% (VSS) at `u_rowstat_1` (7.84 mW), each tile drawing 11.23 mW; 2.62% and 2.54% through the hierarchy against 2% | `signoff run`, `make check-ir`, route-7 |
-| tile views against flat timing | 10 ps | setup over on 0 / 7 / 10 of 4,459 tile pins at SS / TT / FF (worst 13.2 ps), hold on 1,011 / 473 / 3 (worst 19.6 ps, outputs) | `make check-flat`, views-1 on route-7 |
-| SLVT share | 35% at most | 2.8% (tile), 6.7% (top, routed) | `make check-slvt`, route-2 and route-7 |
-| block period, full 256-key lists | 17,200 cycles | 16,909 cycles | bench `+test=workload`, synth-2 and synth-3 |
+| tile setup slack, routed, SS | 0 ps | +11.5 ps | `signoff run`, vsa_tile, release-1 (SIGNOFF PASS; route-2 the same) |
+| tile hold slack, routed, FF | 0 ps | +5.1 ps | `signoff run`, vsa_tile, release-1 |
+| tile slew | 0.32 ns | 0.311 ns (SS) | `signoff run`, vsa_tile, release-1 |
+| tile clock insertion / skew, SS | 350 ps / 80 ps | 263.9 ps / 38.1 ps | `make check-clocks`, release-1 |
+| tile port registers from their mean | 47 ps | 12.9 ps (10.0 ps at SS) | `signoff run`, vsa_tile, release-1 |
+| tile utilization | 60% | 62.5% (57.1% placed) | `make check-util`, release-1 (route-2 for the placed share) |
+| tile static IR drop | 0.5% | 0.29% (VDD), 0.26% (VSS) | `signoff run`, vsa_tile, release-1 |
+| tile DRC, LVS, antennas, routing | clean | clean | `signoff run`, vsa_tile, release-1 |
+| tile power, workload | reported | 11.2 mW | `signoff run`, vsa_tile, release-1 |
+| top power, workload | reported | 252.6 mW (sign-off's figure for the top with its tiles; 198.9 mW with the SRAMs at the requirements' figures only, see *Release 1.0*) | `signoff run`, vsa_top, release-1 |
+| tile die area | 8,600 um2 | 8,280 um2 (112.75 x 73.44 um) | `signoff run` goals, release-1 |
+| top die area | 152,000 um2 | 150,977 um2 (550.37 x 274.32 um) | `signoff run` goals, release-1 |
+| top setup slack, SS | 0 ps | -131.6 ps on 228 endpoints, routed with the ECO stage's threshold-voltage swaps (`u_tile_3/out_valid` to the result assembly in the west column); -30.6 ps at TT on one endpoint; -156.4 ps before the swaps (route-7); -258.4 ps (route-4) | `signoff run`, release-1, route-7 and route-4 |
+| top hold slack | 0 ps | -73.5 ps at FF on 3,797 endpoints (release-1; the clock stage's repair stops on its buffer budget); -234.1 ps (route-4, not repaired) | `signoff run`, release-1 and route-4 |
+| clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 654.0 ps / 171.5 ps (480.5 / 149.8 ps at FF); 986.0 ps / 455.2 ps (route-4) | `make check-flat`, `make check-clocks`, release-1 |
+| top port registers from their mean | 47 ps | 44.2 ps (`clk`, SS), 2.0 ps (`pclk`) | `signoff run`, vsa_top, release-1 |
+| top clock slew, TT | 60 ps | 116.9 ps on 203 of 14,510 clock pins | `signoff run`, vsa_top, release-1 |
+| top slew | 0.32 ns | 0.535 ns, 849 pins over at SS | `signoff run`, vsa_top, release-1 |
+| top channels (tiles, band, stacked SRAMs) | 10 um | tiles 8.64 um, tile rows to the band 4.35 to 4.57 um, back-to-back SRAMs 2.12 to 2.17 um, stacked 8.40 um | `make check-channels`, release-1 |
+| keep-out, cells and wiring below M6 | none | none | `make check-keepout`, release-1 (routed) |
+| top global-route overflow | 0 | 402 (route-7 and release-1, five router iterations); 209 with twenty (grt-2, setup -331.7 ps); route-4 142,610 | runs route-7, grt-2 |
+| top routing and DRC | clean | 87 router markers after 20 iterations, 89 in sign-off's routing check, 68 of them via stacks inside tile outlines; 9 LVS shorts; DRC clean on the 314 windows judged (route-4: 144,270 markers, 519 shorts, 9,860 DRC markers) | `signoff run`, release-1 (route-7 the same) |
+| top static IR drop | 1.5% | 2.33% (VDD), 2.28% (VSS) at `u_rowstat_1` (7.84 mW), each tile drawing 11.23 mW; 2.62% and 2.54% through the hierarchy against 2% | `signoff run`, `make check-ir`, release-1 |
+| tile views against flat timing | 10 ps | setup over on 0 / 7 / 10 of 4,459 tile pins at SS / TT / FF (worst 13.2 ps), hold on 1,011 / 473 / 3 (worst 19.6 ps, outputs) | `make check-flat`, release-1 (views-1) |
+| SLVT share | 35% at most | 2.8% (tile), 7.9% (top, routed, after the ECO's swaps) | `make check-slvt`, release-1 |
+| block period, full 256-key lists | 17,200 cycles | 16,909 cycles | bench `+test=workload`, `signoff run` bench of release-1 |
 | block period at a round trip of exactly `LEAD` (128) | 17,200 cycles | 16,918 cycles; 16,909 up to `LEAD` - 6, 16,940 at `LEAD` + 8 | bench `+test=gaps`, run trip-1 |
 | block period at `LANES` = 8 | 33,600 cycles | 33,292 cycles (12 of 12 bench runs pass) | `make sim-lanes8`, run lanes-8b |
-| probe, selection and first merge, N = 384 | reported | 51,504 cycles | bench `+test=workload`, synth-2 and synth-3 |
-| K read to score buffer | 20 cycles | 17 cycles | `make check-latency`, synth-3 |
-| coverage, lines / branches | 90% | 100% / 100% (both levels) | `signoff run --only coverage` |
-| mutants caught, all / control | 85% / 70% | tile 100% / 95%, top 30 of 30 / 19 of 20 (the control survivor is equivalent, `make check-probe-go`) | `signoff run --only mutants`, synth-3 |
-| tile cells (LANES = 16) | about 28,000 | 31,385 synthesized, 37,465 routed | runs synth-1, route-1 |
+| probe, selection and first merge, N = 384 | reported | 51,504 cycles | bench `+test=workload`, `signoff run` bench of release-1 |
+| K read to score buffer | 20 cycles | 17 cycles | `make check-latency`, release-1 |
+| coverage, lines / branches | 90% | 100% / 100% (both levels); the tile's own bench alone 100% / 98.9% at `--release` | `signoff run`, release-1 |
+| mutants caught, all / control | 85% / 70% | tile 100% / 95%, top 100% / 95% (the control survivor is equivalent, `make check-probe-go`) | `signoff run`, release-1 |
+| tile cells (LANES = 16) | about 28,000 | 31,385 synthesized, 37,553 placed | `signoff run`, release-1 |
 | tile cells (LANES = 8) | about 28,000 | 20,797 synthesized (top with eight tiles 218,711) | run lanes-8 |
-| top cells of its own | about 16,000 (ceiling 96,000) | 51,148 synthesized, 48,270 without buffers and ties | run synth-3 |
-| top and eight tiles, placed | about 240,000 | 367,685 (route-7: 67,261 at the top and 8 x 37,553 in the tiles; route-4 364,740) | flow report and `make check-slvt`, route-7 and route-2 |
-| scan shift, every chain | pass | tile 8 chains of 531 flops; top 16 chains, 14,510 flops (both routed) | `make check-scan-tile`, route-2; `make check-scan-top`, route-7 |
+| top cells of its own | about 16,000 (ceiling 96,000) | 51,148 synthesized, 48,247 without buffers and ties | flow synthesis and `signoff run` size, release-1 |
+| top and eight tiles, placed | about 240,000 | 367,685 (67,261 at the top and 8 x 37,553 in the tiles) | `signoff run`, release-1 |
+| scan shift, every chain | pass | tile 8 chains of 531 flops; top 16 chains, 14,510 flops (both routed) | `make check-scan-tile`, `make check-scan-top`, release-1 |
 
 `LANES` is 16: the tile synthesizes to 31,385 cells at 16 lanes and 20,797 at
 8 (run lanes-8), so 16 lanes come nearest the estimate of 28,000.
@@ -147,31 +157,32 @@ the bench on a copy of the RTL with half the request window, where the
 Every check that is not met has a row in `signoff/pending` with its figure.
 The main ones:
 
-- Route-7, the first routed re-planned top, fails sign-off (`runs/route7.rst`).
-  Setup misses by 156.4 ps at SS on 1,182 endpoints, led by the tiles'
+- The top fails sign-off in release 1.0 (run release-1, `runs/release.rst`).
+  Setup misses by 131.6 ps at SS on 228 endpoints, led by the tiles'
   outputs on the east end into the result assembly in the west column
-  (about 400 um); the configuration register `cfg_n` to the K and V
-  buffers' addresses follows. Hold misses by 73.5 ps at FF on 3,797
-  endpoints, led by paths into the tile pins.
-- The top's ECO stage repairs and legalizes on the routed database
-  (route-7: setup -156.4 to -151.3 ps, hold -75.1 to -56.0 ps with
-  global-route estimates) but then stops in the detailed router
-  (`DRT-1231` at `u_colsum.u_macro/rd_out[235]`), which rerouted the whole
-  die; route-7's sign-off run judged the routed database without it.
-- Global routing leaves 402 overflow (route-7) and detailed routing 87
-  markers; 68 of sign-off's 89 are via stacks inside a tile's outline at its
-  west or east edge, 9 become LVS shorts.
-- Clock through the hierarchy: 654.0 / 171.5 ps at SS (route-7, limits 595 /
+  (about 400 um), and by 30.6 ps at TT on one return input. Hold misses by
+  73.5 ps at FF on 3,797 endpoints, led by paths into the tile pins: the
+  clock stage's hold repair stops on its buffer budget (RSZ-0060).
+- The top's ECO stage swaps threshold voltages on the routed database
+  (setup -156.4 to -131.6 ps, 1,944 cells, none moved). Repair that adds or
+  moves cells needs incremental routing, which stopped in the detailed
+  router (`DRT-1231`, eco-2) or crashed the resizer in the global router's
+  callbacks (`repair_timing -sequence vt_swap`, eco-3), so hold, slew
+  (849 pins at SS) and clock slew (116.9 ps at TT on 203 pins) stay open.
+- Global routing leaves 402 overflow and detailed routing 87 markers;
+  68 of sign-off's 89 are via stacks inside a tile's outline at its west or
+  east edge, 9 become LVS shorts.
+- Clock through the hierarchy: 654.0 / 171.5 ps at SS (limits 595 /
   100 ps); the SRAM clocks are the earliest sinks and the tile pins spread
-  46 ps after routing. Clock slew at TT reaches 116.9 ps on 203 pins
-  (limit 60 ps). The port registers' spread now passes.
+  46 ps after routing. The port registers' spread passes (44.2 ps against
+  47 ps).
 - Static IR drop 2.33% at the top against 1.5% (2.62% through the
   hierarchy against 2%), at `u_rowstat_1`, which draws 7.84 mW; each tile
   instance draws 11.23 mW in the analysis.
 - The tile's Liberty views (views-1) read hold on paths launched inside the
   tile up to 19.6 ps better than flat timing at SS, because one Liberty arc
   carries only the late clock-to-output delay, and setup on a few outputs
-  up to 13.2 ps better (`make check-flat` on route-7).
+  up to 13.2 ps better (`make check-flat` on release-1).
 - The interface promises the block period for any `LEAD` (1 to 255) with a
   round trip of at most `LEAD` cycles. At `LEAD` = 128 it holds (16,918
   cycles at exactly 128), but at `LEAD` of 4 or less it is missed: 17,290
