@@ -157,7 +157,7 @@ the bench on a copy of the RTL with half the request window, where the
 Every check that is not met has a row in `signoff/pending` with its figure.
 The main ones:
 
-- The top fails sign-off in release 1.0 (run release-1, `runs/release.rst`).
+- The top fails sign-off in release 1.0 (run release-1, record *Release 1.0* in `runs/`).
   Setup misses by 131.6 ps at SS on 228 endpoints, led by the tiles'
   outputs on the east end into the result assembly in the west column
   (about 400 um), and by 30.6 ps at TT on one return input. Hold misses by
