@@ -22,7 +22,7 @@ the same clone on the release's top views. CI (``.ci/run``) ran on the same
 commit in another clean clone beside it, with an empty home folder, and
 ended ``18 passed, 0 failed, 0 skipped`` in 23.5 minutes.
 
-The top's stages took: synthesis 1 minute (beside the tile's flow),
+The top's stages took: synthesis 38 s (the tile a black box, beside the tile's flow),
 floorplan and grid 22:11 to 22:14, placement to 22:32, clock tree to
 22:49, global route to 23:01, detailed route to 00:20 (75 minutes, 20
 iterations), ECO to 00:27, final and GDS to 00:29, views to about 00:40. The
