@@ -69,11 +69,150 @@ foreach inst [$block getInsts] {
     set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
   }
 }
+# TILE CLOCK BALANCE ON THE GLOBAL ROUTES
+# The clock stage balances the tiles' tree against the registers with
+# placement estimates, which read the tree's long wires short. In release-1
+# the tile pins came at 347.3 to 348.6 ps after the tree (SS), 413.2 to
+# 447.7 ps on the first pass's global routes and 405.8 to 454.2 ps routed,
+# while the clock pins' median moved from 544.8 to 574.7 ps: the tiles' flops
+# came 40 to 85 ps after the registers, which is the hold that 2,469 of the
+# 3,937 missed endpoints at FF lacked (operand registers into the tile pins)
+# and part of the setup miss from the tiles' outputs. The balance is made
+# again on the first pass's routes, in the first session. Each tile pin that
+# comes more than 5 ps before the latest one gets delay buffers after its
+# leaf buffer, and the registers' root gets delay buffers until the middle of
+# the registers meets the tiles' mean plus the mean of the tile view's
+# clock-tree paths. The new nets, a few micrometres each, are routed by the
+# live router (incremental routing around the edits). Made in the second
+# session instead, the edits left the new nets without routes, and the setup
+# repair stopped on EST-0104 (inconsistent parasitics state).
+set tile_lib ""
+foreach file $::env(LIB_SS) {
+  if {[string match *vsa_tile_ss.lib $file]} {
+    set tile_lib $file
+  }
+}
+set stream [open $tile_lib]
+set text [read $stream]
+close $stream
+if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> tile_min]
+    || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> tile_max]} {
+  error "tile clock balance: no clock-tree paths in $tile_lib"
+}
+set tile_latency [expr {($tile_min + $tile_max) / 2.0}]
+
+set tile_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "vsa_tile"} {
+    lappend tile_clocks [$inst findITerm clk]
+  }
+}
+proc iterm_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+proc tile_arrivals {} {
+  return [lsort -real [lmap iterm $::tile_clocks {iterm_arrival $iterm}]]
+}
+proc tile_mean {} {
+  set arrivals [tile_arrivals]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+proc register_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[string match SDF* [[[$pin instance] cell] name]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [lsort -real $arrivals]
+}
+proc register_middle {} {
+  set arrivals [register_arrivals]
+  return [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}]
+}
+
+# A buffer between a pin and the net that drives it, placed at the pin's
+# driver (the second session's legalization moves it to a free site).
+proc balance_buffer {iterm name master} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set driver [[$net getFirstOutput] getInst]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  $iterm disconnect
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  $iterm connect $output
+  lassign [$driver getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Buffers ahead of a pin until the measured arrival meets the target within
+# the window; the last one takes the size whose arrival comes nearest.
+proc balance_chain {iterm prefix measure target window} {
+  set masters {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+    BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+  set count 0
+  while {[{*}$measure] < $target - $window && $count < 10} {
+    set inst [balance_buffer $iterm "${prefix}_[incr count]" BUFx2_ASAP7_75t_R]
+    if {[{*}$measure] > $target + $window} {
+      set best ""
+      foreach name $masters {
+        $inst swapMaster [[ord::get_db] findMaster $name]
+        set error [expr {abs([{*}$measure] - $target)}]
+        if {$best eq "" || $error < $best_error} {
+          set best $name
+          set best_error $error
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      break
+    }
+    set iterm [$inst findITerm A]
+  }
+  return $count
+}
+
+
 # The first pass, with five extra iterations, gives the parasitics for the
 # setup repair.
 if {$pass eq "first"} {
   global_route -congestion_iterations 5 -allow_congestion \
     -congestion_report_file $level_dir/5_1_grt.first.rpt -verbose
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  set before_tiles [tile_arrivals]
+  set before_registers [register_arrivals]
+  set latest [lindex $before_tiles end]
+  set tile_buffers 0
+  foreach iterm $tile_clocks {
+    set name [[$iterm getInst] getName]
+    incr tile_buffers [balance_chain $iterm "tile_clock_trim_$name" [list iterm_arrival $iterm] $latest 5]
+  }
+  set tile_flops [expr {[tile_mean] + $tile_latency}]
+  set register_buffers 0
+  set root_buffers 0
+  set port_input [[$block findInst clock_port_buf] findITerm A]
+  set tile_input [[$block findInst tile_clock_buf_1] findITerm A]
+  if {[register_middle] < $tile_flops - 8} {
+    set register_buffers [balance_chain $port_input register_clock_route_delay register_middle $tile_flops 8]
+  } elseif {[register_middle] > $tile_flops + 8} {
+    set root_buffers [balance_chain $tile_input tile_clock_route_delay tile_mean [expr {[register_middle] - $tile_latency}] 8]
+  }
+  global_route -end_incremental -allow_congestion
+  # Port budgets count from the mean arrival at the registers, so the
+  # constraints are read again over the moved registers.
+  read_sdc $::env(SDC)
+  estimate_parasitics -global_routing
+  set after_tiles [tile_arrivals]
+  set after_registers [register_arrivals]
+  puts [format "tile clock balance: tile pins %.1f to %.1f ps before, %.1f to %.1f ps after (%d buffers); registers %.1f to %.1f ps before, %.1f to %.1f ps after (%d buffers at their root, %d at the tiles' root); tile view latency %.1f ps" \
+    [lindex $before_tiles 0] [lindex $before_tiles end] [lindex $after_tiles 0] [lindex $after_tiles end] $tile_buffers \
+    [lindex $before_registers 0] [lindex $before_registers end] [lindex $after_registers 0] [lindex $after_registers end] \
+    $register_buffers $root_buffers $tile_latency]
   write_db $level_dir/5_1_grt.first.odb
   exit
 }
@@ -135,3 +274,8 @@ write_guides $level_dir/5_1_grt.guide
 estimate_parasitics -global_routing
 set reports $level_dir/5_1_grt
 source flow/report.tcl
+set final_tiles [tile_arrivals]
+set final_registers [register_arrivals]
+puts [format "tile clock balance on the final routes: tile pins %.1f to %.1f ps, registers %.1f to %.1f ps (SS); setup %.1f ps (%d endpoints), hold %.1f ps (%d endpoints)" \
+  [lindex $final_tiles 0] [lindex $final_tiles end] [lindex $final_registers 0] [lindex $final_registers end] \
+  [sta::worst_slack -max] [sta::endpoint_violation_count max] [sta::worst_slack -min] [sta::endpoint_violation_count min]]
