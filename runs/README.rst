@@ -70,6 +70,9 @@ route-7     vsa_top     GDS, sign-off     -156.4     -58,670     -73.5      402 
 trip-1      vsa_top     bench, RTL                                                             RTL of f0815f6
 release-1   vsa_tile    GDS, sign-off     +11.5      0.0         +5.1       0         0        4,893 (62.5%)
 release-1   vsa_top     GDS, sign-off     -131.6     -9,139      -73.5      402       87       10,318 (73.8%)
+route-8     vsa_top     global route      -119.3     -13,941.4   -76.1      369                10,318 (73.8%)
+grt-4       vsa_top     GRT, hold repair  -184.6     -25,397.3   -46.4      339                not kept
+route-8     vsa_top     GDS, sign-off     -121.5     -4,288      -57.2      369       34       10,318 (73.8%)
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:
@@ -89,6 +92,7 @@ Records:
 * *Route-6: M7 over the tiles, and the result assembly*
 * *Route-7: setup repair on the global routes, and the first routed re-planned top*
 * *Release 1.0 (release-1)*
+* *Route-8: the tiles' clock balanced on the global routes, and hold swaps in the ECO stage*
 
 The layout pictures (drawn by ``scripts/layout_image.py``) of the placed
 levels are ``vsa_tile_place.png`` (route-2) and ``vsa_top_place.png``
@@ -100,7 +104,9 @@ macros);
 global router's overflow of route-5, route-5b and route-5c, and
 ``vsa_top_route6a_congestion.png`` and ``vsa_top_route7_congestion.png``
 those of route-6a and route-7. Release-1, a clean ``make signoff``, drew the same four
-layout pictures byte for byte. The
+layout pictures byte for byte. ``vsa_top_route8.png`` and
+``vsa_top_route8_congestion.png`` are route-8's routed top and its final
+global-route overflow. The
 route-1 tile figures come from its whole sign-off run (extracted, SS for
 setup and FF for hold), the top's from the flow's report after the clock
 tree, since its global routing did not finish without overflow.
