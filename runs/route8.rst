@@ -222,6 +222,23 @@ IR drop                         2.33% / 2.28%                                2.3
 The sign-off's hold in shift mode gives the same figures as in the
 functional mode at each corner, as in release-1.
 
+The hold misses of route-8's final database at FF by kind, from a session of
+its own with the final SPEF as for release-1 above (2,530 endpoints there):
+
+===============================================  =========  ==========
+startpoint to endpoint                           release-1  route-8
+===============================================  =========  ==========
+register to tile pin (operand and value buses)  2,469      835
+register to scan input (``SI``)                  534        590
+input port to register (``D``)                   448        577
+register to SRAM inputs                          400        413
+register to register (``D``)                     70         99
+others                                           16         16
+===============================================  =========  ==========
+
+The misses at the tile pins fell by two thirds; those at the scan inputs and
+the input ports grew with the registers' later clock.
+
 The port registers' spread is the one item that route-8 lost. The sign-off
 puts ``res_data[122]_reg`` at 674.5 ps against the port registers' mean of
 597.6 ps at SS. In sessions of their own with the flow's extraction at SS,
