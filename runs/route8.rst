@@ -225,16 +225,16 @@ functional mode at each corner, as in release-1.
 The hold misses of route-8's final database at FF by kind, from a session of
 its own with the final SPEF as for release-1 above (2,530 endpoints there):
 
-===============================================  =========  ==========
-startpoint to endpoint                           release-1  route-8
-===============================================  =========  ==========
-register to tile pin (operand and value buses)  2,469      835
-register to scan input (``SI``)                  534        590
-input port to register (``D``)                   448        577
-register to SRAM inputs                          400        413
-register to register (``D``)                     70         99
-others                                           16         16
-===============================================  =========  ==========
+==================================================  =========  ==========
+startpoint to endpoint                              release-1  route-8
+==================================================  =========  ==========
+register to tile pin (operand and value buses)      2,469      835
+register to scan input (``SI``)                     534        590
+input port to register (``D``)                      448        577
+register to SRAM inputs                             400        413
+register to register (``D``)                        70         99
+others                                              16         16
+==================================================  =========  ==========
 
 The misses at the tile pins fell by two thirds; those at the scan inputs and
 the input ports grew with the registers' later clock.
