@@ -73,6 +73,7 @@ release-1   vsa_top     GDS, sign-off     -131.6     -9,139      -73.5      402 
 route-8     vsa_top     global route      -119.3     -13,941.4   -76.1      369                10,318 (73.8%)
 grt-4       vsa_top     GRT, hold repair  -184.6     -25,397.3   -46.4      339                not kept
 route-8     vsa_top     GDS, sign-off     -121.5     -4,288      -57.2      369       34       10,318 (73.8%)
+clock-10    vsa_top     global route      -218.7     -15,407.0   -68.9      312                not kept
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:

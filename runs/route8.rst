@@ -286,6 +286,30 @@ Route-8's final global-route overflow by bins of 5.4 um (257 in 66 bins in
 the congestion report, 369 in the router's own total), drawn by
 ``scripts/congestion_image.py`` over the tree's DEF.
 
+SRAM clocks after their writers (clock-10)
+------------------------------------------
+
+With route-8's worst setup paths ending at the K and V buffers' addresses,
+a trial moved the SRAM clocks' aim in the clock stage from 20 ps before the
+flops that write each SRAM to 20 ps after them, and ran the clock and
+global-route stages of route-8's flow on release-1's placement
+(``make top-grt THREADS=8`` in a clone of its own; the change was not
+committed). The clock stage put the SRAM clocks at 466.7 to 477.8 ps
+(release-1: 424.7 to 476.7 ps) and ended at setup -63.5 ps on 34 endpoints
+(release-1 -77.2 ps on 65), with hold -75.8 ps on 3,295 endpoints before its
+repair (-72.2 ps on 2,541). The global-route stage's lines::
+
+   tile clock balance: tile pins 371.0 to 391.5 ps before, 391.2 to 400.3 ps after (7 buffers); registers 534.9 to 632.7 ps before, 550.2 to 648.1 ps after (1 buffers at their root, 0 at the tiles' root); tile view latency 205.2 ps
+       final |       9 |     986 |       76 |      2 |    80 |    +0.0% | -106.420 |    -2053.6 |    -2209.2 |    138 | u_vbuf_2.u_macro/addr_in[5]
+   tile clock balance on the final routes: tile pins 415.8 to 446.1 ps, registers 574.2 to 668.6 ps (SS); setup -218.7 ps (361 endpoints), hold -68.9 ps (4650 endpoints)
+
+The final pass read the address paths from ``cfg_n[11]_reg`` to
+``u_kbuf_2`` 112 ps worse than the repair had left them (-218.7 ps), and the
+hold misses grew to 4,650. The trial was not routed. It also shows the
+balance's weak point: the first pass read the tile pins 35 to 55 ps earlier
+than in route-8 and the final pass 15 to 25 ps later than that, so the
+global router's result, not the tree, sets where the tiles' clock lands.
+
 Causes and next steps
 ---------------------
 
