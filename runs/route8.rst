@@ -306,8 +306,9 @@ repair (-72.2 ps on 2,541). The global-route stage's lines::
 The final pass read the address paths from ``cfg_n[11]_reg`` to
 ``u_kbuf_2`` 112 ps worse than the repair had left them (-218.7 ps), and the
 hold misses grew to 4,650. The trial was not routed. It also shows the
-balance's weak point: on a tiles' tree that differs from route-8's only in
-the legalized places around the SRAMs' new clock buffers, the first pass
+balance's weak point: with a tiles' tree built by the same code (the clock
+stage changed only at the SRAMs, and its repairs then went their own way),
+the first pass
 read the tile pins 42 to 56 ps earlier than route-8's first pass, and the
 final pass read them 25 to 46 ps later than its own first pass, so the
 global router's result, more than the tree, sets where the tiles' clock
