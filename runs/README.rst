@@ -74,6 +74,8 @@ route-8     vsa_top     global route      -119.3     -13,941.4   -76.1      369 
 grt-4       vsa_top     GRT, hold repair  -184.6     -25,397.3   -46.4      339                not kept
 route-8     vsa_top     GDS, sign-off     -121.5     -4,288      -57.2      369       34       10,318 (73.8%)
 clock-10    vsa_top     global route      -218.7     -15,407.0   -68.9      312                not kept
+grt-5       vsa_top     global route      -119.3     -13,941.4   -76.1      369                not kept
+grt-6       vsa_top     global route      -108.7     -11,545.7   -45.5      369                10,318 (73.8%)
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:

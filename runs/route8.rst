@@ -314,6 +314,41 @@ final pass read them 25 to 46 ps later than its own first pass, so the
 global router's result, more than the tree, sets where the tiles' clock
 lands.
 
+Options of the final global-route pass (grt-5, grt-6)
+---------------------------------------------------
+
+Two trials changed only the final pass's ``global_route`` call of route-8's
+stage, at 8 threads on release-1's tree, so that their first passes were
+route-8's to the line (the same balance line as above); each ran
+``make top-grt`` in a clone of its own, and neither change was committed.
+
+=================================  =====================  =====================  =====================
+final global routes                route-8                grt-5                  grt-6
+=================================  =====================  =====================  =====================
+option                             (none)                 ``-critical_nets_``    ``-resistance_aware``
+                                                          ``percentage 10``
+setup, SS                          -119.3 ps, 466         -119.3 ps, 466         -108.7 ps, 370
+hold, FF                           -76.1 ps, 2,741        -76.1 ps, 2,741        -45.5 ps, 1,721
+hold misses at tile pins, FF       1,254                  (the same)             867
+tile pins, SS                      411.8 to 430.0 ps      (the same)             391.7 to 404.5 ps
+registers, SS                      591.8 to 709.6 ps      (the same)             576.4 to 658.3 ps
+overflow (M4 / M6)                 369 (149 / 175)        369 (the same)         369 (45 / 279)
+wire length                        1,806,851 um           (the same)             1,807,231 um
+=================================  =====================  =====================  =====================
+
+With ``-critical_nets_percentage 10`` the router gave route-8's result to the
+last figure, so the option did nothing in this session. With
+``-resistance_aware`` the same overflow moved from M4 to M6, the registers'
+clock pins spanned 36 ps less and the tile pins 13 ps apart, and setup and hold
+both improved at global routing (its worst setup path runs from ``cfg_n[0]``
+to ``u_probe_reduce``'s ``write_keep`` registers; the counts by kind come
+from a session of its own on its ``5_1_grt.odb``). Its congestion report is
+route-8's byte for byte and its total overflow and wire length nearly so:
+the option changes which layers the routes take, not where they run, and
+puts them on the layers of lower resistance, so more of the overflow sits
+on M6 (279 against 175). grt-6 was taken on into detailed routing (14
+threads) to see whether the router clears that.
+
 Causes and next steps
 ---------------------
 
