@@ -76,6 +76,7 @@ route-8     vsa_top     GDS, sign-off     -121.5     -4,288      -57.2      369 
 clock-10    vsa_top     global route      -218.7     -15,407.0   -68.9      312                not kept
 grt-5       vsa_top     global route      -119.3     -13,941.4   -76.1      369                not kept
 grt-6       vsa_top     global route      -108.7     -11,545.7   -45.5      369                10,318 (73.8%)
+grt-6       vsa_top     ECO, VT swaps     -99.4                  -58.5      369       31       10,318 (73.8%)
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:

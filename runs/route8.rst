@@ -347,7 +347,22 @@ route-8's byte for byte and its total overflow and wire length nearly so:
 the option changes which layers the routes take, not where they run, and
 puts them on the layers of lower resistance, so more of the overflow sits
 on M6 (279 against 175). grt-6 was taken on into detailed routing (14
-threads) to see whether the router clears that.
+threads) and the ECO stage, with ``make build/vsa_top/6_1_eco.odb``. The
+router's markers by iteration::
+
+   iteration   0      1      2      3    4    5    6    7    8    9    10   11   12   13   14  15  16  17  18  19
+   markers     33890  5933   5111   814  422  341  319  285  284  280  218  186  130  119  54  43  43  35  35  31
+
+and it ended with 31 markers (28 shorts, 3 metal spacing), against
+route-8's 34. The ECO stage's own lines::
+
+   eco: before setup -109.4 ps (823 endpoints), hold -62.6 ps (2307 endpoints), slew 734 pins, capacitance 0 pins
+   eco: after setup -99.4 ps (118 endpoints), hold -58.5 ps (2210 endpoints), slew 703 pins, capacitance 0 pins
+
+against route-8's -121.5 ps (104), -76.7 ps (2,529) and 695 pins, all in
+the flow's own extraction. grt-6 had no final stage and no sign-off run, so
+its sign-off figures are not known; the option is the next candidate for
+the stage, not yet part of it.
 
 Causes and next steps
 ---------------------
@@ -372,3 +387,7 @@ Causes and next steps
   The port registers' spread now fails through the result registers.
 * Routing: 34 markers, 28 at tile 7's west and east edges, where the
   return bits leave the west column for M7 over the tile.
+* The final global-route pass with ``-resistance_aware`` (grt-6) routed to
+  31 markers and read setup -99.4 ps and hold -58.5 ps after the ECO stage
+  in the flow's extraction; it needs a sign-off run before it joins the
+  stage.
