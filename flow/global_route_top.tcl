@@ -242,10 +242,16 @@ check_placement
 # The first pass's guides are cleared, since the router would read them back
 # in place of routing (a session that opened the routed route-4 database
 # took 16 s for a global route, against 6 minutes in this stage).
+# The pass is resistance-aware: it keeps the same two-dimensional routes and
+# assigns the long nets to the upper, lower-resistance layers. On release-1's
+# tree (grt-6 against route-8) setup at global routing went from -119.3 to
+# -108.7 ps and hold at FF from -76.1 ps on 2,741 endpoints to -45.5 ps on
+# 1,721, for M6 overflow of 279 against 175, which the detailed router
+# cleared to 31 markers (34).
 foreach net [[ord::get_db_block] getNets] {
   $net clearGuides
 }
-global_route -congestion_iterations 5 -allow_congestion \
+global_route -congestion_iterations 5 -allow_congestion -resistance_aware \
   -congestion_report_file $level_dir/5_1_grt.congestion.rpt -verbose
 
 proc guides_above {top_layer} {
