@@ -64,7 +64,7 @@ $port_buffer setPlacementStatus PLACED
 # CLOCK GATES AT THEIR LEAVES
 # Synthesis gives each enable one clock gate however many registers it
 # drives, up to 1,885 flops over 281 um. Each gate's flops are split in two
-# until no group holds more than 24 or spans more than 40 um (half the
+# until no group holds more than 16 or spans more than 28 um (half the
 # perimeter of its box), and every group gets its own copy of the gate at
 # its centre, with the same enable and test enable. A copy drives its flops
 # without a tree of its own, so it can take the place of a leaf buffer in
@@ -73,8 +73,11 @@ $port_buffer setPlacementStatus PLACED
 # registers lie in two columns 56 um apart at the pin edges of two buffers,
 # and a split at the median of the longer side had put both columns in one
 # group (80 x 89 um, 50 ps from the gate to its last flop, in clock-3).
-set gate_limit 24
-set gate_span [expr {40 * $dbu}]
+# On route-8's routes, copies with 21 to 23 flops over up to 19 x 19 um gave
+# their flops 60 to 87 ps of slew at TT against the limit of 60, so a group
+# holds at most 16 flops within 28 um.
+set gate_limit 16
+set gate_span [expr {28 * $dbu}]
 proc split_loads {loads limit span} {
   set count [llength $loads]
   if {$count < 2} {

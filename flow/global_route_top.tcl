@@ -177,6 +177,87 @@ proc balance_chain {iterm prefix measure target window} {
 }
 
 
+# CLOCK LEAF SLEW
+# The clock stage sizes its gate copies by their count of flops and its leaf
+# delay buffers by the delay that a leaf lacks, both on placement estimates.
+# On route-8's routes the flops of 180 clock pins saw more than 60 ps at TT
+# (up to 102.4 ps): a BUFx2 leaf delay buffer driving 9 flops over 42 um, and
+# ICGx5 copies driving up to 23 flops of the result slices over 19 x 19 um,
+# all in the west column. Each driver of such flops takes the next stronger
+# size until its flops' slew on the first pass's routes is at most
+# LEAF_SLEW_TARGET at SS (55 ps: sign-off's slew at SS read 1.2 times that
+# at TT on those pins). This comes ahead of the tile balance, since a
+# stronger driver moves its flops' arrival.
+set leaf_slew_target [expr {[info exists ::env(LEAF_SLEW_TARGET)] ? $::env(LEAF_SLEW_TARGET) : 55.0}]
+set leaf_ladders {
+  {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+  {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+}
+# The next stronger size of a master: the same size in SLVT counts as one
+# step where the master is of another threshold voltage.
+proc stronger_master {name} {
+  regexp {^([A-Za-z0-9]+)_ASAP7_75t_([A-Z]+)$} $name -> base vt
+  foreach ladder $::leaf_ladders {
+    set index [lsearch -exact $ladder $name]
+    if {$index >= 0} {
+      return [lindex $ladder [expr {$index + 1}]]
+    }
+    set same [lsearch -exact $ladder ${base}_ASAP7_75t_SL]
+    if {$same >= 0} {
+      return [lindex $ladder $same]
+    }
+  }
+  return ""
+}
+proc pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+# Leaf nets: the nets that reach scan flops' clock pins, with the worst slew
+# among those pins.
+proc leaf_slews {} {
+  set slews [dict create]
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {![string match SDF* [[[$pin instance] cell] name]]} {
+      continue
+    }
+    set net [sta::sta_to_db_net [$pin net]]
+    set slew [pin_slew $pin]
+    if {![dict exists $slews $net] || [dict get $slews $net] < $slew} {
+      dict set slews $net $slew
+    }
+  }
+  return $slews
+}
+proc repair_leaf_slew {target} {
+  set resized 0
+  set left {}
+  for {set round 0} {$round < 8} {incr round} {
+    set left {}
+    set changed 0
+    dict for {net slew} [leaf_slews] {
+      if {$slew <= $target} {
+        continue
+      }
+      set inst [[$net getFirstOutput] getInst]
+      set master [stronger_master [[$inst getMaster] getName]]
+      if {$master eq ""} {
+        lappend left "[$net getName] [format %.1f $slew]"
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr resized
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  set slews [dict values [leaf_slews]]
+  set over [llength [lmap slew $slews {expr {$slew > $target ? 1 : [continue]}}]]
+  puts [format "clock leaf slew: %d resizes, worst %.1f ps at SS, %d leaf nets over %.1f ps%s" \
+    $resized [tcl::mathfunc::max {*}$slews] $over $target [expr {[llength $left] ? ", at the largest size: [join $left {, }]" : ""}]]
+}
+
 # The first pass, with five extra iterations, gives the parasitics for the
 # setup repair.
 if {$pass eq "first"} {
@@ -184,6 +265,9 @@ if {$pass eq "first"} {
     -congestion_report_file $level_dir/5_1_grt.first.rpt -verbose
   estimate_parasitics -global_routing
   global_route -start_incremental
+  set leaf_before [leaf_slews]
+  puts [format "clock leaf slew before: worst %.1f ps at SS over %d leaf nets" [tcl::mathfunc::max {*}[dict values $leaf_before]] [dict size $leaf_before]]
+  repair_leaf_slew $leaf_slew_target
   set before_tiles [tile_arrivals]
   set before_registers [register_arrivals]
   set latest [lindex $before_tiles end]
@@ -280,6 +364,44 @@ write_guides $level_dir/5_1_grt.guide
 estimate_parasitics -global_routing
 set reports $level_dir/5_1_grt
 source flow/report.tcl
+# Port registers: the clk registers that an input port reaches or that reach
+# an output port, as sign-off's port-register spread counts them.
+proc port_register_spread {} {
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    dict set clock_pins [get_full_name $pin] 1
+  }
+  set cells {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend cells [get_cells -of_objects [get_property $path endpoint]]
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {![get_property $start is_port]} {
+      lappend cells [get_cells -of_objects $start]
+    }
+  }
+  set arrivals [dict create]
+  foreach cell $cells {
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $pin] && [dict exists $clock_pins [get_full_name $pin]]} {
+      dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+    }
+  }
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set worst 0.0
+  dict for {name arrival} $arrivals {
+    if {abs($arrival - $mean) > $worst} {
+      set worst [expr {abs($arrival - $mean)}]
+      set worst_name $name
+    }
+  }
+  return [format "%d port registers, mean %.1f ps, farthest %.1f ps from it at %s" [llength $values] $mean $worst $worst_name]
+}
+set final_leaf [dict values [leaf_slews]]
+puts [format "clock leaf slew on the final routes: worst %.1f ps at SS, %d leaf nets over %.1f ps; %s" \
+  [tcl::mathfunc::max {*}$final_leaf] [llength [lmap slew $final_leaf {expr {$slew > $leaf_slew_target ? 1 : [continue]}}]] $leaf_slew_target [port_register_spread]]
 set final_tiles [tile_arrivals]
 set final_registers [register_arrivals]
 puts [format "tile clock balance on the final routes: tile pins %.1f to %.1f ps, registers %.1f to %.1f ps (SS); setup %.1f ps (%d endpoints), hold %.1f ps (%d endpoints)" \
