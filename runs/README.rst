@@ -77,6 +77,10 @@ clock-10    vsa_top     global route      -218.7     -15,407.0   -68.9      312 
 grt-5       vsa_top     global route      -119.3     -13,941.4   -76.1      369                not kept
 grt-6       vsa_top     global route      -108.7     -11,545.7   -45.5      369                10,318 (73.8%)
 grt-6       vsa_top     ECO, VT swaps     -99.4                  -58.5      369       31       10,318 (73.8%)
+route-9     vsa_top     GDS, sign-off     -99.4      -4,279      -48.3      369       31       10,318 (73.8%)
+leaf-1      vsa_top     global route      -156.0     -12,762.9   -63.8      278                not kept
+clock-11a   vsa_top     global route      -208.7     -10,571.7   -102.4     325                not kept
+clock-11    vsa_top     global route      -107.8     -6,604.9    -53.9      325                10,475 (73.9%)
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:
@@ -97,6 +101,7 @@ Records:
 * *Route-7: setup repair on the global routes, and the first routed re-planned top*
 * *Release 1.0 (release-1)*
 * *Route-8: the tiles' clock balanced on the global routes, and hold swaps in the ECO stage*
+* *Route-9: the resistance-aware final global route, and the clock leaves*
 
 The layout pictures (drawn by ``scripts/layout_image.py``) of the placed
 levels are ``vsa_tile_place.png`` (route-2) and ``vsa_top_place.png``
