@@ -156,3 +156,42 @@ from ``cfg_n[10]_reg`` (clock at 610.8 ps) through the address adder to
 ``u_vbuf_2``'s ``addr_in[7]`` (clock at 505.3 ps), whose last wire from a
 BUFx16f (50.3 fF) reached the SRAM pin with 423.8 ps of slew and 188.1 ps
 of wire delay. clock-11 was taken on into detailed routing as route-10.
+
+Slew repair on the global routes (slew-1, slew-2)
+-------------------------------------------------
+
+Route-9's sign-off counted 703 pins over 0.32 ns of slew at SS, mostly at
+the inputs of placement buffers on nets that the global routes made long,
+and at the scan enable pins of the band's clock-gate copies; the global-route
+stage repairs setup there but not slew. Two trials added ``repair_design
+-slew_margin 15`` (with the case analysis on ``scan_en`` lifted, as in the
+clock stage) ahead of the setup repair in the stage's second session, on
+clock-11's tree (``make top-grt THREADS=3``, clones of their own; not
+committed):
+
+* A first version stopped in the setup repair's own legalization:
+  ``[ERROR DPL-0036] Detailed placement failed`` on 38 cells, all of them
+  repair_design's repeaters (``wire*``, ``load_slew*``), which it had put
+  along routes over the tiles and SRAMs.
+* slew-1 legalized them at once with the clock stage's reach
+  (``detailed_placement -max_displacement {1000 200}``) before the setup
+  repair. repair_design found 276 slew misses and inserted 437 buffers in
+  272 nets; the setup repair then read routes missing for moved cells
+  (``EST-0026``, over 1,000 lines) and ended at -183.6 ps, and the final
+  pass read::
+
+     clock leaf slew on the final routes: worst 61.0 ps at SS, 1 leaf nets over 55.0 ps; 1349 port registers, mean 572.2 ps, farthest 45.1 ps from it at res_data[100]_reg/CLK
+     tile clock balance on the final routes: tile pins 373.7 to 399.5 ps, registers 522.5 to 637.5 ps (SS); setup -117.1 ps (393 endpoints), hold -60.3 ps (2317 endpoints)
+
+  with 90 slew misses in the stage's report (clock-11: 496, worst 426 ps
+  against 612 ps), overflow 340 and 10,562 um2 of cells. Slew fell to a
+  fifth; setup and hold read worse than clock-11's, with the setup repair
+  working on stale parasitics.
+* slew-2 moved only the new cells that stood inside a macro's outline (28
+  of 437) to just outside its nearest edge and kept the stage's default
+  legalization: it stopped with ``DPL-0036`` on 37 cells, in the 2 um
+  gaps between the band's SRAMs and at the tile rows.
+
+A slew repair that places its repeaters off the macros (or one in the first
+session, with the live router, as the tile's stage does) is the candidate
+for the slew class; none was taken into detailed routing.
