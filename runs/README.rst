@@ -81,6 +81,8 @@ route-9     vsa_top     GDS, sign-off     -99.4      -4,279      -48.3      369 
 leaf-1      vsa_top     global route      -156.0     -12,762.9   -63.8      278                not kept
 clock-11a   vsa_top     global route      -208.7     -10,571.7   -102.4     325                not kept
 clock-11    vsa_top     global route      -107.8     -6,604.9    -53.9      325                10,475 (73.9%)
+slew-1      vsa_top     global route      -117.1     -9,994.4    -60.3      340                not kept
+slew-2      vsa_top     GRT, stopped                                                           not kept
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:
