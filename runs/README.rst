@@ -83,6 +83,7 @@ clock-11a   vsa_top     global route      -208.7     -10,571.7   -102.4     325 
 clock-11    vsa_top     global route      -107.8     -6,604.9    -53.9      325                10,475 (73.9%)
 slew-1      vsa_top     global route      -117.1     -9,994.4    -60.3      340                not kept
 slew-2      vsa_top     GRT, stopped                                                           not kept
+route-10    vsa_top     GDS, sign-off     -101.4     -2,948      -69.0      325       43       10,475 (73.9%)
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:
@@ -103,7 +104,7 @@ Records:
 * *Route-7: setup repair on the global routes, and the first routed re-planned top*
 * *Release 1.0 (release-1)*
 * *Route-8: the tiles' clock balanced on the global routes, and hold swaps in the ECO stage*
-* *Route-9: the resistance-aware final global route, and the clock leaves*
+* *Route-9 and route-10: the resistance-aware final global route, and the clock leaves*
 
 The layout pictures (drawn by ``scripts/layout_image.py``) of the placed
 levels are ``vsa_tile_place.png`` (route-2) and ``vsa_top_place.png``
@@ -117,7 +118,9 @@ global router's overflow of route-5, route-5b and route-5c, and
 those of route-6a and route-7. Release-1, a clean ``make signoff``, drew the same four
 layout pictures byte for byte. ``vsa_top_route8.png`` and
 ``vsa_top_route8_congestion.png`` are route-8's routed top and its final
-global-route overflow. The
+global-route overflow. ``vsa_top_route10.png`` and
+``vsa_top_route10_congestion.png`` are route-10's (route-9 drew route-8's
+picture and congestion map byte for byte). The
 route-1 tile figures come from its whole sign-off run (extracted, SS for
 setup and FF for hold), the top's from the flow's report after the clock
 tree, since its global routing did not finish without overflow.

@@ -1,5 +1,5 @@
-Route-9: the resistance-aware final global route, and the clock leaves
-=======================================================================
+Route-9 and route-10: the resistance-aware final global route, and the clock leaves
+===================================================================================
 
 Route-9 is grt-6 (see *Route-8: the tiles' clock balanced on the global
 routes, and hold swaps in the ECO stage*, section *Options of the final
@@ -195,3 +195,133 @@ committed):
 A slew repair that places its repeaters off the macros (or one in the first
 session, with the live router, as the tile's stage does) is the candidate
 for the slew class; none was taken into detailed routing.
+
+Route-10: the clock leaves routed and signed off
+------------------------------------------------
+
+Route-10 is clock-11 taken on: commit befc87d's flow (the clock stage's
+gate groups of 16 within 28 um, the leaf sizing and the resistance-aware
+final pass) from the clock stage on, over release-1's placement, with
+``make top-views THREADS=12`` in clock-11's clone (the global-route stage
+had run there at 4 threads; the detailed-route, ECO, final and views stages
+ran at 12). The committed scripts are the ones the run used.
+
+The detailed router ran its 20 iterations in 54 minutes::
+
+   iteration   0      1     2     3    4    5    6    7    8    9    10  11  12  13  14  15  16  17  18  19
+   markers     34179  5984  4957  864  382  171  158  147  147  145  91  66  64  64  48  47  47  48  43  43
+
+and ended with 43 markers (grt-6: 31). The ECO stage's own lines::
+
+   eco: before setup -134.1 ps (881 endpoints), hold -68.9 ps (1895 endpoints), slew 824 pins, capacitance 0 pins
+   eco: after setup -101.4 ps (99 endpoints), hold -69.0 ps (1742 endpoints), slew 800 pins, capacitance 0 pins
+
+(2,178 cells swapped, 562 of them slower for hold; SLVT share 8.5%).
+
+``signoff run signoff/vsa_top.toml -j 10`` (signoff 1.6d) in the same clone,
+with release-1's tile sign-off run copied in, ended::
+
+   figures: ... cell_area_um2=10475 wire_length_um=1.6551e+06 power_mw=254.82 period_ns=0.941 setup_slack_ns=-0.10142 hold_slack_ns=-0.068954 ...
+   SIGNOFF FAIL vsa_top (not signed off): 23 passed; failed: clocks; open: routing, ir, lvs, slack, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+The clocks check failed only on its pending rule: all 16 clock items
+passed, and ``nothing fails under the pending row vsa_top:clocks: remove
+the row``. The row is removed from ``signoff/pending``; ``signoff run
+--only clocks`` on the same database with the new pending file is listed
+below. The items against route-9:
+
+==============================  ==========================================  ===========================================
+item                            route-9                                     route-10
+==============================  ==========================================  ===========================================
+port registers from their mean  62.6 / 56.8 / 54.4 ps at SS / TT / FF       46.0 / 34.4 / 28.6 ps (pass;
+                                (fail)                                      ``res_data[120]_reg``)
+clock slew, TT                  91.2 ps on 108 pins (fail)                  43.7 ps, 0 pins over (pass)
+setup, SS                       -99.4 ps, 125 endpoints                     -101.4 ps, 96 of 36,998, 2.95 ns in all
+                                                                            (``cfg_n[11]_reg`` to ``u_vbuf_2``'s
+                                                                            ``addr_in[7]``)
+setup, TT                       met                                         met
+hold, SS / TT                   -33.8 ps (103) / -41.6 ps (303)             -32.6 ps (88) / -55.4 ps (393)
+hold, FF                        -48.3 ps, 2,002, 16.5 ns in all             -69.0 ps, 1,852, 19.4 ns in all
+                                                                            (``u_softmax.u_rowstat.exponent_sum[1]``
+                                                                            to ``stat_sum[21]``'s scan input)
+slew, SS / TT / FF              703 / 212 / 189 pins, worst 0.525 ns        796 / 285 / 279 pins, worst 0.575 ns
+                                                                            (``place24740/A``)
+router markers                  31; routing check: 6 shorts between nets    43; sign-off's list 46, 10 shorts
+LVS                             3 shorts                                    10 shorts
+IR drop                         2.33% / 2.28%                               2.34% / 2.30% (the same place)
+power                           252.76 mW                                   254.82 mW
+==============================  ==========================================  ===========================================
+
+The markers again lie at the tiles' edges: tile 7's west edge (x = 41.3 to
+42.3 um, ``chain_sum[393]`` and ``[395]``), tile 1's west edge (x = 163.0
+um, ``net25436``, shorting to VDD), tiles 5 and 6, and M4 spacing at
+``u_kbuf_1`` and ``u_sel``. In route-9's database the return bit
+``rret_data[851]`` shows how they arise: from its port on M7 at (63.4, 0)
+um, under tile 7, the route runs west on M4 to M6 along the strip below the
+tile to x = 40.1 um, north on M5 and M3 beside the tile, east on M2 into
+the tile's outline to x = 42.1 um, and up a via stack to M7 there, through
+the tile's obstructions on M2 to M6 (read with ``odb::dbWireDecoder`` in a
+session of its own).
+
+Own checks on route-10's database (``make -k check-flat`` and ``make -k
+check-own check-scan-top THREADS=4`` in the same clone):
+
+========================  ==========================================================
+check                     result (route-9 in brackets)
+========================  ==========================================================
+``make check-flat``       clk insertion / skew through the hierarchy 626.4 / 111.8 ps
+                          at SS (670.1 / 132.6), 502.6 / 91.9 at TT (530.4 /
+                          108.0; both now pass), 443.9 / 93.2 at FF (456.1 / 96.8);
+                          the latest sink at SS
+                          ``u_result.g_tile[2].g_slice[1].u_slice.q[13]_reg``, the
+                          earliest ``u_probe_reduce.u_window.ring[0][1269]_reg``
+                          (514.6 ps; the SRAM clocks are no longer the earliest);
+                          tile views against flat: setup within 10 ps at SS (worst
+                          +9.3 ps), over on 7 / 11 of 4,459 pins at TT / FF (worst
+                          +13.8 ps at ``u_tile_6/out_data[1]``; 10 / 6 / 16), hold
+                          on 1,001 / 416 / 20 (worst +20.1 ps at
+                          ``u_tile_7/scan_out[5]``; 1,043 / 556 / 23)
+``make check-clocks``     626.4 / 111.8 ps at SS (fail), 443.9 / 93.2 ps at FF (pass)
+``make check-scan-top``   pass: 16 chains, 14,510 flops (138 s)
+``make check-keepout``    pass
+``make check-slvt``       pass: 8.5% (5,809 of 67,959 cells)
+``make check-channels``   pass
+``make check-util``       pass
+``make check-ir``         2.64% (VDD) and 2.55% (VSS) through the hierarchy (2.62% and
+                          2.54%)
+``make check-latency``    pass: 17 cycles from a K read to the score buffer
+``make check-landing``,   pass
+``check-requests``
+========================  ==========================================================
+
+.. image:: vsa_top_route10.png
+
+Route-10's routed top (``scripts/layout_image.py`` on ``6_final.def``, drawn
+by the final stage).
+
+.. image:: vsa_top_route10_congestion.png
+
+Route-10's final global-route overflow by bins of 5.4 um (295 in 71 bins in
+the congestion report, 325 in the router's own total), drawn by
+``scripts/congestion_image.py`` over the tree's DEF.
+
+Causes and next steps
+---------------------
+
+* Clocks: smaller gate groups and the leaf sizing on the global routes
+  closed the clock slew and the port registers' spread at every corner,
+  and the clock through the hierarchy now passes at TT and FF; at SS it
+  reads 626.4 / 111.8 ps against 595 / 100 ps.
+* Setup: the worst paths are still the address paths from ``cfg_n``
+  through the address adder to the K and V buffers, whose SRAM clocks come
+  about 100 ps before the configuration registers'; the path has no
+  register between the configuration and the SRAM pin.
+* Hold: 1,852 endpoints at FF, worse at the worst than route-9 (-69.0 ps
+  against -48.3 ps) with fewer endpoints; no repair adds buffers after the
+  clock stage.
+* Slew: 796 pins at SS, on long nets that the global routes made long;
+  slew-1 shows that a repair on the global routes takes them to a fifth but
+  needs its repeaters placed off the macros.
+* Routing: 43 markers, at the tiles' edges, where nets go around a tile and
+  climb to M7 inside its outline; LVS 10 shorts. The router's count moves by
+  a third between runs of near-equal input (route-9 31, route-10 43).

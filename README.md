@@ -30,12 +30,23 @@ global routes and the ECO stage swaps cells slower for hold (commits
 stage on, over release-1's clock tree: its top is still SIGNOFF OPEN on the
 same items, with setup -121.5 ps, hold -57.2 ps and 34 router markers, and
 the port registers' spread now fails (record *Route-8: the tiles' clock
-balanced on the global routes, and hold swaps in the ECO stage* in `runs/`). Route-8 is
-not a release: it did not start from an empty build folder.
+balanced on the global routes, and hold swaps in the ECO stage* in `runs/`).
+The final global-route pass is now resistance-aware (commit 1bfa926; run
+route-9, setup -99.4 ps, hold -48.3 ps), and the clock stage makes smaller
+clock-gate groups whose drivers the global-route stage sizes on the global
+routes (commit befc87d). Run route-10 took that flow from the clock stage
+on, over release-1's placement: its clock slew and port registers' spread
+pass, so the sign-off's clocks check is closed, and the clock through the
+hierarchy passes at TT and FF; the top stays not signed off on routing (43
+markers, 10 LVS shorts), IR drop, slack (setup -101.4 ps, hold -69.0 ps)
+and slew (record *Route-9 and route-10: the resistance-aware final global
+route, and the clock leaves* in `runs/`). Route-8, route-9 and route-10
+are not releases: they did not start from an empty build folder.
 Closed: function, bench, coverage, mutants, equivalence, gate-level
 simulation, crossings, placement, macros, grid, DRC on the windows judged,
 power, constraints and exceptions, die area, channels, keep-out, scan shift
-and the four-state reset. The open items are listed below and in
+and the four-state reset, and since route-10 the top's clocks (clock slew
+and the port registers' spread). The open items are listed below and in
 `signoff/pending`.
 
 ## Targets and results
@@ -43,8 +54,9 @@ and the four-state reset. The open items are listed below and in
 Each figure names its run, and each run the commit its flow came from:
 release-1 f23fcb4 (clean `make signoff`, both levels; its tile equals
 route-2's and its top route-7's routes with the ECO stage's swaps),
-route-8 005716d (top, from the global-route stage on, over release-1's
-tree), route-2 (tile) c561175, route-4 (top, previous floorplan) 7426c3e,
+route-10 befc87d (top, from the clock stage on, over release-1's
+placement), route-9 1bfa926 (top, from the global-route stage on, over
+release-1's tree), route-8 005716d (the same), route-2 (tile) c561175, route-4 (top, previous floorplan) 7426c3e,
 views-1 9faa6fa, route-5b (top, re-planned band, to global routing)
 022216a with the synth-2 netlist (RTL of 581be20), route-5c 6169d7f with
 the synth-3 netlist (RTL of f0815f6), route-7 3a1fe83 to detailed routing
@@ -65,19 +77,19 @@ tree), lanes-8b 9aa172e, trip-1 76b7ca2 (bench) on the RTL of f0815f6.
 | top power, workload | reported | 252.6 mW (sign-off's figure for the top with its tiles; 198.9 mW with the SRAMs at the requirements' figures only, see *Release 1.0*) | `signoff run`, vsa_top, release-1 |
 | tile die area | 8,600 um2 | 8,280 um2 (112.75 x 73.44 um) | `signoff run` goals, release-1 |
 | top die area | 152,000 um2 | 150,977 um2 (550.37 x 274.32 um) | `signoff run` goals, release-1 |
-| top setup slack, SS | 0 ps | -121.5 ps on 126 endpoints (route-8, `cfg_n` to the K buffers' addresses), -5.3 ps at TT on one endpoint; release-1 -131.6 ps on 228 (`u_tile_3/out_valid` to the result assembly in the west column), -30.6 ps at TT; -156.4 ps before the ECO stage's swaps (route-7); -258.4 ps (route-4) | `signoff run`, route-8, release-1, route-7 and route-4 |
-| top hold slack | 0 ps | -57.2 ps at FF on 2,218 endpoints (route-8); -73.5 ps on 3,797 (release-1; the clock stage's repair stops on its buffer budget); -234.1 ps (route-4, not repaired) | `signoff run`, route-8, release-1 and route-4 |
-| clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 691.5 ps / 155.1 ps (482.4 / 121.1 ps at FF, route-8); 654.0 ps / 171.5 ps (480.5 / 149.8 ps at FF, release-1); 986.0 ps / 455.2 ps (route-4) | `make check-flat`, `make check-clocks`, route-8 and release-1 |
-| top port registers from their mean | 47 ps | 76.9 ps (`clk`, SS, `res_data[122]_reg`, 80 of 1,347 over; route-8); 44.2 ps (`clk`, SS), 2.0 ps (`pclk`) (release-1) | `signoff run`, vsa_top, route-8 and release-1 |
-| top clock slew, TT | 60 ps | 102.4 ps on 180 of 14,510 clock pins (route-8); 116.9 ps on 203 (release-1) | `signoff run`, vsa_top, route-8 and release-1 |
-| top slew | 0.32 ns | 0.519 ns, 695 pins over at SS (route-8); 0.535 ns, 849 pins (release-1) | `signoff run`, vsa_top, route-8 and release-1 |
+| top setup slack, SS | 0 ps | -101.4 ps on 96 endpoints (route-10, `cfg_n` through the address adder to the V buffers' addresses), met at TT; -99.4 ps on 125 (route-9); -121.5 ps on 126 (route-8); release-1 -131.6 ps on 228 (`u_tile_3/out_valid` to the result assembly in the west column), -30.6 ps at TT; -258.4 ps (route-4) | `signoff run`, route-10, route-9, route-8, release-1 and route-4 |
+| top hold slack | 0 ps | -69.0 ps at FF on 1,852 endpoints (route-10); -48.3 ps on 2,002 (route-9); -57.2 ps on 2,218 (route-8); -73.5 ps on 3,797 (release-1; the clock stage's repair stops on its buffer budget); -234.1 ps (route-4, not repaired) | `signoff run`, route-10, route-9, route-8, release-1 and route-4 |
+| clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 626.4 ps / 111.8 ps (502.6 / 91.9 ps at TT and 443.9 / 93.2 ps at FF pass; route-10); 670.1 / 132.6 ps (route-9); 691.5 / 155.1 ps (route-8); 654.0 ps / 171.5 ps (release-1); 986.0 ps / 455.2 ps (route-4) | `make check-flat`, `make check-clocks`, route-10, route-9, route-8 and release-1 |
+| top port registers from their mean | 47 ps | 46.0 ps at SS, 34.4 at TT, 28.6 at FF (`clk`, `res_data[120]_reg`, 0 of 1,347 over), 2.2 ps (`pclk`) (route-10, pass); 62.6 ps (route-9); 76.9 ps (route-8); 44.2 ps (release-1) | `signoff run`, vsa_top, route-10, route-9, route-8 and release-1 |
+| top clock slew, TT | 60 ps | 43.7 ps, 0 of 14,510 clock pins over (route-10, pass); 91.2 ps on 108 (route-9); 102.4 ps on 180 (route-8); 116.9 ps on 203 (release-1) | `signoff run`, vsa_top, route-10, route-9, route-8 and release-1 |
+| top slew | 0.32 ns | 0.575 ns, 796 pins over at SS (route-10); 0.525 ns, 703 pins (route-9); 0.519 ns, 695 pins (route-8); 0.535 ns, 849 pins (release-1) | `signoff run`, vsa_top, route-10, route-9, route-8 and release-1 |
 | top channels (tiles, band, stacked SRAMs) | 10 um | tiles 8.64 um, tile rows to the band 4.35 to 4.57 um, back-to-back SRAMs 2.12 to 2.17 um, stacked 8.40 um | `make check-channels`, release-1 |
 | keep-out, cells and wiring below M6 | none | none | `make check-keepout`, release-1 (routed) |
-| top global-route overflow | 0 | 369 (route-8); 402 (route-7 and release-1, five router iterations); 209 with twenty (grt-2, setup -331.7 ps); route-4 142,610 | runs route-8, route-7, grt-2 |
-| top routing and DRC | clean | 34 router markers after 20 iterations, 28 of them at tile 7's west and east edges; 4 LVS shorts (route-8); 87 markers, 89 in sign-off's routing check, 9 LVS shorts (release-1); DRC clean on the windows judged in both (route-4: 144,270 markers, 519 shorts, 9,860 DRC markers) | `signoff run`, route-8 and release-1 (route-7 the same as release-1) |
-| top static IR drop | 1.5% | 2.33% (VDD), 2.28% (VSS) at `u_rowstat_1` (7.84 mW), each tile drawing 11.23 mW; 2.62% and 2.54% through the hierarchy against 2% | `signoff run`, `make check-ir`, release-1 (route-8 the same) |
-| tile views against flat timing | 10 ps | setup over on 14 / 6 / 17 of 4,459 tile pins at SS / TT / FF (worst 15.1 ps), hold on 1,043 / 553 / 18 (worst 23.4 ps, outputs) in route-8's top; 0 / 7 / 10 (worst 13.2 ps) and 1,011 / 473 / 3 (worst 19.6 ps) in release-1's | `make check-flat`, route-8 and release-1 (views-1) |
-| SLVT share | 35% at most | 2.8% (tile), 7.6% (top, routed, after the ECO's swaps; route-8), 7.9% (release-1) | `make check-slvt`, route-8 and release-1 |
+| top global-route overflow | 0 | 325 (route-10); 369 (route-9 and route-8); 402 (route-7 and release-1, five router iterations); 209 with twenty (grt-2, setup -331.7 ps); route-4 142,610 | runs route-10, route-9, route-8, route-7, grt-2 |
+| top routing and DRC | clean | 43 router markers after 20 iterations, at the tiles' edges; 10 LVS shorts (route-10); 31 markers, 3 LVS shorts (route-9); 34 markers, 4 LVS shorts (route-8); 87 markers, 9 LVS shorts (release-1); DRC clean on the windows judged in all (route-4: 144,270 markers, 519 shorts, 9,860 DRC markers) | `signoff run`, route-10, route-9, route-8 and release-1 |
+| top static IR drop | 1.5% | 2.34% (VDD), 2.30% (VSS) at `u_rowstat_1` (7.84 mW), each tile drawing 11.23 mW; 2.64% and 2.55% through the hierarchy against 2% (route-10); 2.33% and 2.28% (release-1, route-8, route-9) | `signoff run`, `make check-ir`, route-10 and release-1 |
+| tile views against flat timing | 10 ps | setup within 10 ps at SS (worst 9.3 ps), over on 7 / 11 of 4,459 tile pins at TT / FF (worst 13.8 ps), hold over on 1,001 / 416 / 20 at SS / TT / FF (worst 20.1 ps, outputs) in route-10's top; route-9: setup 10 / 6 / 16, hold 1,043 / 556 / 23; release-1: 0 / 7 / 10 and 1,011 / 473 / 3 | `make check-flat`, route-10, route-9 and release-1 (views-1) |
+| SLVT share | 35% at most | 2.8% (tile), 8.5% (top, routed, after the ECO's swaps; route-10), 7.5% (route-9), 7.9% (release-1) | `make check-slvt`, route-10, route-9 and release-1 |
 | block period, full 256-key lists | 17,200 cycles | 16,909 cycles | bench `+test=workload`, `signoff run` bench of release-1 |
 | block period at a round trip of exactly `LEAD` (128) | 17,200 cycles | 16,918 cycles; 16,909 up to `LEAD` - 6, 16,940 at `LEAD` + 8 | bench `+test=gaps`, run trip-1 |
 | block period at `LANES` = 8 | 33,600 cycles | 33,292 cycles (12 of 12 bench runs pass) | `make sim-lanes8`, run lanes-8b |
@@ -167,42 +179,42 @@ Every check that is not met has a row in `signoff/pending` with its figure.
 The main ones:
 
 - The top fails sign-off in release 1.0 (run release-1, record *Release 1.0* in `runs/`)
-  and in route-8 (record *Route-8*), the best run of the current flow.
-  In route-8 setup misses by 121.5 ps at SS on 126 endpoints, led by the
-  address paths from the configuration registers `cfg_n` to the K buffers,
-  whose SRAM clocks come first, and by 5.3 ps at TT on one return input
-  (release-1: 131.6 ps on 228, led by the tiles' outputs into the result
-  assembly). Hold misses by 57.2 ps at FF on 2,218 endpoints, at scan
-  inputs between registers with different clocks and at input ports
-  (release-1: 73.5 ps on 3,797, led by the tile pins); the clock stage's
-  hold repair stops on its buffer budget (RSZ-0060), and a repair on the
-  global routes (grt-4) stops after its first row.
+  and in route-10 (record *Route-9 and route-10*), the run of the current
+  flow. In route-10 setup misses by 101.4 ps at SS on 96 endpoints, led by
+  the address paths from the configuration registers `cfg_n` through the
+  address adder to the K and V buffers, whose SRAM clocks come about 100 ps
+  before the configuration registers' (release-1: 131.6 ps on 228, led by
+  the tiles' outputs into the result assembly). Hold misses by 69.0 ps at
+  FF on 1,852 endpoints (route-9: 48.3 ps on 2,002; release-1: 73.5 ps on
+  3,797); the clock stage's hold repair stops on its buffer budget
+  (RSZ-0060), and a repair on the global routes (grt-4) stops after its
+  first row.
 - The top's ECO stage swaps threshold voltages on the routed database,
-  faster for setup and slower for hold (route-8: 2,380 cells changed, 661
-  of them by the hold passes, none moved; setup failing endpoints 901 to
-  104, hold -79.8 to -76.7 ps). Repair that adds or moves cells needs incremental routing,
-  which stopped in the detailed router (`DRT-1231`, eco-2) or crashed the
+  faster for setup and slower for hold (route-10: 2,178 cells changed, 562
+  of them by the hold passes, none moved; setup failing endpoints 881 to
+  99). Repair that adds or moves cells needs incremental routing, which
+  stopped in the detailed router (`DRT-1231`, eco-2) or crashed the
   resizer in the global router's callbacks (`repair_timing -sequence
-  vt_swap`, eco-3), so slew (695 pins at SS in route-8) and clock slew
-  (102.4 ps at TT on 180 pins) stay open.
-- Global routing leaves 369 overflow and detailed routing 34 markers in
-  route-8 (87 in release-1); 28 of them are at tile 7's west and east edges,
-  where the return bits climb to M7, and 4 become LVS shorts.
-- Clock through the hierarchy: 691.5 / 155.1 ps at SS in route-8 (654.0 /
-  171.5 ps in release-1; limits 595 / 100 ps). The global-route stage now
-  delays the registers' root by 50 ps to meet the tiles' flops, which cut
-  the skew and raised the insertion; the SRAM clocks remain the earliest
-  sinks. The port registers' spread, which passed in release-1 (44.2 ps
-  against 47 ps), fails in route-8 at 76.9 ps through the result registers
-  in the west column.
-- Static IR drop 2.33% at the top against 1.5% (2.62% through the
+  vt_swap`, eco-3), so slew stays open (796 pins at SS in route-10). A
+  slew repair on the global routes (slew-1) took the misses there from 496
+  to 90, but its repeaters over the macros need placing off them (slew-2
+  stopped on `DPL-0036`); it is not part of the stage.
+- Global routing leaves 325 overflow and detailed routing 43 markers in
+  route-10 (31 in route-9, 87 in release-1), at the tiles' edges, where
+  nets go around a tile and climb to M7 inside its outline, and 10 become
+  LVS shorts (3 in route-9).
+- Clock through the hierarchy: 626.4 / 111.8 ps at SS in route-10 against
+  595 / 100 ps (670.1 / 132.6 in route-9, 654.0 / 171.5 in release-1); it
+  passes at TT and FF. The clock slew and the port registers' spread pass
+  in route-10 (43.7 ps at TT; 46.0 ps at SS against 47 ps).
+- Static IR drop 2.34% at the top against 1.5% (2.64% through the
   hierarchy against 2%), at `u_rowstat_1`, which draws 7.84 mW; each tile
   instance draws 11.23 mW in the analysis.
 - The tile's Liberty views (views-1) read hold on paths launched inside the
-  tile up to 19.6 ps better than flat timing at SS, because one Liberty arc
+  tile up to 20.1 ps better than flat timing at SS, because one Liberty arc
   carries only the late clock-to-output delay, and setup on a few outputs
-  up to 13.2 ps better (`make check-flat` on release-1; 23.4 and 15.1 ps in
-  route-8's top).
+  up to 13.8 ps better at FF (`make check-flat` on route-10; 19.6 and 13.2
+  ps on release-1).
 - The interface promises the block period for any `LEAD` (1 to 255) with a
   round trip of at most `LEAD` cycles. At `LEAD` = 128 it holds (16,918
   cycles at exactly 128), but at `LEAD` of 4 or less it is missed: 17,290
