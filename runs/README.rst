@@ -84,6 +84,8 @@ clock-11    vsa_top     global route      -107.8     -6,604.9    -53.9      325 
 slew-1      vsa_top     global route      -117.1     -9,994.4    -60.3      340                not kept
 slew-2      vsa_top     GRT, stopped                                                           not kept
 route-10    vsa_top     GDS, sign-off     -101.4     -2,948      -69.0      325       43       10,475 (73.9%)
+hold-1      vsa_top     GRT, stopped                             -31.3      325                not kept
+slew-3      vsa_top     global route      -99.0      -8,391.9    -47.6      469                10,562 (74.0%)
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:

@@ -192,9 +192,36 @@ committed):
   legalization: it stopped with ``DPL-0036`` on 37 cells, in the 2 um
   gaps between the band's SRAMs and at the tile rows.
 
-A slew repair that places its repeaters off the macros (or one in the first
-session, with the live router, as the tile's stage does) is the candidate
-for the slew class; none was taken into detailed routing.
+* slew-3, after route-10, kept every cell that existed before
+  repair_design ``LOCKED`` during a legalization with the clock stage's
+  reach, so that only the 437 new cells moved, and set them ``PLACED``
+  again (on clock-11's tree, ``make top-grt THREADS=4``; its first pass was
+  clock-11's to the line). Legalization passed, the setup repair ended at
+  -183.6 ps on the first pass's routes (clock-11: -162.8 ps; the new nets
+  had no routes, ``EST-0026``), and the final pass read::
+
+     clock leaf slew on the final routes: worst 60.0 ps at SS, 1 leaf nets over 55.0 ps; 1349 port registers, mean 547.8 ps, farthest 42.4 ps from it at kbuf_wdata[887]_reg/CLK
+     tile clock balance on the final routes: tile pins 370.5 to 381.8 ps, registers 505.5 to 597.2 ps (SS); setup -99.0 ps (323 endpoints), hold -47.6 ps (2100 endpoints)
+
+  with 149 slew misses in the stage's report (clock-11: 496, worst 464 ps),
+  overflow 469 (325) and 10,562 um2 of cells (10,475).
+
+
+Hold repair on clock-11's global routes (hold-1)
+------------------------------------------------
+
+A session of its own on clock-11's ``5_1_grt.odb`` (``estimate_parasitics
+-global_routing``, scan_en free, ``repair_timing -hold -hold_margin 5
+-max_buffer_percent 5 -verbose``, two threads) showed where the hold repair
+on the global routes goes: it found 3,089 endpoints, inserted 472 buffers in
+210 iterations while the worst endpoint stayed at -31.3 ps
+(``u_softmax.u_rowstat.stat_sum[21]_reg/SI``), and then stopped on
+``[ERROR GRT-0232] Routing congestion too high`` in the global router's
+incremental update. With ``-verbose`` it printed a row every ten
+iterations; grt-3 and grt-4 ran without it and printed one row, and grt-4
+changed two endpoints in all, so whether they stopped for the same reason
+was not traced. Hold repair at this point needs the incremental router to
+accept congestion, or the two-session scheme of the setup repair.
 
 Route-10: the clock leaves routed and signed off
 ------------------------------------------------
