@@ -187,8 +187,8 @@ The main ones:
   the tiles' outputs into the result assembly). Hold misses by 69.0 ps at
   FF on 1,852 endpoints (route-9: 48.3 ps on 2,002; release-1: 73.5 ps on
   3,797); the clock stage's hold repair stops on its buffer budget
-  (RSZ-0060), and a repair on the global routes (grt-4) stops after its
-  first row.
+  (RSZ-0060), and a repair on the global routes inserted 472 buffers and
+  then stopped on congestion in the incremental router (`GRT-0232`, hold-1).
 - The top's ECO stage swaps threshold voltages on the routed database,
   faster for setup and slower for hold (route-10: 2,178 cells changed, 562
   of them by the hold passes, none moved; setup failing endpoints 881 to
@@ -198,7 +198,8 @@ The main ones:
   vt_swap`, eco-3), so slew stays open (796 pins at SS in route-10). A
   slew repair on the global routes (slew-1) took the misses there from 496
   to 90, but its repeaters over the macros need placing off them (slew-2
-  stopped on `DPL-0036`); it is not part of the stage.
+  stopped on `DPL-0036`); legalizing only the repeaters (slew-3) gave 149
+  misses at global routing. It is not part of the stage.
 - Global routing leaves 325 overflow and detailed routing 43 markers in
   route-10 (31 in route-9, 87 in release-1), at the tiles' edges, where
   nets go around a tile and climb to M7 inside its outline, and 10 become
