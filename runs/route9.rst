@@ -253,9 +253,10 @@ with release-1's tile sign-off run copied in, ended::
 
 The clocks check failed only on its pending rule: all 16 clock items
 passed, and ``nothing fails under the pending row vsa_top:clocks: remove
-the row``. The row is removed from ``signoff/pending``; ``signoff run
---only clocks`` on the same database with the new pending file is listed
-below. The items against route-9:
+the row``. The row is removed from ``signoff/pending``, and ``signoff run
+signoff/vsa_top.toml --only clocks -j 8`` (a folder of its own) on the same
+database with the new pending file gave ``PASS  clocks  16 of 16 items
+passed`` (a partial run, no sign-off). The items against route-9:
 
 ==============================  ==========================================  ===========================================
 item                            route-9                                     route-10
