@@ -86,6 +86,7 @@ slew-2      vsa_top     GRT, stopped                                            
 route-10    vsa_top     GDS, sign-off     -101.4     -2,948      -69.0      325       43       10,475 (73.9%)
 hold-1      vsa_top     GRT, stopped                             -31.3      325                not kept
 slew-3      vsa_top     global route      -99.0      -8,391.9    -47.6      469                10,562 (74.0%)
+slew-3      vsa_top     ECO, VT swaps     -104.1                 -66.6      469       64       10,562 (74.0%)
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:

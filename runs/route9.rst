@@ -204,7 +204,23 @@ committed):
      tile clock balance on the final routes: tile pins 370.5 to 381.8 ps, registers 505.5 to 597.2 ps (SS); setup -99.0 ps (323 endpoints), hold -47.6 ps (2100 endpoints)
 
   with 149 slew misses in the stage's report (clock-11: 496, worst 464 ps),
-  overflow 469 (325) and 10,562 um2 of cells (10,475).
+  overflow 469 (325) and 10,562 um2 of cells (10,475). slew-3 was then
+  taken through detailed routing and the ECO stage (``make
+  build/vsa_top/6_1_eco.odb THREADS=12`` in its clone). The router ended
+  its 20 iterations after 52 minutes with 64 markers (route-10: 43)::
+
+     markers     32631  6208  5299  719  330  253  218  182  163  161  98  92  92  74  68  68  65  73  66  65  64
+
+  and the ECO stage's own lines::
+
+     eco: before setup -104.1 ps (900 endpoints), hold -66.6 ps (2418 endpoints), slew 245 pins, capacitance 0 pins
+     eco: after setup -104.1 ps (114 endpoints), hold -66.6 ps (2259 endpoints), slew 245 pins, capacitance 0 pins
+
+  against route-10's -101.4 ps (99), -69.0 ps (1,742) and 800 slew pins,
+  all in the flow's own extraction. Slew fell to under a third at the same
+  setup and hold, for a third more router markers. slew-3 had no final
+  stage and no sign-off run; it is the candidate for the slew class, not
+  yet part of the stage.
 
 
 Hold repair on clock-11's global routes (hold-1)
@@ -347,9 +363,11 @@ Causes and next steps
 * Hold: 1,852 endpoints at FF, worse at the worst than route-9 (-69.0 ps
   against -48.3 ps) with fewer endpoints; no repair adds buffers after the
   clock stage.
-* Slew: 796 pins at SS, on long nets that the global routes made long;
-  slew-1 shows that a repair on the global routes takes them to a fifth but
-  needs its repeaters placed off the macros.
+* Slew: 796 pins at SS, on nets that the global routes made long; a
+  repair on the global routes with only its repeaters legalized (slew-3)
+  took the flow's count after the ECO stage from 800 to 245 pins, for 64
+  router markers against 43; it needs a sign-off run before it joins the
+  stage.
 * Routing: 43 markers, at the tiles' edges, where nets go around a tile and
   climb to M7 inside its outline; LVS 10 shorts. The router's count moves by
   a third between runs of near-equal input (route-9 31, route-10 43).

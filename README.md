@@ -199,7 +199,9 @@ The main ones:
   slew repair on the global routes (slew-1) took the misses there from 496
   to 90, but its repeaters over the macros need placing off them (slew-2
   stopped on `DPL-0036`); legalizing only the repeaters (slew-3) gave 149
-  misses at global routing. It is not part of the stage.
+  misses at global routing and 245 after the ECO stage in the flow's
+  extraction (route-10: 800), for 64 router markers (43). It has no
+  sign-off run and is not part of the stage.
 - Global routing leaves 325 overflow and detailed routing 43 markers in
   route-10 (31 in route-9, 87 in release-1), at the tiles' edges, where
   nets go around a tile and climb to M7 inside its outline, and 10 become
