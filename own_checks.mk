@@ -11,6 +11,7 @@ IR_TOP_REPORT ?= $(BUILD)/signoff/vsa_top/report.json
 LATENCY_TEST ?= gaps
 LANDING_TESTS ?= gaps,short,lead_small,rst_core,res_stall
 REQUEST_TESTS ?= gaps,short,lead_small,rst_core,res_stall
+CONFIG_TESTS ?= gaps,short,lead_small,rst_core,res_stall
 
 # The newest file is taken, not the latest stage, because a rerun of an early
 # stage leaves the later databases of the run before it in place.
@@ -33,11 +34,12 @@ clock_check = { test -n "$(1)" || { echo "FAIL  $(2) at $(3): no database with a
   SPEF=$(CHECKS_DIR)/clocks_$(2)_$(3).spef $(CHECK_OPENROAD) -db $(1) scripts/check_clocks.tcl
 
 .PHONY: check-own check-util check-channels check-keepout check-clocks check-slvt check-ir check-latency \
-        check-landing check-landing-fault check-requests check-requests-fault check-own-faults check-util-fault check-channels-fault check-channels-band-fault check-keepout-fault check-clocks-fault \
+        check-landing check-landing-fault check-requests check-requests-fault check-config check-config-fault check-own-faults check-util-fault check-channels-fault check-channels-band-fault check-keepout-fault check-clocks-fault \
         check-clocks-wire-fault \
         check-slvt-fault check-ir-fault check-latency-fault check-round-trip-fault
 
-check-own: check-util check-channels check-keepout check-clocks check-slvt check-ir check-latency check-landing check-requests
+check-own: check-util check-channels check-keepout check-clocks check-slvt check-ir check-latency check-landing check-requests \
+  check-config
 
 check-util:
 	@status=0; \
@@ -73,6 +75,9 @@ check-landing:
 check-requests:
 	$(PYTHON_EXE) scripts/check_requests.py --out $(CHECKS_DIR)/requests --tests $(REQUEST_TESTS) --jobs $(CHECK_THREADS)
 
+check-config:
+	$(PYTHON_EXE) scripts/check_config.py --out $(CHECKS_DIR)/config --tests $(CONFIG_TESTS) --jobs $(CHECK_THREADS)
+
 # EXPECTED FAILURES
 # Each bad input is made from a good one by a script, report or RTL patch in
 # tests/cases/checks. The named item must pass on the good input and fail on
@@ -96,7 +101,7 @@ fault_run = $(5) $(CHECK_OPENROAD) -db $(3) scripts/$(2) > $(CHECKS_DIR)/$(1).go
 
 check-own-faults: check-util-fault check-channels-fault check-channels-band-fault check-keepout-fault check-clocks-fault \
   check-clocks-wire-fault check-slvt-fault check-ir-fault check-latency-fault check-landing-fault check-release-sdc-fault \
-  check-round-trip-fault
+  check-round-trip-fault check-config-fault
 
 check-util-fault:
 	@$(call fault_edit,util_tall_core,$(call placed_db,vsa_tile))
@@ -217,3 +222,14 @@ check-requests-fault:
 	  --patch tests/cases/checks/requests_skid_late_clear.patch --tests gaps --jobs $(CHECK_THREADS) \
 	  > $(CHECKS_DIR)/requests_skid_late_clear.bad.log 2>&1 || { echo "fault requests_skid_late_clear: the check passed"; exit 1; }; \
 	$(call fault_verdict,requests_skid_late_clear,$(CHECKS_DIR)/requests_skid_late_clear.good.log,$(CHECKS_DIR)/requests_skid_late_clear.bad.log,requests)
+
+# A copy of a cfg_n term in the gather unit that is loaded only in reset, so
+# it keeps the term of the reset value through every job.
+check-config-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON_EXE) scripts/check_config.py --out $(CHECKS_DIR)/config --tests short --jobs $(CHECK_THREADS) \
+	  > $(CHECKS_DIR)/config_copy_stale.good.log 2>&1; \
+	! $(PYTHON_EXE) scripts/check_config.py --out $(CHECKS_DIR)/config_copy_stale \
+	  --patch tests/cases/checks/config_copy_stale.patch --tests short --jobs $(CHECK_THREADS) \
+	  > $(CHECKS_DIR)/config_copy_stale.bad.log 2>&1 || { echo "fault config_copy_stale: the check passed"; exit 1; }; \
+	$(call fault_verdict,config_copy_stale,$(CHECKS_DIR)/config_copy_stale.good.log,$(CHECKS_DIR)/config_copy_stale.bad.log,config)

@@ -143,15 +143,27 @@ module vsa_gather (
   end
 
   // REQUEST ADDRESS
+  // probe_first and probe_slot are registered copies of terms of cfg_n,
+  // which changes only at the edge that raises job_start. A copy lags cfg_n
+  // only in the job_start cycle, which clears the port, the walks and the
+  // counts, and no row returns then, so neither copy is used stale. This
+  // keeps cfg_n's adders and its gated launch clock off the address paths.
   logic [6:0]  probe_rows;
+  logic [11:0] probe_first;     // first probe row, N - min(N, 64)
+  logic [7:0]  probe_slot;      // V slot of probe row 0, 64 - min(N, 64)
   logic [11:0] row_index;
   logic [24:0] row_base;
   logic [31:0] push_addr;
 
+  always_ff @(posedge clk) begin
+    probe_first <= cfg_n[11:0] - {5'd0, probe_rows};
+    probe_slot <= 8'd64 - {1'b0, probe_rows};
+  end
+
   always_comb begin
     row_index = request_row[11:0];
     row_base = cfg_q_base;
-    if (request_probe) row_index = cfg_n[11:0] - {5'd0, probe_rows} + request_count[11:0];
+    if (request_probe) row_index = probe_first + request_count[11:0];
     if (request_key) begin
       row_index = request_key_index;
       row_base = cfg_k_base;
@@ -349,7 +361,7 @@ module vsa_gather (
   // lands in the cycle it is accepted.
   assign kbuf_we = accept && (return_key || return_krow);
   assign vbuf_we = accept && (return_probe || return_vrow);
-  assign land_addr = return_probe ? return_count[7:0] + 8'd64 - {1'b0, probe_rows} : return_count[7:0];
+  assign land_addr = return_probe ? return_count[7:0] + probe_slot : return_count[7:0];
 
   // RETURN READY
   // The walk is one row behind the port while a row is being accepted, so

@@ -19,26 +19,46 @@ module vsa_gather_walk (
   output logic        next_last       // the row after this one ends the segment
 );
 
-  // SEGMENT SIZES
+  // SEGMENT ENDS
+  // The segment ends are registered copies of terms of n. n is the
+  // configuration register, which changes only at the edge that raises
+  // restart, and restart clears the walk, so a copy lags n only in a cycle
+  // whose step the restart overrides. The copies keep n's adders and its
+  // gated launch clock off the step paths.
   logic [6:0]  probe_rows;
-  logic [13:0] probe_keys;
+  logic [6:0]  probe_last;
+  logic [6:0]  probe_next;
+  logic [13:0] keys_last;
+  logic [13:0] keys_next;
+  logic [12:0] row_end;
+  logic [12:0] row_last;
+  logic [12:0] row_next;
 
   assign probe_rows = (n >= 13'd64) ? 7'd64 : n[6:0];
-  assign probe_keys = {n, 1'b0};
+
+  always_ff @(posedge clk) begin
+    probe_last <= probe_rows - 7'd1;
+    probe_next <= probe_rows - 7'd2;
+    keys_last <= {n, 1'b0} - 14'd1;
+    keys_next <= {n, 1'b0} - 14'd2;
+    row_end <= n;
+    row_last <= n - 13'd1;
+    row_next <= n - 13'd2;
+  end
 
   always_comb begin
     segment_last = 1'b0;
-    if (is_probe) segment_last = (count[6:0] == probe_rows - 7'd1);
-    if (is_key) segment_last = (count == probe_keys - 14'd1);
-    if (is_query) segment_last = (row == n - 13'd1) || (row[5:0] == 6'd63);
+    if (is_probe) segment_last = (count[6:0] == probe_last);
+    if (is_key) segment_last = (count == keys_last);
+    if (is_query) segment_last = (row == row_last) || (row[5:0] == 6'd63);
     if (is_krow || is_vrow) segment_last = (count[8:0] == list_len - 9'd1);
   end
 
   always_comb begin
     next_last = 1'b0;
-    if (is_probe) next_last = (count[6:0] == probe_rows - 7'd2);
-    if (is_key) next_last = (count == probe_keys - 14'd2);
-    if (is_query) next_last = (row == n - 13'd2) || (row[5:0] == 6'd62);
+    if (is_probe) next_last = (count[6:0] == probe_next);
+    if (is_key) next_last = (count == keys_next);
+    if (is_query) next_last = (row == row_next) || (row[5:0] == 6'd62);
     if (is_krow || is_vrow) next_last = (count[8:0] == list_len - 9'd2);
   end
 
@@ -59,7 +79,7 @@ module vsa_gather_walk (
     end else if (step && segment_last) begin
       is_probe <= 1'b0;
       is_key <= is_probe;
-      is_query <= is_key || (is_vrow && row != n);
+      is_query <= is_key || (is_vrow && row != row_end);
       is_krow <= is_query;
       is_vrow <= is_krow;
     end
@@ -73,7 +93,7 @@ module vsa_gather_walk (
       block <= '0;
     end else if (step) begin
       count <= segment_last ? 14'd0 : count + 14'd1;
-      if (is_key) key <= (key == n[11:0] - 12'd1) ? 12'd0 : key + 12'd1;
+      if (is_key) key <= (key == row_last[11:0]) ? 12'd0 : key + 12'd1;
       if (is_query) row <= row + 13'd1;
       if (is_vrow && segment_last) block <= block + 7'd1;
     end

@@ -29,9 +29,18 @@ module vsa_probe_reduce (
 
   // FINISHED OFFSET
 
+  // last_index, N - 1, is a registered copy of a term of cfg_n. cfg_n changes
+  // only at the edge that raises job_start, and pass 2 sends its first
+  // contribution many cycles after that, so the copy is never used stale.
+  // This keeps cfg_n's adder and its gated launch clock off the word paths.
+  logic [11:0] last_index;
   logic [11:0] finished_offset;
 
-  assign finished_offset = 12'(cfg_n - 13'd1 - {1'b0, contrib_key});
+  always_ff @(posedge clk) begin
+    last_index <= 12'(cfg_n - 13'd1);
+  end
+
+  assign finished_offset = last_index - contrib_key;
 
   // COLUMN ACCUMULATOR
 
@@ -150,13 +159,11 @@ module vsa_probe_reduce (
 
   // WORD COLLECTION
 
-  logic [11:0] last_index;
   logic [15:0] last_lanes;
   logic [15:0] column_keep;
   logic [15:0] diag_keep;
 
   // The word that holds index N - 1 keeps only the lanes at or below it.
-  assign last_index = 12'(cfg_n - 13'd1);
   assign last_lanes = ~(16'hFFFE << last_index[3:0]);
   assign column_keep = (code_key[1][11:4] == last_index[11:4]) ? last_lanes : 16'hFFFF;
   assign diag_keep = (code_offset[1][11:4] == last_index[11:4]) ? last_lanes : 16'hFFFF;

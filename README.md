@@ -145,9 +145,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
     make -j4 signoff          # both levels to GDS, signoff run on each, then the project's checks; writes runs/signoff.csv
     make -j5 -k signoff release-bars   # the same with `signoff run --release` on each level beside it
     make ci                   # the test command that CI runs
-    make check-own            # utilization, channels, keep-out, clocks, SLVT, IR split, K-read latency, landing, requests
+    make check-own            # utilization, channels, keep-out, clocks, SLVT, IR split, K-read latency, landing, requests, config copies
     make check-landing        # every returned row written once and unchanged (bench with a bound monitor)
     make check-requests       # every request leaves the port once, in order, at most LEAD outstanding (same way)
+    make check-config         # each registered copy of a cfg_n term equals the term whenever it is used (same way)
     make check-flat           # flat timing of the hierarchy against the tile's views
     make check-scan-tile      # scan shift through every chain (also check-scan-top)
     make check-reset-x        # four-state reset simulation of both levels
@@ -162,11 +163,13 @@ tile's flow through placement, the floorplan check (and that check failing on
 a shifted chain pin), the model's tests, the reset simulation with its fault
 and `make check-probe-go` with its fault. It ends with a line `N passed,
 N failed, N skipped`. The reset fault took 6 s, the probe_go proof 8 s and
-its fault 1 s. `make check-landing`, `make check-requests` and their faults
-stay out of CI because they build the bench with a bound monitor in
+its fault 1 s. `make check-landing`, `make check-requests`, `make check-config`
+and their faults stay out of CI because they build the bench with a bound monitor in
 Verilator, and we keep every CI step under about two minutes. The landing
 check took 179 s (two threads) and its fault 198 s (one thread, two builds),
-the request check 191 s and its fault 191 s (one thread each). The checks
+the request check 191 s and its fault 191 s (one thread each), the config
+check 198 s over its five bench runs and the bad half of its fault 192 s
+(three threads each). The checks
 run in `make check-own` and `make signoff`, their faults in
 `make check-own-faults`. Among these, `make check-round-trip-fault` builds
 the bench on a copy of the RTL with half the request window, where the
