@@ -730,11 +730,16 @@ repair_timing -setup -repair_tns 100
 # stage repairs it again.
 # In route-5 the cap was reached with hold at -273 ps on scan inputs
 # (RSZ-0060, an error), so the stage goes on with what remains.
+# In route-10 the 5% cap (3,664 buffers) was reached again with 4,258
+# endpoints failing at the start, and hold at FF after routing read -69.0 ps
+# on 1,852 endpoints, which the ECO stage cannot reach because it adds no
+# cells. With the register skew now near 110 ps the cap is 10%.
 unset_case_analysis [get_ports scan_en]
 puts [format "hold before repair: %.1f ps, %d endpoints" [sta::worst_slack -min] [sta::endpoint_violation_count min]]
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5} message]} {
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 10} message]} {
   puts "hold repair stopped: $message"
 }
+puts [format "hold after repair: %.1f ps, %d endpoints" [sta::worst_slack -min] [sta::endpoint_violation_count min]]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement {1000 200}
 check_placement
