@@ -313,6 +313,39 @@ if {$pass eq "first"} {
 # and routed again from scratch. Hold
 # stays as the clock stage left it, for the ECO stage.
 estimate_parasitics -global_routing
+
+# SLEW REPAIR ON THE GLOBAL ROUTES
+# Nets that the global routes made long leave placement buffers driving more
+# than the slew limit (route-10: 796 pins at SS in sign-off). The repair runs
+# on these routes with scan_en free, so shift paths are repaired too, with a
+# 15% margin. Only its new repeaters are legalized: every cell placed before
+# it is locked, since a full legalization moved the tree and the registers
+# (slew-1: setup -117.1 ps), and the repeaters over the macros could not be
+# placed in a short move (slew-2: DPL-0036). Over route-10's clock stage
+# (slew-3) this took the slew misses at global routing from 496 to 149, and
+# in sign-off after routing from 796 to 231 pins at SS, with setup -104.1 ps
+# against -101.4 ps.
+set before_slew [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before_slew [$inst getName] 1
+}
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 15
+set_case_analysis 0 [get_ports scan_en]
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $before_slew [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {1000 200}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "slew repair: [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $before_slew]}] cells added and legalized with the others locked"
+estimate_parasitics -global_routing
+
 repair_timing -setup -repair_tns 20 -max_passes 50 -skip_last_gasp
 detailed_placement
 check_placement
