@@ -87,6 +87,7 @@ route-10    vsa_top     GDS, sign-off     -101.4     -2,948      -69.0      325 
 hold-1      vsa_top     GRT, stopped                             -31.3      325                not kept
 slew-3      vsa_top     global route      -99.0      -8,391.9    -47.6      469                10,562 (74.0%)
 slew-3      vsa_top     ECO, VT swaps     -104.1                 -66.6      469       64       10,562 (74.0%)
+route-11    vsa_top     GDS, sign-off     -104.1     -4,610      -66.6      469       64       10,562 (74.0%)
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:
@@ -108,6 +109,7 @@ Records:
 * *Release 1.0 (release-1)*
 * *Route-8: the tiles' clock balanced on the global routes, and hold swaps in the ECO stage*
 * *Route-9 and route-10: the resistance-aware final global route, and the clock leaves*
+* *Route-11 and route-12: the slew repair signed off, and registered configuration terms*
 
 The layout pictures (drawn by ``scripts/layout_image.py``) of the placed
 levels are ``vsa_tile_place.png`` (route-2) and ``vsa_top_place.png``

@@ -1,0 +1,52 @@
+Route-11 and route-12: the slew repair signed off, and registered configuration terms
+=====================================================================================
+
+Route-11 is slew-3 (see *Route-9 and route-10*, section Slew repair on the
+global routes) taken through the final and views stages and signed off.
+Route-12 is a run of the whole top flow from synthesis with three changes
+judged on route-10 and route-11: registered copies of the configuration
+terms in the RTL, the clock stage's hold repair capped at 10% of the cells,
+and slew-3's repair in the global-route stage.
+
+Route-11: slew-3 signed off
+---------------------------
+
+In slew-3's clone (its flow is commit 43f49a3's global-route stage over
+route-10's clock stage), ``make top-views THREADS=12`` ran the final and
+views stages on its ECO database, and ``signoff run signoff/vsa_top.toml -j
+10`` read the tile's sign-off from release-1. The run ended::
+
+   SIGNOFF OPEN vsa_top (not signed off): 24 passed; open: routing, ir, lvs, slack, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+the same open items as route-10, with clocks passing (the sign-off's
+figures: clock slew 46.9 ps, port-register spread 49.9 ps). Against
+route-10:
+
+==============================  ==========================================  ===========================================
+item                            route-10                                    route-11
+==============================  ==========================================  ===========================================
+setup, SS                       -101.4 ps, 96 endpoints                     -104.1 ps, 110 (by 4.61 ns in all); the
+                                                                            same path, ``cfg_n[11]_reg`` to
+                                                                            ``u_vbuf_2``'s ``addr_in``
+output setup, SS                met                                         -11.0 ps, 1 (``greq_addr[21]``)
+hold, SS / TT / FF              -32.6 (88) / -55.4 (393) / -69.0 (1,852)    -34.2 (102) / -52.2 (349) / -66.6 (2,461)
+slew over 0.32 ns, SS/TT/FF     796 / 285 / 279 pins, worst 0.575 ns        231 / 62 / 72 pins, worst 0.452 ns
+router markers                  43                                          64 (sign-off's routing list: 4 of 14 rules
+                                                                            pass, 48 of the router's markers at a
+                                                                            tile's obstruction)
+LVS shorts                      10                                          8
+IR drop, VDD / VSS              2.34% / 2.30%                               2.34% / 2.30%
+top power                       254.82 mW                                   254.84 mW
+==============================  ==========================================  ===========================================
+
+Slew fell to under a third at every corner, setup and hold stayed where they
+were, and the routing class kept its cause: of the router's 64 markers, 48
+are shorts or spacing against a tile's obstruction, at via stacks that
+reach a tile pin through the abstract's M1 to M6 obstruction (for example
+``u_result.g_tile[4].g_slice[0].u_slice.d[8]`` at 406.1, 73.4 um, M3 to M6).
+The tile's abstract covers its whole outline on M1 to M6
+(``write_abstract_lef -bloat_occupied_layers``) and its pins lie 0.084 um
+deep at the edge, so a stack at the pin meets the obstruction; this was read
+in the router's report and the abstract, not tried. The slew repair was
+committed to the global-route stage (43f49a3). The project's own checks did
+not run on route-11.
