@@ -50,3 +50,30 @@ deep at the edge, so a stack at the pin meets the obstruction; this was read
 in the router's report and the abstract, not tried. The slew repair was
 committed to the global-route stage (43f49a3). The project's own checks did
 not run on route-11.
+
+Hold repair in the global-route stage's second session (hold-2)
+---------------------------------------------------------------
+
+Route-12's global routes (below) read hold -58.5 ps on 2,771 endpoints,
+although its clock stage had repaired hold to +5.0 ps on the placement
+estimate. hold-2 added to the stage's second session, after the setup
+repair, ``repair_timing -hold -hold_margin 5 -setup_margin 20
+-max_buffer_percent 5`` with scan_en free, then legalized only its new cells
+with the others locked, as the slew repair does (route-12's first pass read
+from its database, four threads, a clone of its own; not committed). The
+repair started at -63.8 ps on 2,192 endpoints, added 2,881 cells, and
+stopped on ``DPL-0036`` inside the resizer (89 cells not placed in its
+incremental legalization, and ``GRT-0304`` on nets whose guides it could
+not restore), at -44.6 ps on 1,007 endpoints; the stage's own legalization
+then placed every cell. The final pass read::
+
+   tile clock balance on the final routes: tile pins 387.9 to 403.1 ps, registers 509.5 to 631.3 ps (SS); setup -231.3 ps (18 endpoints), hold -16.2 ps (410 endpoints)
+
+against route-12's -120.0 ps (133) and -58.5 ps (2,771), with overflow
+4,129 (3,119). The worst setup path, ``u_result.tile[0]_reg`` to
+``res_data[85]_reg``, had gained four hold buffers in a chain, each on about
+12 fF of wire (90 to 120 ps each at SS), where the clock stage's estimate
+had read +25.1 ps of hold at FF from ``u_result.g_tile[1].g_slice[2]``'s
+register (launched at 350 ps) to the output slice's register (captured at
+431 ps). hold-2 is not kept: it moves hold onto setup paths through
+buffers placed away from them.
