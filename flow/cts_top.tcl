@@ -731,12 +731,16 @@ repair_timing -setup -repair_tns 100
 # In route-5 the cap was reached with hold at -273 ps on scan inputs
 # (RSZ-0060, an error), so the stage goes on with what remains.
 # In route-10 the 5% cap (3,664 buffers) was reached again with 4,258
-# endpoints failing at the start, and hold at FF after routing read -69.0 ps
-# on 1,852 endpoints, which the ECO stage cannot reach because it adds no
-# cells. With the register skew now near 110 ps the cap is 10%.
+# endpoints failing at the start. Route-12 raised it to 10%: the repair then
+# ended at +5.0 ps with 6,002 buffers, but the global routes read hold
+# -58.5 ps all the same, and the extra buffers stood in the result assembly
+# (541 hold buffers in the 50 um square at its south end, route-10 209),
+# where the global router's overflow rose from 325 to 3,119, and on its
+# output paths (res_data[108]: three hold buffers on a -120.0 ps setup
+# path). The cap is 5% again.
 unset_case_analysis [get_ports scan_en]
 puts [format "hold before repair: %.1f ps, %d endpoints" [sta::worst_slack -min] [sta::endpoint_violation_count min]]
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 10} message]} {
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5} message]} {
   puts "hold repair stopped: $message"
 }
 puts [format "hold after repair: %.1f ps, %d endpoints" [sta::worst_slack -min] [sta::endpoint_violation_count min]]
