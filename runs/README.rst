@@ -88,6 +88,10 @@ hold-1      vsa_top     GRT, stopped                             -31.3      325 
 slew-3      vsa_top     global route      -99.0      -8,391.9    -47.6      469                10,562 (74.0%)
 slew-3      vsa_top     ECO, VT swaps     -104.1                 -66.6      469       64       10,562 (74.0%)
 route-11    vsa_top     GDS, sign-off     -104.1     -4,610      -66.6      469       64       10,562 (74.0%)
+route-12    vsa_top     detailed place    +2.6       0.0                                       9,356 (73.2%)
+route-12    vsa_top     global route      -120.0     -2,360.2    -58.5      3,119                10,692 (74.1%)
+route-12    vsa_top     DRT, stopped                                                           not kept
+hold-2      vsa_top     global route      -231.3                 -16.2      4,129                not kept
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:

@@ -77,3 +77,51 @@ had read +25.1 ps of hold at FF from ``u_result.g_tile[1].g_slice[2]``'s
 register (launched at 350 ps) to the output slice's register (captured at
 431 ps). hold-2 is not kept: it moves hold onto setup paths through
 buffers placed away from them.
+
+Route-12: registered configuration terms, and hold repair to 10% of the cells
+-----------------------------------------------------------------------------
+
+In route-10's sign-off, 86 of the 99 setup misses at SS (found with
+``find_timing_paths`` on its final database and SPEF) started at ``cfg_n``:
+the registers of the configuration clock gate, whose clock comes about
+110 ps after the SRAMs', feed the probe-row minimum, the address adders and
+the segment-end compares of the gather unit, its two walks and the probe
+reduction. Commit a238606 registers those terms from ``cfg_n`` every cycle
+(``cfg_n`` changes only at the edge that raises ``job_start``, which clears
+every user of them; ``make check-config`` checks each copy against its term
+in every cycle of use). The top's bench passed 16 of 16 with release 1.0's
+probe and block cycle figures (51,504 and 16,909), mutants and coverage
+passed (``signoff run --only mutants`` and ``--only coverage``), and CI
+passed 18 of 18 on commit 43f49a3 (fresh clone, empty HOME, three cores,
+21.6 minutes).
+
+Route-12 ran the top from synthesis with commits a238606 (the copies),
+9ef7864 (the clock stage's hold repair capped at 10% of the cells instead of
+5%) and 43f49a3 (slew-3's repair in the global-route stage), with ``make
+top-views THREADS=8`` in a clone of its own over the tile of release-1.
+Placement met setup with ideal clocks (+2.6 ps, 60,002 cells, 73.2%). The
+clock stage's hold repair started at -102.2 ps on 2,640 endpoints and ended
+at +5.0 ps with 6,002 buffers (route-10: 3,664, stopped on its cap). The
+global routes then read::
+
+   clock leaf slew on the final routes: worst 65.0 ps at SS, 4 leaf nets over 55.0 ps; 1349 port registers, mean 542.3 ps, farthest 72.2 ps from it at res_data[85]_reg/CLK
+   tile clock balance on the final routes: tile pins 399.9 to 436.2 ps, registers 501.7 to 622.8 ps (SS); setup -120.0 ps (133 endpoints), hold -58.5 ps (2771 endpoints)
+
+with overflow 3,119 (route-10: 325) and 10,691.7 um2 of cells (74.1%). Of
+the 133 setup misses, 8 start at ``cfg_n`` (worst -46.1 ps, at
+``u_merge.u_build.row_last``, and the gather unit's ``keys_loaded``
+compare, which keep their terms of ``cfg_n``); 71 start at a tile's clock
+(tile outputs into the result assembly), 18 at ``res_ready``, 13 at
+``rret_data``. The worst, ``res_data[108]``, carries three of the clock
+stage's hold buffers. The router's overflow sat in the 50 um square at the
+result assembly's south end (1,406 of 1,866 congested edges in the report,
+route-10: 6 of 255), which held 541 hold buffers against route-10's 209.
+The detailed router was stopped after iteration 6::
+
+   iteration   0      1     2     3     4     5     6
+   violations  37611  9844  8210  2712  2025  1735  1604
+
+(route-10: 34,179 at iteration 0 and 158 at iteration 6). The cap went back
+to 5% (commit 8de7f2f): hold repaired on the clock stage's placement
+estimate did not hold on the global routes (-58.5 ps), so the larger cap
+mostly added buffers in the result assembly.
