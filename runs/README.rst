@@ -92,6 +92,9 @@ route-12    vsa_top     detailed place    +2.6       0.0                        
 route-12    vsa_top     global route      -120.0     -2,360.2    -58.5      3,119                10,692 (74.1%)
 route-12    vsa_top     DRT, stopped                                                           not kept
 hold-2      vsa_top     global route      -231.3                 -16.2      4,129                not kept
+route-13    vsa_top     global route      -60.9      -883.3      -53.4      447                  10,476 (73.9%)
+route-13    vsa_top     ECO, VT swaps     -45.3                  -53.8      447       55       10,476 (73.9%)
+route-13    vsa_top     GDS, sign-off     -45.3      -1,019      -71.2      447       55       10,476 (73.9%)
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:
@@ -113,7 +116,7 @@ Records:
 * *Release 1.0 (release-1)*
 * *Route-8: the tiles' clock balanced on the global routes, and hold swaps in the ECO stage*
 * *Route-9 and route-10: the resistance-aware final global route, and the clock leaves*
-* *Route-11 and route-12: the slew repair signed off, and registered configuration terms*
+* *Route-11 to route-13: the slew repair, registered configuration terms, and the clock stage's hold cap*
 
 The layout pictures (drawn by ``scripts/layout_image.py``) of the placed
 levels are ``vsa_tile_place.png`` (route-2) and ``vsa_top_place.png``
@@ -128,7 +131,9 @@ those of route-6a and route-7. Release-1, a clean ``make signoff``, drew the sam
 layout pictures byte for byte. ``vsa_top_route8.png`` and
 ``vsa_top_route8_congestion.png`` are route-8's routed top and its final
 global-route overflow. ``vsa_top_route10.png`` and
-``vsa_top_route10_congestion.png`` are route-10's (route-9 drew route-8's
+``vsa_top_route10_congestion.png`` are route-10's, and
+``vsa_top_route13.png`` and ``vsa_top_route13_congestion.png`` route-13's
+(route-9 drew route-8's
 picture and congestion map byte for byte). The
 route-1 tile figures come from its whole sign-off run (extracted, SS for
 setup and FF for hold), the top's from the flow's report after the clock

@@ -1,12 +1,13 @@
-Route-11 and route-12: the slew repair signed off, and registered configuration terms
-=====================================================================================
+Route-11 to route-13: the slew repair, registered configuration terms, and the clock stage's hold cap
+======================================================================================================
 
 Route-11 is slew-3 (see *Route-9 and route-10*, section Slew repair on the
 global routes) taken through the final and views stages and signed off.
 Route-12 is a run of the whole top flow from synthesis with three changes
 judged on route-10 and route-11: registered copies of the configuration
 terms in the RTL, the clock stage's hold repair capped at 10% of the cells,
-and slew-3's repair in the global-route stage.
+and slew-3's repair in the global-route stage. Route-13 is route-12's
+placement taken on with the cap at 5% again, and signed off.
 
 Route-11: slew-3 signed off
 ---------------------------
@@ -125,3 +126,94 @@ The detailed router was stopped after iteration 6::
 to 5% (commit 8de7f2f): hold repaired on the clock stage's placement
 estimate did not hold on the global routes (-58.5 ps), so the larger cap
 mostly added buffers in the result assembly.
+
+Route-13: route-12's placement with the hold cap at 5%
+------------------------------------------------------
+
+Route-13 is commit 8de7f2f's flow from the clock stage on, over route-12's
+synthesis, floorplan and placement (the same scripts and RTL), with ``make
+top-views THREADS=12`` in a clone of its own (the clock to views stages took
+92 minutes), then ``signoff run signoff/vsa_top.toml -j 9`` with the tile's
+sign-off of release-1 and the project's checks (``make check-flat``, the
+own checks but ``check-ir`` at two threads, ``make check-scan-top``). The
+clock stage's hold repair started at -102.2 ps on 2,640 endpoints, inserted
+3,659 buffers and stopped on its cap (RSZ-0060) at -62.6 ps on 591. The
+global-route stage read::
+
+   clock leaf slew on the final routes: worst 72.4 ps at SS, 4 leaf nets over 55.0 ps; 1349 port registers, mean 601.3 ps, farthest 77.1 ps from it at res_data[85]_reg/CLK
+   tile clock balance on the final routes: tile pins 352.2 to 388.6 ps, registers 565.2 to 689.5 ps (SS); setup -60.9 ps (49 endpoints), hold -53.4 ps (449 endpoints)
+
+with overflow 447 and 10,475.6 um2 of cells (73.9%). The detailed router
+ran its 20 iterations in 55 minutes::
+
+   iteration   0      1     2     3    4    5    6    7    8    9    10   11   12   13   14  15  16  17  18  19
+   markers     34057  6745  5091  981  514  445  387  346  331  317  204  188  162  141  79  75  75  65  65  55
+
+and ended with 55 markers (51 shorts, 41 of them against a tile's
+obstruction). The ECO stage's own lines::
+
+   eco: before setup -196.9 ps (247 endpoints), hold -55.8 ps (868 endpoints), slew 319 pins, capacitance 1 pins
+   eco: after setup -45.3 ps (39 endpoints), hold -53.8 ps (808 endpoints), slew 319 pins, capacitance 1 pins
+
+(786 cells swapped, 173 of them slower for hold; SLVT 6.6%). The sign-off
+run ended::
+
+   SIGNOFF FAIL vsa_top (not signed off): 22 passed; failed: clocks, levels; open: routing, ir, lvs, slack, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+``levels`` failed because the tile's sign-off report of release-1 predates
+the three changed RTL files (``build/signoff/vsa_tile/report.json says
+PASS, but changed since: rtl/vsa_gather.sv, rtl/vsa_gather_walk.sv,
+rtl/vsa_probe_reduce.sv``); the tile's sign-off was run again on the same
+tile (below). Against route-10:
+
+==============================  ==========================================  ===========================================
+item                            route-10                                    route-13
+==============================  ==========================================  ===========================================
+setup, SS                       -101.4 ps, 96 endpoints (``cfg_n`` to the   -45.3 ps, 33 (by 1.02 ns in all);
+                                V buffers' addresses)                       ``core_rst_n_reg`` to the enable of a
+                                                                            value clock gate in the band; TT +76.9 ps
+hold, SS / TT / FF              -32.6 (88) / -55.4 (393) / -69.0 (1,852)    -66.3 (134) / -69.8 (324) / -71.2 (1,016);
+                                                                            ``scan_in[8]`` to a result slice's scan
+                                                                            input
+slew over 0.32 ns, SS/TT/FF     796 / 285 / 279 pins, worst 0.575 ns        316 / 76 / 70 pins, worst 0.499 ns; one
+                                                                            pin over its capacitance (24.05 fF
+                                                                            against 23.04)
+port registers from the mean    46.0 ps at SS (pass)                        98.2 / 91.3 / 90.0 ps at SS / TT / FF
+                                                                            against 47.05 ps, 50 / 84 / 84 of 1,347
+                                                                            over (``res_data[103]_reg`` at 697 ps,
+                                                                            mean 599 ps at SS): clocks fails
+clock slew (sign-off figure)    43.7 ps                                     56.2 ps (within its limit)
+router markers                  43                                          55
+LVS shorts                      10                                          1 (VDD, VSS, ``chain_sum[395]`` and
+                                                                            ``net19897`` in one group, at tile 7's
+                                                                            west edge)
+IR drop, VDD / VSS              2.34% / 2.30%                               2.31% / 2.27%
+top power                       254.82 mW                                   253.85 mW
+==============================  ==========================================  ===========================================
+
+In the flow's own extraction (``find_timing_paths`` on the final database
+and SPEF), 32 of the 39 setup misses run from ``core_rst_n_reg`` to the
+enables of ``u_band.g_value[2]``'s clock-gate copies, 4 from ``res_ready``
+and 3 from ``rret_data``; none starts at ``cfg_n``.
+
+The project's own checks on route-13: clock insertion / skew through the
+hierarchy 726.2 / 192.7 ps at SS (route-10 626.4 / 111.8), 593.6 / 163.8 ps
+at TT and 526.4 / 153.8 ps at FF, so the skew now fails at every corner; the
+latest sink is a result slice's register
+(``u_result.g_tile[1].g_slice[3].u_slice.q[19]_reg``) and the earliest a
+tile's. The tile views against flat timing: setup over 10 ps on 1 / 4 / 9 of
+4,459 pins at SS / TT / FF (worst +13.2 ps), hold on 1,050 / 521 / 14 (worst
++21.0 ps at ``u_tile_3/scan_out[5]``). Utilization, channels, keep-out, the
+tile's own clock, SLVT (6.6% at the top), the K-read latency (17 cycles),
+landing, requests, config and the top's scan shift (16 chains) passed.
+
+Route-13 closes most of the setup class (the ``cfg_n`` paths are gone) and
+two thirds of the slew misses, hold fails on about half as many endpoints
+at FF, and the LVS shorts fell from 10 to 1. It moved the top's register
+clocks 40 to 70 ps later than route-10's (registers 565.2 to 689.5 ps at
+SS on the global routes, against 523.8 to 616.3 ps), and the output
+registers of the result assembly latest of all, so the port registers'
+spread and the clock through the hierarchy fail again. From the clock
+stage on, route-13's scripts are route-11's, so its netlist and placement
+are the inputs that differ; the tree over the new placement was not traced
+further in this session.
