@@ -163,8 +163,19 @@ run ended::
 ``levels`` failed because the tile's sign-off report of release-1 predates
 the three changed RTL files (``build/signoff/vsa_tile/report.json says
 PASS, but changed since: rtl/vsa_gather.sv, rtl/vsa_gather_walk.sv,
-rtl/vsa_probe_reduce.sv``); the tile's sign-off was run again on the same
-tile (below). Against route-10:
+rtl/vsa_probe_reduce.sv``, files the tile does not use); the tile's
+sign-off was then run again on release-1's tile in route-13's clone
+(``signoff run signoff/vsa_tile.toml -j 11``)::
+
+   SIGNOFF FAIL vsa_tile (not signed off): 28 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels
+
+with record erring on ``runs/signoff.csv must have the columns name, figure
+and value``, the line the top's record item has printed since route-10,
+although the file that release-1's ``make signoff`` wrote has the header
+``name,figure,value``. The tile's figures are release-1's (setup +11.5 ps,
+hold +5.1 ps, 11.227 mW). With that report the top's levels item reads
+``build/signoff/vsa_tile/report.json says FAIL``; it stays open in
+``signoff/pending`` beside a row for the tile's record. Against route-10:
 
 ==============================  ==========================================  ===========================================
 item                            route-10                                    route-13
@@ -215,5 +226,14 @@ SS on the global routes, against 523.8 to 616.3 ps), and the output
 registers of the result assembly latest of all, so the port registers'
 spread and the clock through the hierarchy fail again. From the clock
 stage on, route-13's scripts are route-11's, so its netlist and placement
-are the inputs that differ; the tree over the new placement was not traced
-further in this session.
+are the inputs that differ. One path was traced on the final database and
+SPEF: ``res_data[103]_reg``'s clock (644.6 ps after the edge at SS in the
+flow's extraction; 697 ps in the sign-off's, the latest port register)
+passes two clock nets with about 59 ps of wire delay each and
+about 197 ps of slew at their loads. One is the trunk from the clock port
+to the tree's root (``wire29586`` to ``clkbuf_0_clock_port_net``, 46.8 fF),
+which every register shares. The other is
+``clknet_6_20__leaf_clock_port_net`` (57.4 fF), whose 15 loads, the result
+assembly's clock gates and leaf buffers, spread over 77 um of the west
+column (y = 192 to 269 um), so the output registers under its
+``clkbuf_leaf_97`` come late. The other late registers were not traced.

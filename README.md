@@ -40,13 +40,28 @@ pass, so the sign-off's clocks check is closed, and the clock through the
 hierarchy passes at TT and FF; the top stays not signed off on routing (43
 markers, 10 LVS shorts), IR drop, slack (setup -101.4 ps, hold -69.0 ps)
 and slew (record *Route-9 and route-10: the resistance-aware final global
-route, and the clock leaves* in `runs/`). Route-8, route-9 and route-10
-are not releases: they did not start from an empty build folder.
+route, and the clock leaves* in `runs/`). Since then the global-route stage
+repairs slew on the first pass's routes (commit 43f49a3; run route-11,
+slew 796 to 231 pins at SS), and the RTL registers the terms of the
+configuration register `cfg_n` that the gather unit, its walks and the
+probe reduction use (commit a238606, checked by `make check-config`). Run
+route-13 took the flow from synthesis (its placement is route-12's): setup
+-45.3 ps at SS on 33 endpoints (route-10 -101.4 ps on 96), hold -71.2 ps
+at FF on 1,016 (1,852), slew 316 pins, 55 router markers and 1 LVS short
+(10), but the port registers' spread (98.2 ps) and the clock through the
+hierarchy (192.7 ps of skew at SS) fail again over the new placement, so
+route-13's verdict is SIGNOFF FAIL on clocks and levels (record *Route-11
+to route-13: the slew repair, registered configuration terms, and the clock
+stage's hold cap* in `runs/`). The levels check needs a tile sign-off
+newer than the changed RTL files; the tile's sign-off, run again on
+release-1's tile, passed 28 checks and erred on its record item (see the
+open items). Route-8 to route-13 are not releases: they did not start
+from an empty build folder.
 Closed: function, bench, coverage, mutants, equivalence, gate-level
 simulation, crossings, placement, macros, grid, DRC on the windows judged,
 power, constraints and exceptions, die area, channels, keep-out, scan shift
-and the four-state reset, and since route-10 the top's clocks (clock slew
-and the port registers' spread). The open items are listed below and in
+and the four-state reset. The top's clocks passed in route-10 and route-11
+and fail in route-13. The open items are listed below and in
 `signoff/pending`.
 
 ## Targets and results
@@ -54,8 +69,10 @@ and the port registers' spread). The open items are listed below and in
 Each figure names its run, and each run the commit its flow came from:
 release-1 f23fcb4 (clean `make signoff`, both levels; its tile equals
 route-2's and its top route-7's routes with the ECO stage's swaps),
-route-10 befc87d (top, from the clock stage on, over release-1's
-placement), route-9 1bfa926 (top, from the global-route stage on, over
+route-13 8de7f2f (top, from the clock stage on, over route-12's synthesis
+and placement of a238606's RTL), route-11 43f49a3's global-route stage over
+route-10's tree, route-10 befc87d (top, from the clock stage on, over
+release-1's placement), route-9 1bfa926 (top, from the global-route stage on, over
 release-1's tree), route-8 005716d (the same), route-2 (tile) c561175, route-4 (top, previous floorplan) 7426c3e,
 views-1 9faa6fa, route-5b (top, re-planned band, to global routing)
 022216a with the synth-2 netlist (RTL of 581be20), route-5c 6169d7f with
@@ -77,19 +94,19 @@ tree), lanes-8b 9aa172e, trip-1 76b7ca2 (bench) on the RTL of f0815f6.
 | top power, workload | reported | 252.6 mW (sign-off's figure for the top with its tiles; 198.9 mW with the SRAMs at the requirements' figures only, see *Release 1.0*) | `signoff run`, vsa_top, release-1 |
 | tile die area | 8,600 um2 | 8,280 um2 (112.75 x 73.44 um) | `signoff run` goals, release-1 |
 | top die area | 152,000 um2 | 150,977 um2 (550.37 x 274.32 um) | `signoff run` goals, release-1 |
-| top setup slack, SS | 0 ps | -101.4 ps on 96 endpoints (route-10, `cfg_n` through the address adder to the V buffers' addresses), met at TT; -99.4 ps on 125 (route-9); -121.5 ps on 126 (route-8); release-1 -131.6 ps on 228 (`u_tile_3/out_valid` to the result assembly in the west column), -30.6 ps at TT; -258.4 ps (route-4) | `signoff run`, route-10, route-9, route-8, release-1 and route-4 |
-| top hold slack | 0 ps | -69.0 ps at FF on 1,852 endpoints (route-10); -48.3 ps on 2,002 (route-9); -57.2 ps on 2,218 (route-8); -73.5 ps on 3,797 (release-1; the clock stage's repair stops on its buffer budget); -234.1 ps (route-4, not repaired) | `signoff run`, route-10, route-9, route-8, release-1 and route-4 |
-| clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 626.4 ps / 111.8 ps (502.6 / 91.9 ps at TT and 443.9 / 93.2 ps at FF pass; route-10); 670.1 / 132.6 ps (route-9); 691.5 / 155.1 ps (route-8); 654.0 ps / 171.5 ps (release-1); 986.0 ps / 455.2 ps (route-4) | `make check-flat`, `make check-clocks`, route-10, route-9, route-8 and release-1 |
-| top port registers from their mean | 47 ps | 46.0 ps at SS, 34.4 at TT, 28.6 at FF (`clk`, `res_data[120]_reg`, 0 of 1,347 over), 2.2 ps (`pclk`) (route-10, pass); 62.6 ps (route-9); 76.9 ps (route-8); 44.2 ps (release-1) | `signoff run`, vsa_top, route-10, route-9, route-8 and release-1 |
-| top clock slew, TT | 60 ps | 43.7 ps, 0 of 14,510 clock pins over (route-10, pass); 91.2 ps on 108 (route-9); 102.4 ps on 180 (route-8); 116.9 ps on 203 (release-1) | `signoff run`, vsa_top, route-10, route-9, route-8 and release-1 |
-| top slew | 0.32 ns | 0.575 ns, 796 pins over at SS (route-10); 0.525 ns, 703 pins (route-9); 0.519 ns, 695 pins (route-8); 0.535 ns, 849 pins (release-1) | `signoff run`, vsa_top, route-10, route-9, route-8 and release-1 |
+| top setup slack, SS | 0 ps | -45.3 ps on 33 endpoints (route-13, `core_rst_n` to a band clock gate's enable), met at TT; -104.1 ps on 110 (route-11); -101.4 ps on 96 endpoints (route-10, `cfg_n` through the address adder to the V buffers' addresses), met at TT; -99.4 ps on 125 (route-9); -121.5 ps on 126 (route-8); release-1 -131.6 ps on 228 (`u_tile_3/out_valid` to the result assembly in the west column), -30.6 ps at TT; -258.4 ps (route-4) | `signoff run`, route-13, route-11, route-10, route-9, route-8, release-1 and route-4 |
+| top hold slack | 0 ps | -71.2 ps at FF on 1,016 endpoints (route-13, `scan_in[8]` to a result slice's scan input); -66.6 ps on 2,461 (route-11); -69.0 ps at FF on 1,852 endpoints (route-10); -48.3 ps on 2,002 (route-9); -57.2 ps on 2,218 (route-8); -73.5 ps on 3,797 (release-1; the clock stage's repair stops on its buffer budget); -234.1 ps (route-4, not repaired) | `signoff run`, route-13, route-11, route-10, route-9, route-8, release-1 and route-4 |
+| clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 726.2 ps / 192.7 ps (593.6 / 163.8 ps at TT, 526.4 / 153.8 ps at FF; route-13); 626.4 ps / 111.8 ps (502.6 / 91.9 ps at TT and 443.9 / 93.2 ps at FF pass; route-10); 670.1 / 132.6 ps (route-9); 691.5 / 155.1 ps (route-8); 654.0 ps / 171.5 ps (release-1); 986.0 ps / 455.2 ps (route-4) | `make check-flat`, `make check-clocks`, route-13, route-10, route-9, route-8 and release-1 |
+| top port registers from their mean | 47 ps | 98.2 ps at SS, 91.3 at TT, 90.0 at FF (`res_data[103]_reg`, 50 of 1,347 over at SS; route-13, fail); 49.9 ps (route-11, pass); 46.0 ps at SS, 34.4 at TT, 28.6 at FF (`clk`, `res_data[120]_reg`, 0 of 1,347 over), 2.2 ps (`pclk`) (route-10, pass); 62.6 ps (route-9); 76.9 ps (route-8); 44.2 ps (release-1) | `signoff run`, vsa_top, route-13, route-11, route-10, route-9, route-8 and release-1 |
+| top clock slew, TT | 60 ps | 56.2 ps (route-13, pass); 46.9 ps (route-11); 43.7 ps, 0 of 14,510 clock pins over (route-10, pass); 91.2 ps on 108 (route-9); 102.4 ps on 180 (route-8); 116.9 ps on 203 (release-1) | `signoff run`, vsa_top, route-13, route-11, route-10, route-9, route-8 and release-1 |
+| top slew | 0.32 ns | 0.499 ns, 316 pins over at SS, 76 at TT, 70 at FF (route-13); 0.452 ns, 231 pins (route-11); 0.575 ns, 796 pins over at SS (route-10); 0.525 ns, 703 pins (route-9); 0.519 ns, 695 pins (route-8); 0.535 ns, 849 pins (release-1) | `signoff run`, vsa_top, route-13, route-11, route-10, route-9, route-8 and release-1 |
 | top channels (tiles, band, stacked SRAMs) | 10 um | tiles 8.64 um, tile rows to the band 4.35 to 4.57 um, back-to-back SRAMs 2.12 to 2.17 um, stacked 8.40 um | `make check-channels`, release-1 |
 | keep-out, cells and wiring below M6 | none | none | `make check-keepout`, release-1 (routed) |
-| top global-route overflow | 0 | 325 (route-10); 369 (route-9 and route-8); 402 (route-7 and release-1, five router iterations); 209 with twenty (grt-2, setup -331.7 ps); route-4 142,610 | runs route-10, route-9, route-8, route-7, grt-2 |
-| top routing and DRC | clean | 43 router markers after 20 iterations, at the tiles' edges; 10 LVS shorts (route-10); 31 markers, 3 LVS shorts (route-9); 34 markers, 4 LVS shorts (route-8); 87 markers, 9 LVS shorts (release-1); DRC clean on the windows judged in all (route-4: 144,270 markers, 519 shorts, 9,860 DRC markers) | `signoff run`, route-10, route-9, route-8 and release-1 |
-| top static IR drop | 1.5% | 2.34% (VDD), 2.30% (VSS) at `u_rowstat_1` (7.84 mW), each tile drawing 11.23 mW; 2.64% and 2.55% through the hierarchy against 2% (route-10); 2.33% and 2.28% (release-1, route-8, route-9) | `signoff run`, `make check-ir`, route-10 and release-1 |
-| tile views against flat timing | 10 ps | setup within 10 ps at SS (worst 9.3 ps), over on 7 / 11 of 4,459 tile pins at TT / FF (worst 13.8 ps), hold over on 1,001 / 416 / 20 at SS / TT / FF (worst 20.1 ps, outputs) in route-10's top; route-9: setup 10 / 6 / 16, hold 1,043 / 556 / 23; release-1: 0 / 7 / 10 and 1,011 / 473 / 3 | `make check-flat`, route-10, route-9 and release-1 (views-1) |
-| SLVT share | 35% at most | 2.8% (tile), 8.5% (top, routed, after the ECO's swaps; route-10), 7.5% (route-9), 7.9% (release-1) | `make check-slvt`, route-10, route-9 and release-1 |
+| top global-route overflow | 0 | 447 (route-13); 469 (route-11); 3,119 (route-12, hold buffers at the result assembly); 325 (route-10); 369 (route-9 and route-8); 402 (route-7 and release-1, five router iterations); 209 with twenty (grt-2, setup -331.7 ps); route-4 142,610 | runs route-13, route-12, route-11, route-10, route-9, route-8, route-7, grt-2 |
+| top routing and DRC | clean | 55 router markers after 20 iterations, 41 against a tile's obstruction at its pins; 1 LVS short (route-13); 64 markers, 8 LVS shorts (route-11); 43 router markers after 20 iterations, at the tiles' edges; 10 LVS shorts (route-10); 31 markers, 3 LVS shorts (route-9); 34 markers, 4 LVS shorts (route-8); 87 markers, 9 LVS shorts (release-1); DRC clean on the windows judged in all (route-4: 144,270 markers, 519 shorts, 9,860 DRC markers) | `signoff run`, route-13, route-11, route-10, route-9, route-8 and release-1 |
+| top static IR drop | 1.5% | 2.31% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-13), 2.61% and 2.52% through the hierarchy against 2%; 2.34% (VDD), 2.30% (VSS) at `u_rowstat_1` (7.84 mW), each tile drawing 11.23 mW; 2.64% and 2.55% through the hierarchy against 2% (route-10); 2.33% and 2.28% (release-1, route-8, route-9) | `signoff run`, `make check-ir`, route-13, route-10 and release-1 |
+| tile views against flat timing | 10 ps | setup over on 1 / 4 / 9 of 4,459 tile pins at SS / TT / FF (worst 13.2 ps), hold over on 1,050 / 521 / 14 (worst 21.0 ps) in route-13's top; setup within 10 ps at SS (worst 9.3 ps), over on 7 / 11 of 4,459 tile pins at TT / FF (worst 13.8 ps), hold over on 1,001 / 416 / 20 at SS / TT / FF (worst 20.1 ps, outputs) in route-10's top; route-9: setup 10 / 6 / 16, hold 1,043 / 556 / 23; release-1: 0 / 7 / 10 and 1,011 / 473 / 3 | `make check-flat`, route-13, route-10, route-9 and release-1 (views-1) |
+| SLVT share | 35% at most | 2.8% (tile), 6.6% (top, routed, after the ECO's swaps; route-13), 8.5% (route-10), 7.5% (route-9), 7.9% (release-1) | `make check-slvt`, route-13, route-10, route-9 and release-1 |
 | block period, full 256-key lists | 17,200 cycles | 16,909 cycles | bench `+test=workload`, `signoff run` bench of release-1 |
 | block period at a round trip of exactly `LEAD` (128) | 17,200 cycles | 16,918 cycles; 16,909 up to `LEAD` - 6, 16,940 at `LEAD` + 8 | bench `+test=gaps`, run trip-1 |
 | block period at `LANES` = 8 | 33,600 cycles | 33,292 cycles (12 of 12 bench runs pass) | `make sim-lanes8`, run lanes-8b |
@@ -182,45 +199,53 @@ Every check that is not met has a row in `signoff/pending` with its figure.
 The main ones:
 
 - The top fails sign-off in release 1.0 (run release-1, record *Release 1.0* in `runs/`)
-  and in route-10 (record *Route-9 and route-10*), the run of the current
-  flow. In route-10 setup misses by 101.4 ps at SS on 96 endpoints, led by
-  the address paths from the configuration registers `cfg_n` through the
-  address adder to the K and V buffers, whose SRAM clocks come about 100 ps
-  before the configuration registers' (release-1: 131.6 ps on 228, led by
-  the tiles' outputs into the result assembly). Hold misses by 69.0 ps at
-  FF on 1,852 endpoints (route-9: 48.3 ps on 2,002; release-1: 73.5 ps on
-  3,797); the clock stage's hold repair stops on its buffer budget
-  (RSZ-0060), and a repair on the global routes inserted 472 buffers and
-  then stopped on congestion in the incremental router (`GRT-0232`, hold-1).
+  and in route-13 (record *Route-11 to route-13*), the run of the current
+  flow. In route-13 setup misses by 45.3 ps at SS on 33 endpoints; in the
+  flow's own extraction 32 of its 39 misses run from the synchronized reset
+  register `core_rst_n` to the enables of the band's value clock gates, and
+  the rest from the `res_ready` and `rret_data` ports. The configuration
+  paths that led route-10's 96 misses (101.4 ps) are gone.
+  Hold misses by 71.2 ps at FF on 1,016 endpoints (route-10: 69.0 ps on
+  1,852), led by scan inputs. The clock stage's hold repair stops on its
+  buffer budget (RSZ-0060); a budget of 10% put its buffers into the result
+  assembly and raised the global-route overflow to 3,119 (route-12); a
+  repair on the global routes put hold buffers onto setup paths (hold-2,
+  setup -231.3 ps) or stopped in the incremental router (hold-1).
 - The top's ECO stage swaps threshold voltages on the routed database,
-  faster for setup and slower for hold (route-10: 2,178 cells changed, 562
-  of them by the hold passes, none moved; setup failing endpoints 881 to
-  99). Repair that adds or moves cells needs incremental routing, which
-  stopped in the detailed router (`DRT-1231`, eco-2) or crashed the
-  resizer in the global router's callbacks (`repair_timing -sequence
-  vt_swap`, eco-3), so slew stays open (796 pins at SS in route-10). A
-  slew repair on the global routes (slew-1) took the misses there from 496
-  to 90, but its repeaters over the macros need placing off them (slew-2
-  stopped on `DPL-0036`); legalizing only the repeaters (slew-3) gave 149
-  misses at global routing and 245 after the ECO stage in the flow's
-  extraction (route-10: 800), for 64 router markers (43). It has no
-  sign-off run and is not part of the stage.
-- Global routing leaves 325 overflow and detailed routing 43 markers in
-  route-10 (31 in route-9, 87 in release-1), at the tiles' edges, where
-  nets go around a tile and climb to M7 inside its outline, and 10 become
-  LVS shorts (3 in route-9).
-- Clock through the hierarchy: 626.4 / 111.8 ps at SS in route-10 against
-  595 / 100 ps (670.1 / 132.6 in route-9, 654.0 / 171.5 in release-1); it
-  passes at TT and FF. The clock slew and the port registers' spread pass
-  in route-10 (43.7 ps at TT; 46.0 ps at SS against 47 ps).
-- Static IR drop 2.34% at the top against 1.5% (2.64% through the
-  hierarchy against 2%), at `u_rowstat_1`, which draws 7.84 mW; each tile
-  instance draws 11.23 mW in the analysis.
+  faster for setup and slower for hold (route-13: 786 cells changed, 173
+  of them by the hold passes, none moved; setup -196.9 to -45.3 ps). Repair
+  that adds or moves cells needs incremental routing, which stopped in the
+  detailed router (`DRT-1231`, eco-2) or crashed the resizer in the global
+  router's callbacks (`repair_timing -sequence vt_swap`, eco-3). The
+  global-route stage repairs slew on the first pass's routes (slew-3,
+  commit 43f49a3): 316 pins over at SS remain in route-13 (route-10: 796).
+- Global routing leaves 447 overflow and detailed routing 55 markers in
+  route-13 (43 in route-10), 41 of them against a tile's obstruction at its
+  pins: the tile's abstract obstructs M1 to M6 over its whole outline and
+  its pins lie 0.084 um deep at the edge, so via stacks that reach a pin
+  meet the obstruction. One LVS short remains (route-10: 10), at tile 7's
+  west edge.
+- Clocks: in route-13 the port registers' spread is 98.2 ps at SS against
+  47 ps (route-10 46.0 ps and route-11 49.9 ps passed), with the result
+  assembly's output registers latest, and the clock through the hierarchy
+  726.2 / 192.7 ps at SS against 595 / 100 ps (route-10 626.4 / 111.8 ps,
+  passing at TT and FF); route-13's registers sit 40 to 70 ps later than
+  route-10's over the new netlist's placement, not traced further.
+- Static IR drop 2.31% at the top against 1.5% in route-13 (2.61% through
+  the hierarchy against 2%; route-10 2.34% and 2.64%), at `u_rowstat_1`,
+  which draws 7.84 mW; each tile instance draws 11.23 mW in the analysis.
+- The tile's sign-off, run again on release-1's tile after the RTL change
+  (the top's levels check reads it), passed 28 checks and erred on record:
+  `runs/signoff.csv must have the columns name, figure and value`, although
+  the file that release-1's `make signoff` wrote has that header. The top's
+  record item has printed the same line since route-10. It was not traced
+  further, and the release record was not rewritten with `--record`; the
+  top's levels item stays open on it.
 - The tile's Liberty views (views-1) read hold on paths launched inside the
-  tile up to 20.1 ps better than flat timing at SS, because one Liberty arc
+  tile up to 21.0 ps better than flat timing at SS, because one Liberty arc
   carries only the late clock-to-output delay, and setup on a few outputs
-  up to 13.8 ps better at FF (`make check-flat` on route-10; 19.6 and 13.2
-  ps on release-1).
+  up to 13.2 ps better at FF (`make check-flat` on route-13; 20.1 and 13.8
+  ps on route-10, 19.6 and 13.2 ps on release-1).
 - The interface promises the block period for any `LEAD` (1 to 255) with a
   round trip of at most `LEAD` cycles. At `LEAD` = 128 it holds (16,918
   cycles at exactly 128), but at `LEAD` of 4 or less it is missed: 17,290
