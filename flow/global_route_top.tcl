@@ -259,9 +259,13 @@ proc repair_leaf_slew {target} {
 }
 
 # The first pass, with five extra iterations, gives the parasitics for the
-# setup repair.
+# setup repair. It assigns layers by resistance as the final pass does.
+# Without that, route-14's first pass read the registers' clock at 580 to
+# 708 ps and its final routes at 513 to 621 ps (SS), so the tile balance
+# below was made on arrivals about 70 ps too late, and the tiles' flops came
+# about 50 ps after the registers (grt-7: 506 to 599 ps on the first pass).
 if {$pass eq "first"} {
-  global_route -congestion_iterations 5 -allow_congestion \
+  global_route -congestion_iterations 5 -allow_congestion -resistance_aware \
     -congestion_report_file $level_dir/5_1_grt.first.rpt -verbose
   estimate_parasitics -global_routing
   global_route -start_incremental
@@ -463,8 +467,7 @@ if {$pass eq "first"} {
 # repair had not finished its first iteration after 10 minutes, and in
 # route-6d it ran for about 40, so the repair runs on the first pass's routes
 # read from the database (see SESSIONS), and the changed cells are legalized
-# and routed again from scratch. Hold
-# stays as the clock stage left it, for the ECO stage.
+# and routed again from scratch. Hold is repaired after the final route.
 estimate_parasitics -global_routing
 
 # SLEW REPAIR ON THE GLOBAL ROUTES
@@ -536,6 +539,56 @@ proc guides_above {top_layer} {
   }
   return $count
 }
+# HOLD REPAIR ON THE FINAL ROUTES
+# The clock stage's hold repair works on placement estimates, and route-14's
+# global routes read hold -61.7 ps on 2,447 endpoints all the same. Repaired
+# on placement estimates ahead of this route (1,821 buffers, +5.0 ps there),
+# hold read -34.1 ps on 748 endpoints here, since the final routes move the
+# tree's arrivals too (hold-4). The repair is therefore made on these
+# routes, at both corners of the session, with scan_en free so that shift
+# paths are repaired too. The resizer routes each new buffer's nets with the
+# live router as it goes. The new buffers are legalized with every other
+# cell locked and routed again where legalization moved them.
+# The result regions are dropped first. The resizer legalizes its buffers
+# as it goes, and in a trial two buffers at the result slices' scan inputs
+# found no site inside a region, which stopped the repair (DPL-0036).
+# Every cell is placed by now, and no later stage moves a placed cell.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+estimate_parasitics -global_routing
+set before_hold [dict create]
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+unset_case_analysis [get_ports scan_en]
+puts [format "hold before repair on the final routes: %.1f ps, %d endpoints (scan_en free)" [sta::worst_slack -min] [sta::endpoint_violation_count min]]
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 10} message]} {
+  puts "hold repair stopped: $message"
+}
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before_hold [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {1000 200}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+puts [format "hold after repair on the final routes: %.1f ps, %d endpoints; setup %.1f ps, %d endpoints; %d cells added" \
+  [sta::worst_slack -min] [sta::endpoint_violation_count min] [sta::worst_slack -max] [sta::endpoint_violation_count max] \
+  [expr {[llength [$block getInsts]] - [dict size $before_hold]}]]
+
 set high_guides [guides_above $top_layer]
 if {$high_guides > 0} {
   error "global route: $high_guides guides above $top_layer"
