@@ -100,6 +100,17 @@ route-14    vsa_top     global route      -63.4      -1,333.9    -61.7      2,13
 route-14    vsa_top     ECO, VT swaps     -77.3                  -60.2      2,135     270      10,619 (74.0%)
 route-14    vsa_top     GDS, sign-off     -22.0      -24         -60.2      2,135     270      10,619 (74.0%)
 hb-off      vsa_top     clock tree        -43.2      -152.1      -58.3      487                10,404 (73.9%)
+grt-7       vsa_top     global route      -10.4      -24.2       -54.6      796                not kept
+hold-3      vsa_top     GRT, stopped                             open       480                not kept
+hold-4      vsa_top     global route      -45.7      -632.7      -34.1      528                not kept
+route-15    vsa_top     global route      -59.8      -1,570.0    -3.2       439                10,635 (74.0%)
+corr-1      vsa_top     parasitics study                                                       route-14 database
+ir-1        vsa_top     IR-drop study                                                          route-14 database
+eco-4       vsa_top     ECO, buffers      -1,471.7               -41.5                540      route-14 database
+route-15    vsa_top     ECO, VT swaps     -27.4      -120.6      -23.1      439       95       10,635 (74.0%)
+route-15    vsa_top     GDS, sign-off     -27.4      -189        -16.8      439       95       10,635 (74.0%)
+grt-8       vsa_top     GRT, stopped      -49.2      -3,084.4    -105.9     482                not kept
+grt-9       vsa_top     GRT first pass                                      469                not kept
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:
@@ -123,6 +134,8 @@ Records:
 * *Route-9 and route-10: the resistance-aware final global route, and the clock leaves*
 * *Route-11 to route-13: the slew repair, registered configuration terms, and the clock stage's hold cap*
 * *Route-14: enable trees, hold buffers, gate reach and port-register balance*
+* *Route-15: hold repaired on the final global routes* (also eco-4, corr-1, grt-8 and grt-9)
+* *IR-1: where the top's drop builds up*
 
 The layout pictures (drawn by ``scripts/layout_image.py``) of the placed
 levels are ``vsa_tile_place.png`` (route-2) and ``vsa_top_place.png``
@@ -139,7 +152,8 @@ layout pictures byte for byte. ``vsa_top_route8.png`` and
 global-route overflow. ``vsa_top_route10.png`` and
 ``vsa_top_route10_congestion.png`` are route-10's, and
 ``vsa_top_route13.png`` and ``vsa_top_route13_congestion.png`` route-13's,
-and ``vsa_top_route14.png`` and ``vsa_top_route14_congestion.png`` route-14's
+``vsa_top_route14.png`` and ``vsa_top_route14_congestion.png`` route-14's,
+and ``vsa_top_route15.png`` and ``vsa_top_route15_congestion.png`` route-15's
 (route-9 drew route-8's
 picture and congestion map byte for byte). The
 route-1 tile figures come from its whole sign-off run (extracted, SS for
