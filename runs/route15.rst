@@ -216,6 +216,17 @@ is that of the tree's topology: the root stands at the die's centre
 um), so the west column's registers are reached through about 270 um of
 trunk and back. Neither change was committed.
 
+Read by a short script outside the flow on route-15's final global routes
+with the scaled values, the latest
+port registers arrive at about 700 ps against a mean of 590.8 ps: the
+result assembly's output registers at the north edge (x = 23 to 37 um,
+y = 268 um). Their clock leaves the level-6 buffer
+``clkbuf_6_20__f_clock_port_net`` at (45, 190) um, which also drives leaves
+at the band's edge, and takes 65 ps along 78 um to BUFx8 leaf buffers at
+the north edge, 56 ps through those (up to 13 gate copies each) and 44 ps
+through ICGx3 copies (up to 9 flops each). The south-west output registers
+(y = 80 um) come about 85 ps after the mean the same way.
+
 Causes and next steps
 ---------------------
 
@@ -229,10 +240,11 @@ little. Three causes stand out:
   repair all aim at arrivals that sign-off does not see. Scaling the
   estimate (grt-8) makes the hold repair too slow to run with the live
   router, so the repair needs a faster way on correlated parasitics.
-* The west column is fed from the die's centre. A branch from the clock
-  pin's trunk to the west column, delayed to the tree's mean, would bring
-  the result assembly's registers and the north-west output registers in
-  (port registers, flat skew). Not tried.
+* The west column's output registers hang on level-6 buffers that sit
+  78 um from them, behind small leaf buffers and gate copies. Splitting
+  them onto buffers of their own at the north and south edges, fed from
+  level 5, and sizing their leaves and gates up would bring them in (port
+  registers, flat skew). Not tried.
 * Tile 7's north-west corner collects the chain hop from tile 3, the
   return bits and the result bits, and the final global route overflows
   there in every run since route-13.
