@@ -28,12 +28,13 @@ repair:
   operand inputs lacked. With it the first pass read 506 to 599 ps, the
   balance added two buffers at the registers' root, and the final routes
   read setup -10.4 ps on 5 endpoints and hold -54.6 ps on 1,257 (overflow
-  796).
+  796). Its hold repair, the first attempt of hold-3, stopped after 13
+  buffers.
 * hold-3 repaired hold in the second session on the first pass's routes.
   The resizer routed each new buffer's nets with the live global router
   (a stack of the process: ``RepairHold::makeHoldDelay`` under
   ``GlobalRouter::updateDirtyRoutes``); it was stopped after 37 minutes and
-  about 5,300 buffers. Its first attempt had stopped at once on
+  about 5,300 buffers. Its first attempt (in grt-7) had stopped at once on
   ``DPL-0036``, two buffers at the result slices' scan inputs finding no
   site inside a result region, so the regions are now dropped first.
 * hold-4 made the same repair on placement estimates: 1,821 buffers and
@@ -140,10 +141,12 @@ out the fillers, opened incremental global routing, ran ``repair_design``,
 sizing-only setup repair and hold repair (5% buffer cap), legalized the
 new cells with every other cell locked, destroyed the wires of each changed
 net and closed the incremental route. A second session ran the detailed
-router, which routed only the 8,009 nets without wires. Its first attempt
-stopped in iteration 2 on ``DRT-1231`` at a scan enable pin of a net that
-the ECO had not touched; with that net's wire destroyed too, the router
-ran to its end (five iterations, 49 minutes)::
+router, which routed only the 8,009 nets without wires. A first attempt
+was stopped after iteration 0 (16 minutes, 21,894 markers) to bound its
+iterations; the second stopped near the end of iteration 2 on
+``DRT-1231`` at a scan enable pin of a net that the ECO had not touched.
+With that net's wire destroyed too, the third ran to its end (iterations 0
+to 5, 49 minutes)::
 
    iteration   0      1     2     3    4    5
    markers     21898  2663  2218  942  646  540
