@@ -111,6 +111,7 @@ route-15    vsa_top     ECO, VT swaps     -27.4      -120.6      -23.1      439 
 route-15    vsa_top     GDS, sign-off     -27.4      -189        -16.8      439       95       10,635 (74.0%)
 grt-8       vsa_top     GRT, stopped      -49.2      -3,084.4    -105.9     482                not kept
 grt-9       vsa_top     GRT first pass                                      469                not kept
+ir-2        vsa_top     IR-drop study                                       656                route-15 synthesis
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:
@@ -136,6 +137,7 @@ Records:
 * *Route-14: enable trees, hold buffers, gate reach and port-register balance*
 * *Route-15: hold repaired on the final global routes* (also eco-4, corr-1, grt-8 and grt-9)
 * *IR-1: where the top's drop builds up*
+* *IR-2: the register files spread over the band*
 
 The layout pictures (drawn by ``scripts/layout_image.py``) of the placed
 levels are ``vsa_tile_place.png`` (route-2) and ``vsa_top_place.png``
