@@ -85,7 +85,7 @@ vsa_top_PLACE_SCRIPT := flow/place_detail_top.tcl flow/scan_enable_tree.tcl
 vsa_top_CTS_SCRIPT := flow/cts_top.tcl
 vsa_top_GRT_SCRIPT := flow/global_route_top.tcl
 vsa_top_ROUTE_SCRIPT := flow/detail_route_top.tcl
-vsa_top_ECO_SCRIPT := flow/eco_top.tcl
+vsa_top_ECO_SCRIPT := flow/eco_top.tcl flow/eco_route_top.tcl
 
 FLOW_COMMON := flow/setup.tcl flow/rc.tcl
 STD_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -209,7 +209,7 @@ $(BUILD)/$(1)/6_1_eco.key: $(BUILD)/$(1)/5_2_route.key FORCE
 
 $(BUILD)/$(1)/6_1_eco.odb: $(BUILD)/$(1)/6_1_eco.key | $(BUILD)/$(1)/5_2_route.odb
 	@echo "$(1): $$(@F)"
-	@$$($(1)_ENV) $$(OPENROAD) -no_init -exit $$($(1)_ECO_SCRIPT) > $(BUILD)/$(1)/6_1_eco.log 2>&1 \
+	@$$($(1)_ENV) $$(OPENROAD) -no_init -exit $$(firstword $$($(1)_ECO_SCRIPT)) > $(BUILD)/$(1)/6_1_eco.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/6_1_eco.log; exit 1; }
 	@grep "^eco:" $(BUILD)/$(1)/6_1_eco.log
 

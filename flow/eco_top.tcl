@@ -7,21 +7,18 @@ set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set block [ord::get_db_block]
 
 # REPAIR MOVES
-# The repair keeps every routed wire: it only swaps a cell for its variant of
-# another threshold voltage, whose pins and obstructions in the kit's LEF are
-# the same shapes (the variants differ only in their implant layers), so no
-# net needs a new route. The stage used to buffer and resize as well, then
-# reroute incrementally; on route-7 the detailed router rerouted the whole
-# die from the session's fresh global routes and stopped on DRT-1231 at an
-# SRAM pin (see runs/route7.rst), so moves that change geometry are not used
-# here. The resizer's own threshold-voltage move (repair_timing -sequence
-# vt_swap) crashed on this database at its first swap, in the global
-# router's database callback (grt::GlobalRouter::addDirtyNet under
-# odb::dbInst::swapMaster), with or without the router's layers set, so the
-# swaps are made below with replace_cell and timed by the analyzer. No
-# parasitics are estimated in this session: with placement estimates set, a
-# swapped cell's nets lost their extracted parasitics to estimates, and the
-# first trial's pass went from -156.4 to -1,327.5 ps.
+# The stage repairs in two rounds. The first keeps every routed wire: it
+# only swaps a cell for its variant of another threshold voltage, whose pins
+# and obstructions in the kit's LEF are the same shapes (the variants differ
+# only in their implant layers). The resizer's own threshold-voltage move
+# (repair_timing -sequence vt_swap) crashed on this database at its first
+# swap, in the global router's database callback
+# (grt::GlobalRouter::addDirtyNet under odb::dbInst::swapMaster), so the
+# swaps are made with replace_cell and timed by the analyzer. No parasitics
+# are estimated in this session: with placement estimates set, a swapped
+# cell's nets lost their extracted parasitics to estimates, and the first
+# trial's pass went from -156.4 to -1,327.5 ps. The second round buffers and
+# sizes, and routes the changed nets again (see BUFFERING ROUND).
 
 # EXTRACTED TIMING
 # Extraction drops the router's patches from the database, so it runs in a
@@ -331,7 +328,280 @@ dict for {name record} $after {
 puts "eco: $swapped cells swapped to another threshold voltage, none moved, added or removed"
 report_misses repaired
 
-# CHECKPOINT
-write_db $level_dir/6_1_eco.odb
+# BUFFERING ROUND
+# What the swaps leave is repaired by buffering and sizing, with the new and
+# resized cells legalized around every other cell and their nets routed
+# again: slew by repair_design, setup by sizing, and hold at both corners
+# with scan_en free, as in the global-route stage. New nets have no
+# parasitics in this session, so the repair reads their wires as short.
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} name
+  return $name
+}
+proc net_pins {block} {
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [footprint $inst] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+remove_fillers
+set nets_before [net_pins $block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [footprint $inst]
+}
+
+# The global router gets the global-route stage's layers and adjustments.
+set top_layer $::env(TOP_LAYER)
+set router_top_layer [[[ord::get_db_tech] findRoutingLayer [expr {[[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel] + 1}]] getName]
+set_routing_layers -signal M2-$router_top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment $router_top_layer 1.0
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M4 0.1
+set_global_routing_layer_adjustment M5 0.5
+set_global_routing_layer_adjustment M6 0.0
+set_global_routing_layer_adjustment M7 0.0
+set dbu [$block getDbUnitsPerMicron]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend macros $box
+  if {[[$inst getMaster] getName] eq "vsa_tile"} {
+    set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+    foreach layer {M2 M3 M4 M5 M6} {
+      set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
+    }
+  }
+}
+global_route -start_incremental
+
+# The port nets are left as they are. Their routes cross the tile rows on
+# M7, and in a trial on route-15 the detailed router could not route the
+# repair's changes to the return data's nets again around the tiles' edges
+# (2,322 markers after 20 iterations, most on rret_data nets).
+set port_nets [get_nets -quiet [lmap port [concat [all_inputs] [all_outputs]] {get_full_name $port}]]
+puts "eco: [llength $port_nets] port nets left as they are"
+set_dont_touch $port_nets
+repair_design
+report_misses buffer_slew
+repair_timing -setup -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -repair_tns 100 -max_passes 20
+report_misses buffer_setup
+unset_case_analysis [get_ports scan_en]
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5} message]} {
+  puts "eco: hold repair stopped: $message"
+}
+set_case_analysis 0 [get_ports scan_en]
+unset_dont_touch $port_nets
+report_misses buffer_hold
+
+# LEGALIZATION
+set locked {}
+set planned [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    dict set planned $name [$inst getLocation]
+  } elseif {[dict get $cells_before $name] eq [footprint $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# The resizer puts some buffers inside a tile's or an SRAM's outline, and
+# the legalizer then slides them along their row to the nearest free site,
+# up to 100 um away at the row ends (a trial on route-15: 252 new cells moved
+# more than 25 um). Each such cell is first moved to just outside the macro
+# pin that it drives or is driven by, or else to the centre of its other
+# pins. Three passes let a cell follow a neighbour moved in the pass before.
+proc inside_macro {x y} {
+  foreach box $::macros {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc outside_pin {iterm width height} {
+  set pin [$iterm getBBox]
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set sides [list \
+    [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $width - 2 * $height}] $y] \
+    [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + 2 * $height}] $y] \
+    [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - 3 * $height}]] \
+    [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + 2 * $height}]]]
+  return [lindex [lsort -stride 2 -index 0 -integer $sides] 1]
+}
+set lifted 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  dict for {name location} $planned {
+    set inst [$block findInst $name]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    lassign [$inst getLocation] x y
+    if {![inside_macro [expr {$x + $width / 2}] [expr {$y + $height / 2}]]} {
+      continue
+    }
+    set target ""
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} {
+          continue
+        }
+        if {[[$other_inst getMaster] isBlock]} {
+          set target [outside_pin $other $width $height]
+          break
+        }
+        lassign [$other_inst getLocation] other_x other_y
+        if {![inside_macro $other_x $other_y]} {
+          incr sum_x $other_x
+          incr sum_y $other_y
+          incr count
+        }
+      }
+      if {$target ne ""} {
+        break
+      }
+    }
+    if {$target eq "" && $count > 0} {
+      set target [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+    if {$target ne ""} {
+      $inst setLocation {*}$target
+      incr lifted
+    }
+  }
+}
+# New cells keep a site free on each side. A hold buffer that abutted a
+# locked register left its D pin without an access point, and the detailed
+# router stopped on it in its third iteration (DRT-1231, trial on route-15).
+set_placement_padding -instances [get_cells [dict keys $planned]] -left 1 -right 1
+detailed_placement -max_displacement {100 20}
+set_placement_padding -instances [get_cells [dict keys $planned]] -left 0 -right 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+set displaced [dict create 0-5 0 5-25 0 25+ 0]
+dict for {name location} $planned {
+  lassign $location x0 y0
+  lassign [[$block findInst $name] getLocation] x1 y1
+  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  dict incr displaced [expr {$distance < 5 ? "0-5" : ($distance < 25 ? "5-25" : "25+")}]
+}
+set resized 0
+dict for {name cell} $cells_before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [footprint $inst] ne $cell} {
+    incr resized
+  }
+}
+puts "eco: [dict size $planned] cells added, $resized resized, $lifted moves off a macro"
+puts "eco: new cells from the resizer's places (um): $displaced"
+
+# REROUTING
+# A net whose pins, cells or places changed loses its detailed route. The
+# detailed router then routes it from this session's incremental guides.
+set rerouted 0
+set created 0
+dict for {name pins} [net_pins $block] {
+  if {![dict exists $nets_before $name]} {
+    incr created
+  } elseif {[dict get $nets_before $name] ne $pins} {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+# A register beside a new cell can lose the access point of a pin whose net
+# kept its wire, and the detailed router then stops on DRT-1231 once it
+# rips that net up (twice in a trial on route-15, at a D and an SE pin, each
+# costing a new start of the router). The signal nets of every cell within
+# two sites of a new one are therefore routed again too.
+set site [[lindex [$block getRows] 0] getSite]
+set reach [expr {2 * [$site getWidth]}]
+set buckets [dict create]
+set bucket_width [expr {2 * $dbu}]
+foreach inst [$block getInsts] {
+  if {[dict exists $planned [$inst getName]] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bucket_width}]} {$x <= [$box xMax] / $bucket_width} {incr x} {
+    dict lappend buckets "$x [$box yMin]" $inst
+  }
+}
+set neighbours [dict create]
+dict for {name location} $planned {
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  for {set x [expr {$x0 / $bucket_width}]} {$x <= $x1 / $bucket_width} {incr x} {
+    if {![dict exists $buckets "$x [$box yMin]"]} {
+      continue
+    }
+    foreach other [dict get $buckets "$x [$box yMin]"] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1} {
+        dict set neighbours $other 1
+      }
+    }
+  }
+}
+set neighbour_nets 0
+foreach inst [dict keys $neighbours] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr neighbour_nets
+  }
+}
+global_route -end_incremental -allow_congestion
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+puts "eco: $created new nets, $rerouted nets to route again, and $neighbour_nets nets of [dict size $neighbours] cells beside new ones"
+
+# ROUTING PASS
+write_db $level_dir/6_1_eco.repaired.odb
+exec env ECO_ROUTE_LOG=$level_dir/6_1_eco.route.log openroad -no_init -exit flow/eco_route_top.tcl \
+  > $level_dir/6_1_eco.route.log 2>@1
+set stream [open $level_dir/6_1_eco.route.log]
+set markers ""
+foreach line [split [read $stream] \n] {
+  if {[string match "eco route:*" $line]} {
+    puts "eco: [string range $line 10 end]"
+  }
+  regexp {Number of violations = (\d+)} $line -> markers
+}
+close $stream
+puts "eco: route pass ended with $markers markers"
+
+# EXTRACTED TIMING OF THE ROUTED REPAIR
 extract $level_dir/6_1_eco.odb $level_dir/6_1_eco.spef
 report_misses after
