@@ -136,7 +136,10 @@ proc register_middle {} {
 proc balance_buffer {iterm name master} {
   set block [ord::get_db_block]
   set net [$iterm getNet]
-  set driver [[$net getFirstOutput] getInst]
+  set source [$net getFirstOutput]
+  # A net that a port drives has no driving instance: the buffer then
+  # stands at the pin's own cell.
+  set driver [expr {$source eq "NULL" ? [$iterm getInst] : [$source getInst]}]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create $block "${name}_net"]
   $output setSigType CLOCK
