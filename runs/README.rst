@@ -112,6 +112,10 @@ route-15    vsa_top     GDS, sign-off     -27.4      -189        -16.8      439 
 grt-8       vsa_top     GRT, stopped      -49.2      -3,084.4    -105.9     482                not kept
 grt-9       vsa_top     GRT first pass                                      469                not kept
 ir-2        vsa_top     IR-drop study                                       656                route-15 synthesis
+eco-5       vsa_top     ECO, buffers      -1,862.7               -13.9                2,322    route-15 database
+route-16    vsa_top     ECO, buffers      -97.0                  -14.2      439       72       10,808 (74.1%)
+route-16    vsa_top     GDS, sign-off     -97.0      -808        -14.2      439       72       10,808 (74.1%)
+route-17    vsa_top     global route      -71.2      -1,461.9    -1.2       1,317              10,599 (74.0%)
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:
@@ -138,6 +142,7 @@ Records:
 * *Route-15: hold repaired on the final global routes* (also eco-4, corr-1, grt-8 and grt-9)
 * *IR-1: where the top's drop builds up*
 * *IR-2: the register files spread over the band*
+* *Route-16 and route-17: buffering in the ECO stage, and IR-2's band at global route* (also eco-5)
 
 The layout pictures (drawn by ``scripts/layout_image.py``) of the placed
 levels are ``vsa_tile_place.png`` (route-2) and ``vsa_top_place.png``
@@ -155,7 +160,10 @@ global-route overflow. ``vsa_top_route10.png`` and
 ``vsa_top_route10_congestion.png`` are route-10's, and
 ``vsa_top_route13.png`` and ``vsa_top_route13_congestion.png`` route-13's,
 ``vsa_top_route14.png`` and ``vsa_top_route14_congestion.png`` route-14's,
-and ``vsa_top_route15.png`` and ``vsa_top_route15_congestion.png`` route-15's
+``vsa_top_route15.png`` and ``vsa_top_route15_congestion.png`` route-15's,
+``vsa_top_route16.png`` route-16's routed top, and ``vsa_top_route17_place.png``
+and ``vsa_top_route17_congestion.png`` route-17's placement and final
+global-route overflow
 (route-9 drew route-8's
 picture and congestion map byte for byte). The
 route-1 tile figures come from its whole sign-off run (extracted, SS for
