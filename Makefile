@@ -81,11 +81,11 @@ vsa_top_TOP_LAYER := M7
 vsa_top_SCAN_GROUPS := clk {8 9 10 11 12 13 14} pclk 15
 vsa_top_PLACE_DENSITY := 0.60
 vsa_top_HOLD_MARGIN := 5
-vsa_top_PLACE_SCRIPT := flow/place_detail_top.tcl flow/scan_enable_tree.tcl
+vsa_top_PLACE_SCRIPT := flow/place_detail_top.tcl flow/scan_enable_tree.tcl flow/new_cells.tcl
 vsa_top_CTS_SCRIPT := flow/cts_top.tcl
-vsa_top_GRT_SCRIPT := flow/global_route_top.tcl
+vsa_top_GRT_SCRIPT := flow/global_route_top.tcl flow/new_cells.tcl
 vsa_top_ROUTE_SCRIPT := flow/detail_route_top.tcl
-vsa_top_ECO_SCRIPT := flow/eco_top.tcl flow/eco_route_top.tcl
+vsa_top_ECO_SCRIPT := flow/eco_top.tcl flow/eco_route_top.tcl flow/new_cells.tcl
 
 FLOW_COMMON := flow/setup.tcl flow/rc.tcl
 STD_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -191,7 +191,7 @@ $(BUILD)/$(1)/5_1_grt.key: $(BUILD)/$(1)/4_cts.key FORCE
 
 $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/5_1_grt.key | $(BUILD)/$(1)/4_cts.odb
 	@echo "$(1): $$(@F)"
-	@$$($(1)_ENV) $$(OPENROAD) -no_init -exit $$($(1)_GRT_SCRIPT) > $(BUILD)/$(1)/5_1_grt.log 2>&1 \
+	@$$($(1)_ENV) $$(OPENROAD) -no_init -exit $$(firstword $$($(1)_GRT_SCRIPT)) > $(BUILD)/$(1)/5_1_grt.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/5_1_grt.log; exit 1; }
 	@cat $(BUILD)/$(1)/5_1_grt.summary
 

@@ -3,6 +3,7 @@ read_db $level_dir/5_2_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source flow/rc.tcl
+source flow/new_cells.tcl
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set block [ord::get_db_block]
 
@@ -332,8 +333,7 @@ report_misses repaired
 # What the swaps leave is repaired by buffering and sizing, with the new and
 # resized cells legalized around every other cell and their nets routed
 # again: slew by repair_design, setup by sizing, and hold at both corners
-# with scan_en free, as in the global-route stage. New nets have no
-# parasitics in this session, so the repair reads their wires as short.
+# with scan_en free, as in the global-route stage.
 proc footprint {inst} {
   regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} name
   return $name
@@ -372,14 +372,9 @@ set_global_routing_layer_adjustment M5 0.5
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.0
 set dbu [$block getDbUnitsPerMicron]
-set macros {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend macros $box
   if {[[$inst getMaster] getName] eq "vsa_tile"} {
+    set box [$inst getBBox]
     set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
     foreach layer {M2 M3 M4 M5 M6} {
       set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
@@ -387,6 +382,13 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+
+# Nets that the repair makes or changes get placement estimates, and the
+# others keep their extracted parasitics. With none, route-16's repeaters
+# read their new nets as bare pins: wire35746 (BUFx2) was left driving
+# 150 um and 49 fF, 327 ps of slew, and setup fell from -30.6 ps before
+# routing to -97.0 ps after it.
+est::set_parasitics_src placement
 
 # The port nets are left as they are. Their routes cross the tile rows on
 # M7, and in a trial on route-15 the detailed router could not route the
@@ -397,15 +399,21 @@ puts "eco: [llength $port_nets] port nets left as they are"
 set_dont_touch $port_nets
 repair_design
 report_misses buffer_slew
-repair_timing -setup -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -repair_tns 100 -max_passes 20
-report_misses buffer_setup
-unset_case_analysis [get_ports scan_en]
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5} message]} {
-  puts "eco: hold repair stopped: $message"
+
+# Hold buffers took setup from -17.2 to -53.5 ps in a trial on route-15 (one
+# on res_ready ahead of its fanout), and sizing after them brought it back
+# to -17.2 ps with hold at -5.5 ps, so setup and hold are repaired twice.
+foreach round {1 2} {
+  repair_timing -setup -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -repair_tns 100 -max_passes 20
+  report_misses buffer_setup_$round
+  unset_case_analysis [get_ports scan_en]
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5} message]} {
+    puts "eco: hold repair stopped: $message"
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  report_misses buffer_hold_$round
 }
-set_case_analysis 0 [get_ports scan_en]
 unset_dont_touch $port_nets
-report_misses buffer_hold
 
 # LEGALIZATION
 set locked {}
@@ -423,77 +431,8 @@ foreach inst [$block getInsts] {
 # The resizer puts some buffers inside a tile's or an SRAM's outline, and
 # the legalizer then slides them along their row to the nearest free site,
 # up to 100 um away at the row ends (a trial on route-15: 252 new cells moved
-# more than 25 um). Each such cell is first moved to just outside the macro
-# pin that it drives or is driven by, or else to the centre of its other
-# pins. Three passes let a cell follow a neighbour moved in the pass before.
-proc inside_macro {x y} {
-  foreach box $::macros {
-    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-      return 1
-    }
-  }
-  return 0
-}
-proc outside_pin {iterm width height} {
-  set pin [$iterm getBBox]
-  set box [[$iterm getInst] getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set sides [list \
-    [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $width - 2 * $height}] $y] \
-    [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + 2 * $height}] $y] \
-    [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - 3 * $height}]] \
-    [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + 2 * $height}]]]
-  return [lindex [lsort -stride 2 -index 0 -integer $sides] 1]
-}
-set lifted 0
-for {set pass 1} {$pass <= 3} {incr pass} {
-  dict for {name location} $planned {
-    set inst [$block findInst $name]
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    lassign [$inst getLocation] x y
-    if {![inside_macro [expr {$x + $width / 2}] [expr {$y + $height / 2}]]} {
-      continue
-    }
-    set target ""
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if {$other_inst eq $inst} {
-          continue
-        }
-        if {[[$other_inst getMaster] isBlock]} {
-          set target [outside_pin $other $width $height]
-          break
-        }
-        lassign [$other_inst getLocation] other_x other_y
-        if {![inside_macro $other_x $other_y]} {
-          incr sum_x $other_x
-          incr sum_y $other_y
-          incr count
-        }
-      }
-      if {$target ne ""} {
-        break
-      }
-    }
-    if {$target eq "" && $count > 0} {
-      set target [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    }
-    if {$target ne ""} {
-      $inst setLocation {*}$target
-      incr lifted
-    }
-  }
-}
+# more than 25 um). They are moved beside their chain's pins first.
+set lifted [move_new_cells $block $planned 20]
 # New cells keep a site free on each side. A hold buffer that abutted a
 # locked register left its D pin without an access point, and the detailed
 # router stopped on it in its third iteration (DRT-1231, trial on route-15).

@@ -21,6 +21,7 @@ if {[info exists ::env(GRT_PASS)] && $::env(GRT_PASS) eq "first"} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source flow/rc.tcl
+source flow/new_cells.tcl
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set top_layer $::env(TOP_LAYER)
 
@@ -575,12 +576,16 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 set locked {}
+set new_cells [dict create]
 foreach inst [$block getInsts] {
-  if {[dict exists $before_hold [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![dict exists $before_hold [$inst getName]]} {
+    dict set new_cells [$inst getName] 1
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+puts "hold repair: [move_new_cells $block $new_cells 20] new cells moved beside the pins of their chain"
 detailed_placement -max_displacement {1000 200}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
