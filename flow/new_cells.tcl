@@ -4,10 +4,10 @@
 # row. For a return port under tile 7 that was the west column, up to 40 um
 # off the net's own span, and the nets back to the band then crossed the
 # tile's west edge (route-16: 65 router shorts there). A new buffer inside a
-# macro, or one on a chain from an input port that stands more than the
-# margin outside the box of the chain's pins, is therefore moved ahead of
-# legalization: beside the macro pin that the chain joins, or else to the
-# centre of the chain's other pins outside macros.
+# macro is therefore moved ahead of legalization to the macro's edge on the
+# side of its chain's sinks, and one on a chain from an input port that
+# stands more than the margin outside the box of the chain's pins is moved
+# to the centre of the sinks.
 proc macro_boxes {block} {
   set boxes {}
   foreach inst [$block getInsts] {
@@ -21,10 +21,10 @@ proc macro_boxes {block} {
 proc inside_macro {boxes x y} {
   foreach box $boxes {
     if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-      return 1
+      return $box
     }
   }
-  return 0
+  return ""
 }
 
 proc box_centre {box} {
@@ -41,6 +41,25 @@ proc outside_pin {iterm width height} {
     [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - 3 * $height}]] \
     [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + 2 * $height}]]]
   return [lindex [lsort -stride 2 -index 0 -integer $sides] 1]
+}
+
+# The point on the macro's edge that adds the least to the way from the
+# cell to its sinks.
+proc macro_exit {box x y width height to_x to_y} {
+  set best ""
+  foreach exit [list \
+      [list [expr {[$box xMin] - $width - 2 * $height}] $y] \
+      [list [expr {[$box xMax] + 2 * $height}] $y] \
+      [list $x [expr {[$box yMin] - 3 * $height}]] \
+      [list $x [expr {[$box yMax] + 2 * $height}]]] {
+    lassign $exit exit_x exit_y
+    set length [expr {abs($exit_x - $x) + abs($exit_y - $y) + abs($to_x - $exit_x) + abs($to_y - $exit_y)}]
+    if {$best eq "" || $length < $best} {
+      set best $length
+      set target $exit
+    }
+  }
+  return $target
 }
 
 proc signal_net {iterm} {
@@ -98,53 +117,61 @@ proc move_new_cells {block new_cells margin} {
     lassign [box_centre [$inst getBBox]] x y
     set drivers [chain_ends $inst $new_cells drivers 0]
     set from_port [expr {[llength $drivers] == 1 && [lindex $drivers 0 0] eq "bterm"}]
-    set inside [inside_macro $boxes $x $y]
-    if {!$inside && !$from_port} {
+    set box [inside_macro $boxes $x $y]
+    if {$box eq "" && !$from_port} {
       continue
     }
     set sinks [chain_ends $inst $new_cells sinks 0]
-    set ends [concat $drivers $sinks]
     if {[llength $sinks] == 0} {
       continue
     }
-    set points {}
-    foreach end $ends {
-      lassign $end kind object
-      lappend points [box_centre [$object getBBox]]
+    set xs {}
+    set ys {}
+    foreach end [concat $drivers $sinks] {
+      lassign [box_centre [[lindex $end 1] getBBox]] end_x end_y
+      lappend xs $end_x
+      lappend ys $end_y
     }
-    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
-    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
     set outside [expr {max([lindex $xs 0] - $x, $x - [lindex $xs end], 0) + max([lindex $ys 0] - $y, $y - [lindex $ys end], 0)}]
-    if {!$inside && $outside <= $margin * $dbu} {
+    if {$box eq "" && $outside <= $margin * $dbu} {
       continue
     }
-    set target ""
+
+    # Sinks count at their cell, or beside their macro pin.
     set sum_x 0
     set sum_y 0
     set count 0
-    foreach end $ends {
+    foreach end $sinks {
       lassign $end kind object
       if {$kind ne "iterm"} {
         continue
       }
       if {[[[$object getInst] getMaster] isBlock]} {
-        set target [outside_pin $object $width $height]
-        break
+        lassign [outside_pin $object $width $height] end_x end_y
+      } else {
+        lassign [box_centre [$object getBBox]] end_x end_y
+        if {[inside_macro $boxes $end_x $end_y] ne ""} {
+          continue
+        }
       }
-      lassign [box_centre [$object getBBox]] end_x end_y
-      if {![inside_macro $boxes $end_x $end_y]} {
-        incr sum_x $end_x
-        incr sum_y $end_y
-        incr count
-      }
+      incr sum_x $end_x
+      incr sum_y $end_y
+      incr count
     }
-    if {$target eq "" && $count > 0} {
-      set target [list [expr {$sum_x / $count - $width / 2}] [expr {$sum_y / $count}]]
+    if {$count == 0} {
+      continue
     }
-    if {$target ne ""} {
-      $inst setLocation {*}$target
-      incr moved
+    set to_x [expr {$sum_x / $count}]
+    set to_y [expr {$sum_y / $count}]
+    if {$box ne ""} {
+      set target [macro_exit $box $x $y $width $height $to_x $to_y]
+    } else {
+      set target [list [expr {$to_x - $width / 2}] $to_y]
     }
+    $inst setLocation {*}$target
+    incr moved
   }
   return $moved
 }
