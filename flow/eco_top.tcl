@@ -400,19 +400,22 @@ set_dont_touch $port_nets
 repair_design
 report_misses buffer_slew
 
-# Hold buffers took setup from -17.2 to -53.5 ps in a trial on route-15 (one
-# on res_ready ahead of its fanout), and sizing after them brought it back
-# to -17.2 ps with hold at -5.5 ps, so setup and hold are repaired twice.
-foreach round {1 2} {
-  repair_timing -setup -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -repair_tns 100 -max_passes 20
-  report_misses buffer_setup_$round
-  unset_case_analysis [get_ports scan_en]
-  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5} message]} {
-    puts "eco: hold repair stopped: $message"
-  }
-  set_case_analysis 0 [get_ports scan_en]
-  report_misses buffer_hold_$round
+# Hold buffers took setup from -17.2 to -53.5 ps in a trial on route-15, on
+# the result paths from res_ready, whose input buffer got one ahead of its
+# fanout whatever the setup margin. Sizing after them gave -17.2 ps back and
+# left hold at -5.5 ps on 4 endpoints, and a second hold pass only repeated
+# the loss (-40.6 ps), so the round ends on sizing.
+set sizing {-setup -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -repair_tns 100 -max_passes 20}
+repair_timing {*}$sizing
+report_misses buffer_setup
+unset_case_analysis [get_ports scan_en]
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5} message]} {
+  puts "eco: hold repair stopped: $message"
 }
+set_case_analysis 0 [get_ports scan_en]
+report_misses buffer_hold
+repair_timing {*}$sizing
+report_misses buffer_sizing
 unset_dont_touch $port_nets
 
 # LEGALIZATION
