@@ -1,9 +1,9 @@
 # NEW CELLS
 # The resizer places a buffer on its net's route, which can lie inside a tile
 # or an SRAM outline, and the legalizer then slides it to the nearest free
-# row. For a return port under tile 7 that was the west column, up to 40 um
-# off the net's own span, and the nets back to the band then crossed the
-# tile's west edge (route-16: 65 router shorts there). A new buffer inside a
+# row. For the hold buffers of return ports under tile 7 that was the west
+# column, up to 40 um off the net's own span, and the nets back to the band
+# then crossed the tile's west edge (route-16: 65 router shorts there). A new buffer inside a
 # macro is therefore moved ahead of legalization to the macro's edge on the
 # side of its chain's sinks, and one on a chain from an input port that
 # stands more than the margin outside the box of the chain's pins is moved

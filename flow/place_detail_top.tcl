@@ -2,17 +2,11 @@ source flow/setup.tcl
 read_db $level_dir/3_1_place_global.odb
 read_sdc $::env(SDC)
 source flow/rc.tcl
-source flow/new_cells.tcl
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 estimate_parasitics -placement
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
-set block [ord::get_db_block]
-set placed_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set placed_cells [$inst getName] 1
-}
 # Output ports drive the top's wire and 8 fF from their own buffer, so they
 # get a stronger cell than the inputs.
 buffer_ports -inputs
@@ -27,27 +21,10 @@ source flow/scan_enable_tree.tcl
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-
-# The repeaters of a return port under a tile are moved beside the band's
-# registers, before and after legalization (see flow/new_cells.tcl). In
-# route-15, 48 of them stood in the west column beside tile 7.
-set new_cells [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $placed_cells [$inst getName]]} {
-    dict set new_cells [$inst getName] 1
-  }
-}
-puts "port buffers and repair: [move_new_cells $block $new_cells 20] of [dict size $new_cells] new cells moved beside the pins of their chain"
-
 # With the stock reach of 500 sites and 100 rows, 74 cells found no place in
 # route-5: port registers among the input buffers in the south edge strip and
 # flops of the diagonal window.
 detailed_placement -max_displacement {2000 400}
-set moved [move_new_cells $block $new_cells 20]
-puts "port buffers and repair: $moved new cells moved again after legalization"
-if {$moved > 0} {
-  detailed_placement -max_displacement {2000 400}
-}
 
 # SETUP REPAIR
 estimate_parasitics -placement
