@@ -7,6 +7,7 @@
 # tile's sign-off while the top is built and the project's checks beside the
 # top's sign-off. The top's sign-off follows the tile's, whose report it
 # reads, and check-own follows both, since its IR check reads their reports.
+# check-own runs with -k, so that a failing check does not hide the others.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 SIGNOFF_STEPS := vsa_tile vsa_top check-scan-tile check-scan-top check-reset-x check-own check-flat
@@ -37,7 +38,7 @@ signoff-vsa_top: all signoff-vsa_tile | signoff-clean
 	@$(call signoff_step,vsa_top,$(call signoff_level,vsa_top))
 
 signoff-check-own: all signoff-vsa_tile signoff-vsa_top | signoff-clean
-	@$(call signoff_step,check-own,$(MAKE) --no-print-directory check-own)
+	@$(call signoff_step,check-own,$(MAKE) --no-print-directory -k check-own)
 
 $(addprefix signoff-,$(filter-out check-own,$(filter check-%,$(SIGNOFF_STEPS)))): signoff-%: all | signoff-clean
 	@$(call signoff_step,$*,$(MAKE) --no-print-directory $*)

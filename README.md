@@ -154,7 +154,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
     make -j4 signoff          # both levels to GDS, signoff run on each, then the project's checks; writes runs/signoff.csv and runs/signoff_status.csv
     make -j5 -k signoff release-bars   # the same with `signoff run --release` on each level beside it
     make ci                   # the test command that CI runs
-    make check-own            # utilization, channels, keep-out, clocks, SLVT, IR split, K-read latency, landing, requests, config copies
+    make -k check-own         # utilization, channels, keep-out, clocks, SLVT, IR split, K-read latency, landing, requests, config copies (-k runs every one)
     make check-landing        # every returned row written once and unchanged (bench with a bound monitor)
     make check-requests       # every request leaves the port once, in order, at most LEAD outstanding (same way)
     make check-config         # each registered copy of a cfg_n term equals the term whenever it is used (same way)
