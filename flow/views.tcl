@@ -11,8 +11,8 @@ read_spef $level_dir/6_final.spef
 set library $views/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner -cell_name $level $library
 
-# The tile's input checks are measured again below; the top's view keeps
-# write_timing_model's values.
+# The tile's input checks and early clock-to-output arcs are measured again
+# below. The top's view keeps write_timing_model's values.
 if {$level eq "vsa_tile"} {
   # INPUT CHECKS
   # write_timing_model sets the derates aside and drives every input with an
@@ -85,6 +85,127 @@ if {$level eq "vsa_tile"} {
   puts -nonewline $target [join $written \n]
   close $target
   puts "views: $corner input checks, $tabled constraints as tables of $axis ps, $kept kept as written"
+
+  # EARLY CLOCK-TO-OUTPUT
+  # write_timing_model writes each output's clock-to-output arc with the late
+  # delay only. The tile's early paths are 2 to 6% shorter even underated,
+  # because the kit's pins take the low end of their capacitance ranges there,
+  # so the top would read hold on them that much too well. Each arc therefore
+  # gets a copy whose tables are lower by the early lead measured here at every
+  # load, and the timer takes the later arc for setup and the earlier for hold.
+  # OpenSTA merges timing groups that agree in pins, type and conditions, so
+  # the copy carries an sdf_cond label of its own. OpenSTA reads Liberty
+  # ocv_derate groups but does not apply them.
+  set source [open $library]
+  set lines [split [read $source] \n]
+  close $source
+  set loads {}
+  set in_arc 0
+  foreach line $lines {
+    if {[regexp {^\s*timing\(\)} $line]} {
+      set in_arc 0
+    } elseif {[regexp {timing_type : rising_edge;} $line]} {
+      set in_arc 1
+    } elseif {$in_arc && [regexp {^\s*index_1\("([^"]*)"\)} $line -> values]} {
+      lappend loads {*}[split [string map {" " ""} $values] ,]
+    }
+  }
+  set loads [lsort -real -unique $loads]
+
+  unset_timing_derate
+  set outputs [all_outputs]
+  set_output_delay 0 -clock clk $outputs
+  set leads [dict create]
+  foreach load $loads {
+    set_load $load $outputs
+    foreach port $outputs {
+      set name [get_full_name $port]
+      foreach edge {rise fall} {
+        set late [get_property $port slack_max_$edge]
+        set early [get_property $port slack_min_$edge]
+        if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e20 || abs($early) > 1e20} {
+          continue
+        }
+        # With an output delay of 0, the setup slack is the period less the
+        # late arrival, and the hold slack is the early arrival.
+        dict set leads "$name cell_$edge $load" [expr {$period - $late - $early}]
+        dict set leads "$name ${edge}_transition $load" \
+          [expr {[get_property $port slew_max_$edge] - [get_property $port slew_min_$edge]}]
+      }
+    }
+  }
+  unset_output_delay -clock clk $outputs
+  set_load 0 $outputs
+
+  set written {}
+  set copied 0
+  set kept 0
+  set fractions {}
+  set group {}
+  set depth 0
+  foreach line $lines {
+    if {[regexp {^\s*pin\("(.+)"\)} $line -> pin]} {
+      set pin_name $pin
+    }
+    if {!$depth && ![regexp {^\s*timing\(\) \{} $line]} {
+      lappend written $line
+      continue
+    }
+    lappend group $line
+    incr depth [expr {[string length $line] - [string length [string map {"\{" ""} $line]]}]
+    incr depth [expr {[string length [string map {"\}" ""} $line]] - [string length $line]}]
+    if {$depth} continue
+
+    lappend written {*}$group
+    if {[lsearch -regexp $group {timing_type : rising_edge;}] < 0} {
+      set group {}
+      continue
+    }
+    set copy {}
+    set complete 1
+    foreach member $group {
+      if {[regexp {^(\s*)timing_type : rising_edge;} $member -> indent]} {
+        lappend copy $member "${indent}sdf_cond : \"early\";"
+        continue
+      }
+      if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $member -> table]} {
+        set kind $table
+      }
+      if {[regexp {^\s*index_1\("([^"]*)"\)} $member -> values]} {
+        set index [split [string map {" " ""} $values] ,]
+      }
+      if {[regexp {^(\s*values\(")([^"]*)("\);)$} $member -> head values tail]} {
+        set lowered {}
+        foreach load $index value [split [string map {" " ""} $values] ,] {
+          set key "$pin_name $kind $load"
+          if {![dict exists $leads $key]} {
+            set complete 0
+            break
+          }
+          set lead [dict get $leads $key]
+          lappend lowered [format %.5f [expr {$value - $lead}]]
+          if {$kind in {cell_rise cell_fall}} {
+            lappend fractions [expr {$lead / $value}]
+          }
+        }
+        set member "$head[join $lowered ,]$tail"
+      }
+      lappend copy $member
+    }
+    if {$complete} {
+      lappend written {*}$copy
+      incr copied
+    } else {
+      incr kept
+    }
+    set group {}
+  }
+  set target [open $library w]
+  puts -nonewline $target [join $written \n]
+  close $target
+  set fractions [lsort -real $fractions]
+  puts [format "views: %s clock-to-output, %d arcs with an early copy, %d without; early lead %.1f%% to %.1f%% of the late delay" \
+    $corner $copied $kept [expr {100 * [lindex $fractions 0]}] [expr {100 * [lindex $fractions end]}]]
 }
 
 # RELEASED CONSTRAINTS
