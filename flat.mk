@@ -96,7 +96,7 @@ check-flat: $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT
 # A copy of the SS view with the clock-to-output arc of one pin made 20 ps
 # slower must fail that pin's check on every tile, where the view as written
 # passes it.
-FLAT_FAULT_PIN ?= out_data[3]
+FLAT_FAULT_PIN ?= out_valid
 FLAT_FAULT_CHECK ?= setup
 FLAT_FAULT := $(FLAT_DIR)/fault
 
