@@ -116,6 +116,7 @@ eco-5       vsa_top     ECO, buffers      -1,862.7               -13.9          
 route-16    vsa_top     ECO, buffers      -97.0                  -14.2      439       72       10,808 (74.1%)
 route-16    vsa_top     GDS, sign-off     -97.0      -808        -14.2      439       72       10,808 (74.1%)
 route-17    vsa_top     global route      -71.2      -1,461.9    -1.2       1,317              10,599 (74.0%)
+views-2     vsa_tile    views, flat                                                            route-16 database
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:
@@ -143,6 +144,7 @@ Records:
 * *IR-1: where the top's drop builds up*
 * *IR-2: the register files spread over the band*
 * *Route-16 and route-17: buffering in the ECO stage, and IR-2's band at global route* (also eco-5)
+* *Early clock-to-output in the tile views (views-2)*
 
 The layout pictures (drawn by ``scripts/layout_image.py``) of the placed
 levels are ``vsa_tile_place.png`` (route-2) and ``vsa_top_place.png``
