@@ -113,7 +113,13 @@ FF      hold   16, +10.6 ps                    2, -11.0 ps
 The median hold difference over the tile's outputs and the ``chain_in``
 and ``scan_in`` pins moved from
 +14.8 to +0.8 ps at SS, +10.1 to +0.2 ps at TT and +7.4 to -0.1 ps at FF.
-Every setup figure is unchanged.
+No pin's setup slack moved by more than 0.3 ps.
+
+At FF the top's hold through three outputs of ``u_tile_7``
+(``out_data[14]``, ``[18]`` and ``[24]``) now reads -0.7 to -2.4 ps, where
+views-1 read +6.7 to +8.1 ps and flat timing reads -0.4 to -1.8 ps (pin
+slacks with reconvergence pessimism removal off, func and shift alike).
+These are real hold misses at the top that views-1 hid.
 
 The hold pins still over are the outputs whose setup is over too
 (``u_tile_6/out_data[0]`` and ``[3]``, and ``u_tile_0/out_data[27]`` at FF).
@@ -123,6 +129,35 @@ top's net as one network, while the view's table sees the top's net behind
 a lumped pin. In views-1 the early lead hid that error on hold. In views-2
 these views err on the safe side for hold, and the setup error is as
 before.
+
+Sign-off with views-2
+---------------------
+
+``signoff run signoff/vsa_top.toml --only timing`` on route-16's top read
+the new views as given (4 cores). The worst slacks are those of route-16's
+own run (setup -97.0 ps at SS, hold -5.8 ps at TT and -14.2 ps at FF), but
+at FF five more endpoints miss hold, all in the result assembly behind
+``u_tile_7``::
+
+   fail hold/func/FF: -0.014184 ns (at least 0), u_probe_reduce.u_window.ring[0][1131]_reg/QN to u_probe_reduce.u_window.ring[0][1102]_reg/D; 10 of 37084 endpoints miss, by 0.03868 ns in all
+
+===================================================  ================  =========
+endpoint                                             from              hold (ps)
+===================================================  ================  =========
+``u_result.g_tile[7].g_slice[6].u_slice.q[18]_reg``  ``out_data[18]``  -2.4
+``u_result.g_tile[7].g_slice[6].u_slice.q[14]_reg``  ``out_data[14]``  -1.8
+``u_result.g_tile[7].g_slice[4].u_slice.q[18]_reg``  ``out_data[18]``  -1.7
+``u_result.g_tile[7].g_slice[4].u_slice.q[14]_reg``  ``out_data[14]``  -1.4
+``u_result.g_tile[7].g_slice[7].u_slice.q[24]_reg``  ``out_data[24]``  -0.7
+===================================================  ================  =========
+
+Route-16's run had 5 misses at FF, 30.8 ps in all. Shift mode gives the
+same figures, and SS and TT are unchanged. The other timing checks read
+as in route-16's run (``sdc``, ``constrained``, ``exceptions`` and
+``corners`` pass; ``clocks`` and ``electrical`` stay open on their pending
+rows)::
+
+   SIGNOFF PARTIAL vsa_top (not signed off): 5 passed; open: slack, clocks, electrical; not run: lock, design, bench, ...
 
 Fault test
 ----------
@@ -146,9 +181,9 @@ The second line is from a run with ``FLAT_FAULT_CHECK=hold``.
 Not checked
 -----------
 
-* No sign-off run of the top was made with the new views, and the top was
-  not rebuilt. The top's floorplan key hashes the tile's LEF and its SS and
-  FF Liberty, so ``make`` will rebuild every top stage from the floorplan on.
+* The top was not rebuilt, and sign-off ran only its timing group. The
+  top's floorplan key hashes the tile's LEF and its SS and FF Liberty, so
+  ``make`` will rebuild every top stage from the floorplan on.
 * Only OpenSTA (``sta`` and OpenROAD) was tried. A Liberty reader that
   merges or rejects parallel arcs would lose the early copy.
 * The top's own views (``vsa_top_*.lib``) are written by the same
