@@ -111,8 +111,8 @@ FF      hold   16, +10.6 ps                    2, -11.0 ps
    FAIL  vsa_tile view against flat hold at ff in func: 2 of 4459 pins over 10 ps, worst -11.0 ps at u_tile_6/out_data[0] (limit 10 ps)
 
 The median hold difference over the tile's outputs and the ``chain_in``
-and ``scan_in`` pins moved from
-+14.8 to +0.8 ps at SS, +10.1 to +0.2 ps at TT and +7.4 to -0.1 ps at FF.
+and ``scan_in`` pins moved from +14.8 to +0.8 ps at SS, +10.1 to +0.2 ps
+at TT and +7.4 to -0.1 ps at FF.
 No pin's setup slack moved by more than 0.3 ps.
 
 At FF the top's hold through three outputs of ``u_tile_7``
@@ -126,9 +126,9 @@ The hold pins still over are the outputs whose setup is over too
 Flat timing reads both their early and late paths 10 to 13 ps slower than
 the view, because the tile's output buffer drives its own wire and the
 top's net as one network, while the view's table sees the top's net behind
-a lumped pin. In views-1 the early lead hid that error on hold. In views-2
-these views err on the safe side for hold, and the setup error is as
-before.
+a lumped pin. In views-1 the early lead hid that error on hold. With
+views-2 the view errs on the safe side for hold on these pins, and the
+setup error is as before.
 
 Sign-off with views-2
 ---------------------
@@ -176,7 +176,7 @@ hold on every tile. Both arcs of the pin are raised::
    check-flat-fault: the slowed view fails setup on out_valid of all 8 tiles, the view as written on none
    check-flat-fault: the slowed view fails hold on out_valid of all 8 tiles, the view as written on none
 
-The second line is from a run with ``FLAT_FAULT_CHECK=hold``.
+The last line is from a run with ``FLAT_FAULT_CHECK=hold``.
 
 Not checked
 -----------
