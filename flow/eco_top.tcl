@@ -530,19 +530,36 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 puts "eco: $created new nets, $rerouted nets to route again, and $neighbour_nets nets of [dict size $neighbours] cells beside new ones"
 
 # ROUTING PASS
+# Each attempt is a session of its own from the repaired database, and a
+# pin on which one stops with DRT-1231 has its net's wire taken out in the
+# next (up to four attempts).
 write_db $level_dir/6_1_eco.repaired.odb
-exec env ECO_ROUTE_LOG=$level_dir/6_1_eco.route.log openroad -no_init -exit flow/eco_route_top.tcl \
-  > $level_dir/6_1_eco.route.log 2>@1
-set stream [open $level_dir/6_1_eco.route.log]
-set markers ""
-foreach line [split [read $stream] \n] {
-  if {[string match "eco route:*" $line]} {
-    puts "eco: [string range $line 10 end]"
+set stop_pins {}
+for {set attempt 1} {1} {incr attempt} {
+  set log $level_dir/6_1_eco.route.log
+  set failed [catch {exec env ECO_ROUTE_PINS=$stop_pins openroad -no_init -exit flow/eco_route_top.tcl > $log 2>@1}]
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  file copy -force $log $level_dir/6_1_eco.route_$attempt.log
+  set markers ""
+  foreach line [split $text \n] {
+    if {[string match "eco route:*" $line]} {
+      puts "eco: [string range $line 10 end]"
+    }
+    regexp {Number of violations = (\d+)} $line -> markers
   }
-  regexp {Number of violations = (\d+)} $line -> markers
+  if {!$failed} {
+    break
+  }
+  set pins [lsort -unique [lmap {match pin} [regexp -all -inline -- {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]]
+  if {$attempt >= 4 || [llength $pins] == 0} {
+    error "eco: the route pass stopped in attempt $attempt, see $log"
+  }
+  lappend stop_pins {*}$pins
+  puts "eco: route attempt $attempt stopped on DRT-1231 at [join $pins {, }]"
 }
-close $stream
-puts "eco: route pass ended with $markers markers"
+puts "eco: route pass ended with $markers markers in attempt $attempt"
 
 # EXTRACTED TIMING OF THE ROUTED REPAIR
 extract $level_dir/6_1_eco.odb $level_dir/6_1_eco.spef
