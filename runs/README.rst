@@ -117,6 +117,11 @@ route-16    vsa_top     ECO, buffers      -97.0                  -14.2      439 
 route-16    vsa_top     GDS, sign-off     -97.0      -808        -14.2      439       72       10,808 (74.1%)
 route-17    vsa_top     global route      -71.2      -1,461.9    -1.2       1,317              10,599 (74.0%)
 views-2     vsa_tile    views, flat                                                            route-16 database
+eco-6       vsa_top     ECO trials        -17.2                  -5.5                          route-15 database
+route-18    vsa_top     global route      -59.8                  -3.2       439                10,635 (74.0%)
+cts-w1      vsa_top     clock tree        -134.4     -395.1      -71.5                         not kept
+route-18    vsa_top     ECO, buffers      -47.9      -420.4      -2.2       439       741      10,813 (74.1%)
+route-18    vsa_top     GDS, sign-off     -47.9      -448        met        439       741      10,813 (74.1%)
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:
@@ -145,6 +150,7 @@ Records:
 * *IR-2: the register files spread over the band*
 * *Route-16 and route-17: buffering in the ECO stage, and IR-2's band at global route* (also eco-5)
 * *Early clock-to-output in the tile views (views-2)*
+* *Route-18: new cells beside their chain's pins, and the ECO repair on estimated nets* (also eco-6, cts-w1 and route-19)
 
 The layout pictures (drawn by ``scripts/layout_image.py``) of the placed
 levels are ``vsa_tile_place.png`` (route-2) and ``vsa_top_place.png``
@@ -165,6 +171,8 @@ global-route overflow. ``vsa_top_route10.png`` and
 ``vsa_top_route15.png`` and ``vsa_top_route15_congestion.png`` route-15's,
 ``vsa_top_route16.png`` route-16's routed top, and ``vsa_top_route17_place.png``
 and ``vsa_top_route17_congestion.png`` route-17's placement and final
+global-route overflow, ``vsa_top_route18.png`` and
+``vsa_top_route18_congestion.png`` route-18's routed top and its final
 global-route overflow
 (route-9 drew route-8's
 picture and congestion map byte for byte). The

@@ -25,38 +25,39 @@ SIGNOFF OPEN, and SIGNOFF FAIL under `--release`).
 
 Since the release, each run took the flow of its commit from one stage on
 over an earlier run's database, so none of them is a release. The latest,
-route-16, ran the ECO stage with its new buffering round (commit 3104cf2)
-over route-15's routes: SIGNOFF OPEN with 23 checks passed and routing,
-IR drop, LVS, slack, clocks, electrical and record open. Against route-15,
-hold misses by 14.2 ps at FF on 5 endpoints (16.8 ps on 574), slew on 108 pins at SS (335)
-and the router leaves 72 markers (95), but setup misses by 97.0 ps at SS on
-58 endpoints (27.4 ps on 23), through slew repeaters that the ECO stage's
-repair sized without the parasitics of their new nets. The clock through
-the hierarchy (687.9 / 152.5 ps at SS against 595 / 100 ps), the port
-registers' spread (74.3 ps at SS against 47 ps), the static IR drop (2.32% on VDD
-against 1.5%) and one LVS short at tile 7's west edge stay open. Run
-route-17 took IR-2's band order and a wider grid, which meet the drop at
-placement, to the global route: its overflow rose from route-15's 439 to
-1,317, mostly on M6 at the new pin regions, so it was not routed in detail
-(record *Route-16 and route-17* in `runs/`). The tile's sign-off, run
-again in route-14's clone with the record file that holds only the main
-figures, passes, and with it the top's levels check. The run table and one record per
-deciding run are in `runs/` (`runs/README.rst`).
+route-18, ran the flow of commit ea90c9e from the global-route stage on over
+route-15's placement and tree: new hold buffers and repeaters that the
+resizer put inside a macro, or far off the pins of a chain from an input
+port, now go beside their chain's pins, and the ECO stage's buffering round
+repairs on placement estimates for the nets it changes. Its sign-off, run
+without DRC, meets hold at every corner and reads setup -47.9 ps at SS on
+40 endpoints (route-16: -97.0 ps on 58), but the ECO stage's route pass,
+restarted in the same session after a `DRT-1231` stop, stalled at 741
+router markers, and routing, LVS (one short), slew (125 pins), the port
+registers' spread (73.9 ps against 47 ps) and the static IR drop (2.32%
+against 1.5%) stay open (record *Route-18* in `runs/`). The route pass now
+starts every attempt from the repaired database (commit 2f0aca8). The
+tile's views now carry an early copy of each clock-to-output arc (views-2,
+record *Early clock-to-output in the tile views*), which no top has been
+built with yet. The run table and one record per deciding run are in
+`runs/` (`runs/README.rst`).
 
 Closed: function, bench, coverage, mutants, equivalence, gate-level
 simulation, crossings, placement, macros, grid, power, constraints and
 exceptions, die area, channels, keep-out, scan shift and the four-state
 reset; DRC on the windows judged (route-14 failed it at tile 7's west
-edge, route-15 and route-16 pass). The top's clocks passed in route-10 and route-11
-and fail in route-13 to route-16. The open items are listed below and in
-`signoff/pending`.
+edge, route-15 and route-16 pass, route-18 did not run it). The top's
+clocks passed in route-10 and route-11 and fail in route-13 to route-18.
+The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Each figure names its run, and each run the commit its flow came from:
 release-1 f23fcb4 (clean `make signoff`, both levels; its tile equals
 route-2's and its top route-7's routes with the ECO stage's swaps),
-route-16 3104cf2 (top, from the ECO stage on, over route-15's routes),
+route-18 ea90c9e (top, from the global-route stage on, over route-15's
+placement and tree; sign-off without DRC), route-16 3104cf2 (top, from the
+ECO stage on, over route-15's routes),
 route-17 ee83f86 with IR-2's band order and grid (top, floorplan to global
 route, from route-15's synthesis),
 route-15 8e55a55 (top, from the global-route stage on, over the hb-off
@@ -86,17 +87,17 @@ tree), lanes-8b 9aa172e, trip-1 76b7ca2 (bench) on the RTL of f0815f6.
 | top power, workload | reported | 252.6 mW (sign-off's figure for the top with its tiles; 198.9 mW with the SRAMs at the requirements' figures only, see *Release 1.0*) | `signoff run`, vsa_top, release-1 |
 | tile die area | 8,600 um2 | 8,280 um2 (112.75 x 73.44 um) | `signoff run` goals, release-1 |
 | top die area | 152,000 um2 | 150,977 um2 (550.37 x 274.32 um) | `signoff run` goals, release-1 |
-| top setup slack, SS | 0 ps | -97.0 ps on 58 endpoints (route-16, through a slew repeater of the ECO stage's buffering round); -27.4 ps on 23 endpoints, outputs met (route-15, `u_tile_3/out_valid` to a result slice's gate enable); -22.0 ps on 2 endpoints (route-14, `rret_data[177]` to its port register), output setup -3.1 ps on 2; -45.3 ps on 33 endpoints (route-13, `core_rst_n` to a band clock gate's enable), met at TT; -104.1 ps on 110 (route-11); -101.4 ps on 96 endpoints (route-10, `cfg_n` through the address adder to the V buffers' addresses), met at TT; -99.4 ps on 125 (route-9); -121.5 ps on 126 (route-8); release-1 -131.6 ps on 228 (`u_tile_3/out_valid` to the result assembly in the west column), -30.6 ps at TT; -258.4 ps (route-4) | `signoff run`, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8, release-1 and route-4 |
-| top hold slack | 0 ps | -14.2 ps at FF on 5 endpoints, -5.8 ps at TT on 1, met at SS (route-16, hold repaired again in the ECO stage); -16.8 ps at FF on 574 endpoints, -7.9 ps at SS on 4, -7.2 ps at TT on 7 (route-15, hold repaired on the final global routes); -60.2 ps at FF on 2,234 endpoints, -60.7 ps at SS on 79 (route-14, a band register to a tile's held operand input); -71.2 ps at FF on 1,016 endpoints (route-13, `scan_in[8]` to a result slice's scan input); -66.6 ps on 2,461 (route-11); -69.0 ps at FF on 1,852 endpoints (route-10); -48.3 ps on 2,002 (route-9); -57.2 ps on 2,218 (route-8); -73.5 ps on 3,797 (release-1; the clock stage's repair stops on its buffer budget); -234.1 ps (route-4, not repaired) | `signoff run`, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8, release-1 and route-4 |
+| top setup slack, SS | 0 ps | -47.9 ps on 40 endpoints (route-18, the same path as route-16's); -97.0 ps on 58 endpoints (route-16, through a slew repeater of the ECO stage's buffering round); -27.4 ps on 23 endpoints, outputs met (route-15, `u_tile_3/out_valid` to a result slice's gate enable); -22.0 ps on 2 endpoints (route-14, `rret_data[177]` to its port register), output setup -3.1 ps on 2; -45.3 ps on 33 endpoints (route-13, `core_rst_n` to a band clock gate's enable), met at TT; -104.1 ps on 110 (route-11); -101.4 ps on 96 endpoints (route-10, `cfg_n` through the address adder to the V buffers' addresses), met at TT; -99.4 ps on 125 (route-9); -121.5 ps on 126 (route-8); release-1 -131.6 ps on 228 (`u_tile_3/out_valid` to the result assembly in the west column), -30.6 ps at TT; -258.4 ps (route-4) | `signoff run`, route-18, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8, release-1 and route-4 |
+| top hold slack | 0 ps | met at SS, TT and FF (route-18); -14.2 ps at FF on 5 endpoints, -5.8 ps at TT on 1, met at SS (route-16, hold repaired again in the ECO stage); -16.8 ps at FF on 574 endpoints, -7.9 ps at SS on 4, -7.2 ps at TT on 7 (route-15, hold repaired on the final global routes); -60.2 ps at FF on 2,234 endpoints, -60.7 ps at SS on 79 (route-14, a band register to a tile's held operand input); -71.2 ps at FF on 1,016 endpoints (route-13, `scan_in[8]` to a result slice's scan input); -66.6 ps on 2,461 (route-11); -69.0 ps at FF on 1,852 endpoints (route-10); -48.3 ps on 2,002 (route-9); -57.2 ps on 2,218 (route-8); -73.5 ps on 3,797 (release-1; the clock stage's repair stops on its buffer budget); -234.1 ps (route-4, not repaired) | `signoff run`, route-18, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8, release-1 and route-4 |
 | clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 687.9 ps / 152.5 ps (554.7 / 131.0 ps at TT, 484.7 / 120.8 ps at FF; route-16); 688.2 ps / 152.8 ps (555.1 / 131.4 ps at TT, 484.8 / 121.0 ps at FF; route-15); 655.6 ps / 161.3 ps (531.6 / 139.0 ps at TT, 468.9 / 130.4 ps at FF; route-14); 726.2 ps / 192.7 ps (593.6 / 163.8 ps at TT, 526.4 / 153.8 ps at FF; route-13); 626.4 ps / 111.8 ps (502.6 / 91.9 ps at TT and 443.9 / 93.2 ps at FF pass; route-10); 670.1 / 132.6 ps (route-9); 691.5 / 155.1 ps (route-8); 654.0 ps / 171.5 ps (release-1); 986.0 ps / 455.2 ps (route-4) | `make check-flat`, `make check-clocks`, route-16, route-15, route-14, route-13, route-10, route-9, route-8 and release-1 |
-| top port registers from their mean | 47 ps | 74.3 ps at SS, 68.7 at TT, 66.1 at FF (92 of 1,347 over at SS, all result output registers; route-16, fail); 74.4 ps at SS, 68.8 at TT, 66.2 at FF (`res_data[58]_reg`, 92 of 1,347 over at SS; route-15, fail); 77.3 ps at SS, 71.7 at TT, 69.4 at FF (`res_data[86]_reg`, 135 of 1,347 over at SS; route-14, fail); 98.2 ps at SS, 91.3 at TT, 90.0 at FF (`res_data[103]_reg`, 50 of 1,347 over at SS; route-13, fail); 49.9 ps (route-11, pass); 46.0 ps at SS, 34.4 at TT, 28.6 at FF (`clk`, `res_data[120]_reg`, 0 of 1,347 over), 2.2 ps (`pclk`) (route-10, pass); 62.6 ps (route-9); 76.9 ps (route-8); 44.2 ps (release-1) | `signoff run`, vsa_top, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8 and release-1 |
+| top port registers from their mean | 47 ps | 73.9 ps at SS, 68.4 at TT, 65.9 at FF (route-18, fail); 74.3 ps at SS, 68.7 at TT, 66.1 at FF (92 of 1,347 over at SS, all result output registers; route-16, fail); 74.4 ps at SS, 68.8 at TT, 66.2 at FF (`res_data[58]_reg`, 92 of 1,347 over at SS; route-15, fail); 77.3 ps at SS, 71.7 at TT, 69.4 at FF (`res_data[86]_reg`, 135 of 1,347 over at SS; route-14, fail); 98.2 ps at SS, 91.3 at TT, 90.0 at FF (`res_data[103]_reg`, 50 of 1,347 over at SS; route-13, fail); 49.9 ps (route-11, pass); 46.0 ps at SS, 34.4 at TT, 28.6 at FF (`clk`, `res_data[120]_reg`, 0 of 1,347 over), 2.2 ps (`pclk`) (route-10, pass); 62.6 ps (route-9); 76.9 ps (route-8); 44.2 ps (release-1) | `signoff run`, vsa_top, route-18, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8 and release-1 |
 | top clock slew, TT | 60 ps | 56.2 ps (route-13, pass); 46.9 ps (route-11); 43.7 ps, 0 of 14,510 clock pins over (route-10, pass); 91.2 ps on 108 (route-9); 102.4 ps on 180 (route-8); 116.9 ps on 203 (release-1) | `signoff run`, vsa_top, route-13, route-11, route-10, route-9, route-8 and release-1 |
-| top slew | 0.32 ns | 0.700 ns, 108 pins over at SS, 37 at TT, 59 at FF, no capacitance pin (route-16); 0.461 ns, 335 pins over at SS, 109 at TT, 138 at FF, no capacitance pin (route-15); 0.480 ns, 366 pins over at SS, 167 at TT, 180 at FF, no capacitance pin (route-14); 0.499 ns, 316 pins over at SS, 76 at TT, 70 at FF (route-13); 0.452 ns, 231 pins (route-11); 0.575 ns, 796 pins over at SS (route-10); 0.525 ns, 703 pins (route-9); 0.519 ns, 695 pins (route-8); 0.535 ns, 849 pins (release-1) | `signoff run`, vsa_top, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8 and release-1 |
+| top slew | 0.32 ns | 0.694 ns, 125 pins over at SS, 52 at TT, 59 at FF (route-18); 0.700 ns, 108 pins over at SS, 37 at TT, 59 at FF, no capacitance pin (route-16); 0.461 ns, 335 pins over at SS, 109 at TT, 138 at FF, no capacitance pin (route-15); 0.480 ns, 366 pins over at SS, 167 at TT, 180 at FF, no capacitance pin (route-14); 0.499 ns, 316 pins over at SS, 76 at TT, 70 at FF (route-13); 0.452 ns, 231 pins (route-11); 0.575 ns, 796 pins over at SS (route-10); 0.525 ns, 703 pins (route-9); 0.519 ns, 695 pins (route-8); 0.535 ns, 849 pins (release-1) | `signoff run`, vsa_top, route-18, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8 and release-1 |
 | top channels (tiles, band, stacked SRAMs) | 10 um | tiles 8.64 um, tile rows to the band 4.35 to 4.57 um, back-to-back SRAMs 2.12 to 2.17 um, stacked 8.40 um | `make check-channels`, release-1 |
 | keep-out, cells and wiring below M6 | none | none | `make check-keepout`, release-1 (routed) |
-| top global-route overflow | 0 | 1,317 before the hold repair, 1,263 on the first pass (route-17, IR-2's band order and grid); 439 before the hold repair, 480 on the first pass (route-15); 2,135 (route-14, the return data's nets beside tile 7); 447 (route-13); 469 (route-11); 3,119 (route-12, hold buffers at the result assembly); 325 (route-10); 369 (route-9 and route-8); 402 (route-7 and release-1, five router iterations); 209 with twenty (grt-2, setup -331.7 ps); route-4 142,610 | runs route-17, route-15, route-14, route-13, route-12, route-11, route-10, route-9, route-8, route-7, grt-2 |
-| top routing and DRC | clean | 72 router markers after the ECO stage's 20 route iterations; sign-off's routing misses (shorts on M2 to M6, 12 supply shorts) and 1 LVS short, all at tile 7's west edge; DRC clean on the 314 windows judged (route-16); 95 router markers after 21 iterations; sign-off's routing misses (14 shorts and cut-spacing misses) and 1 LVS short, all at tile 7's west edge; DRC clean on the windows judged (route-15); 270 router markers after 20 iterations, 246 in the west column beside tile 7; 1 LVS short; 9 DRC markers (M2.S.6, M6.AUX.3) at tile 7's west edge (route-14); 55 router markers after 20 iterations, 41 against a tile's obstruction at its pins; 1 LVS short (route-13); 64 markers, 8 LVS shorts (route-11); 43 router markers after 20 iterations, at the tiles' edges; 10 LVS shorts (route-10); 31 markers, 3 LVS shorts (route-9); 34 markers, 4 LVS shorts (route-8); 87 markers, 9 LVS shorts (release-1); DRC clean on the windows judged in all (route-4: 144,270 markers, 519 shorts, 9,860 DRC markers) | `signoff run`, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8 and release-1 |
-| top static IR drop | 1.5% | 2.32% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-16), 2.61% and 2.53% through the hierarchy; 10.25 / 10.27 mV (1.46%) at placement with the row statistics files in columns of their own, wide M5 and six more M7 pairs (ir-2, not routed); 2.32% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-15), 2.61% and 2.52% through the hierarchy; 13 of its 16.2 mV on the M7 straps over a column of four register files (ir-1); 2.31% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-14), 2.61% and 2.52% through the hierarchy; 2.31% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-13), 2.61% and 2.52% through the hierarchy against 2%; 2.34% (VDD), 2.30% (VSS) at `u_rowstat_1` (7.84 mW), each tile drawing 11.23 mW; 2.64% and 2.55% through the hierarchy against 2% (route-10); 2.33% and 2.28% (release-1, route-8, route-9) | `signoff run`, `make check-ir`, route-16, route-15, route-14, route-13, route-10 and release-1 |
+| top global-route overflow | 0 | 439 before the hold repair, the same as route-15's (route-18); 1,317 before the hold repair, 1,263 on the first pass (route-17, IR-2's band order and grid); 439 before the hold repair, 480 on the first pass (route-15); 2,135 (route-14, the return data's nets beside tile 7); 447 (route-13); 469 (route-11); 3,119 (route-12, hold buffers at the result assembly); 325 (route-10); 369 (route-9 and route-8); 402 (route-7 and release-1, five router iterations); 209 with twenty (grt-2, setup -331.7 ps); route-4 142,610 | runs route-18, route-17, route-15, route-14, route-13, route-12, route-11, route-10, route-9, route-8, route-7, grt-2 |
+| top routing and DRC | clean | 57 router markers after detailed routing, 741 after the ECO stage's restarted route pass; sign-off's routing check 34 misses and 1 LVS short at tile 7's and tile 0's west edges; DRC not run (route-18); 72 router markers after the ECO stage's 20 route iterations; sign-off's routing misses (shorts on M2 to M6, 12 supply shorts) and 1 LVS short, all at tile 7's west edge; DRC clean on the 314 windows judged (route-16); 95 router markers after 21 iterations; sign-off's routing misses (14 shorts and cut-spacing misses) and 1 LVS short, all at tile 7's west edge; DRC clean on the windows judged (route-15); 270 router markers after 20 iterations, 246 in the west column beside tile 7; 1 LVS short; 9 DRC markers (M2.S.6, M6.AUX.3) at tile 7's west edge (route-14); 55 router markers after 20 iterations, 41 against a tile's obstruction at its pins; 1 LVS short (route-13); 64 markers, 8 LVS shorts (route-11); 43 router markers after 20 iterations, at the tiles' edges; 10 LVS shorts (route-10); 31 markers, 3 LVS shorts (route-9); 34 markers, 4 LVS shorts (route-8); 87 markers, 9 LVS shorts (release-1); DRC clean on the windows judged in all (route-4: 144,270 markers, 519 shorts, 9,860 DRC markers) | `signoff run`, route-18, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8 and release-1 |
+| top static IR drop | 1.5% | 2.32% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-18 and route-16), 2.61% and 2.53% through the hierarchy; 10.25 / 10.27 mV (1.46%) at placement with the row statistics files in columns of their own, wide M5 and six more M7 pairs (ir-2, not routed); 2.32% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-15), 2.61% and 2.52% through the hierarchy; 13 of its 16.2 mV on the M7 straps over a column of four register files (ir-1); 2.31% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-14), 2.61% and 2.52% through the hierarchy; 2.31% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-13), 2.61% and 2.52% through the hierarchy against 2%; 2.34% (VDD), 2.30% (VSS) at `u_rowstat_1` (7.84 mW), each tile drawing 11.23 mW; 2.64% and 2.55% through the hierarchy against 2% (route-10); 2.33% and 2.28% (release-1, route-8, route-9) | `signoff run`, `make check-ir`, route-18, route-16, route-15, route-14, route-13, route-10 and release-1 |
 | tile views against flat timing | 10 ps | views-2: setup over on 5 / 7 / 9, hold over on 1 / 2 / 2 (worst 11.0 ps, view pessimistic) in route-16's top; views-1: setup over on 5 / 7 / 9, hold over on 1,007 / 625 / 16 (worst 21.6 ps) in route-16's top; setup over on 5 / 8 / 8, hold over on 1,009 / 607 / 16 (worst 21.7 ps) in route-15's top; setup over on 6 / 6 / 16, hold over on 1,043 / 675 / 20 (worst 22.7 ps) in route-14's top; setup over on 1 / 4 / 9 of 4,459 tile pins at SS / TT / FF (worst 13.2 ps), hold over on 1,050 / 521 / 14 (worst 21.0 ps) in route-13's top; setup within 10 ps at SS (worst 9.3 ps), over on 7 / 11 of 4,459 tile pins at TT / FF (worst 13.8 ps), hold over on 1,001 / 416 / 20 at SS / TT / FF (worst 20.1 ps, outputs) in route-10's top; route-9: setup 10 / 6 / 16, hold 1,043 / 556 / 23; release-1: 0 / 7 / 10 and 1,011 / 473 / 3 | `make check-flat`, views-2 and views-1 on route-16, route-15, route-14, route-13, route-10, route-9 and release-1 (views-1) |
 | SLVT share | 35% at most | 6.1% (top, route-16); 6.3% (top, route-15); 7.2% (top, route-14); 2.8% (tile), 6.6% (top, routed, after the ECO's swaps; route-13), 8.5% (route-10), 7.5% (route-9), 7.9% (release-1) | `make check-slvt`, route-16, route-15, route-14, route-13, route-10, route-9 and release-1 |
 | block period, full 256-key lists | 17,200 cycles | 16,909 cycles | bench `+test=workload`, `signoff run` bench of release-1 |
@@ -190,48 +191,33 @@ the bench on a copy of the RTL with half the request window, where the
 Every check that is not met has a row in `signoff/pending` with its figure.
 The main ones:
 
-- Route-16 (record *Route-16 and route-17* in `runs/`), the latest run,
-  ends SIGNOFF OPEN on routing, ir, lvs, slack, clocks, electrical and
-  record. The ECO stage's buffering round brought hold to -14.2 ps at FF on
-  5 endpoints and slew to 108 pins at SS, but its slew repair put BUFx2
-  repeaters on long nets whose parasitics it could not see, and setup now
-  misses by 97.0 ps at SS on 58 endpoints (route-15: 27.4 ps on 23). Sizing
-  those repeaters on the routed database, or giving the slew repair
-  estimated parasitics for its new nets, is the next step. All of
-  sign-off's routing misses and the one LVS short lie at tile 7's west
-  edge, where the final global route overflows. The global-route stage's
-  legalization of its own hold buffers moved a cell 86 um in route-15, and
-  105 hold buffers stand in the west column beside tile 7. Whether they
-  slid there from inside the tiles' outlines, as the ECO stage's did before
-  its fix, and feed that overflow was not checked, and the stage was not
-  changed. The
-  port registers' spread (74.3 ps) comes only from the result assembly's
-  output registers, whose branch of the tree must be rebuilt. The clock
-  through the hierarchy is 687.9 / 152.5 ps at SS against 595 / 100 ps.
-- The static IR drop needs a new band plan. IR-2's order, with the row
-  statistics files in columns of their own and a wider grid, meets the
-  drop at placement but tripled the global-route overflow (route-17), so
-  the band needs M6 capacity found elsewhere before it goes into the flow.
-- Global routing leaves 447 overflow and detailed routing 55 markers in
-  route-13 (43 in route-10), 41 of them against a tile's obstruction at its
-  pins: the tile's abstract obstructs M1 to M6 over its whole outline and
-  its pins lie 0.084 um deep at the edge, so via stacks that reach a pin
-  meet the obstruction. One LVS short remains (route-10: 10), at tile 7's
-  west edge.
-- Clocks: in route-13 the port registers' spread is 98.2 ps at SS against
-  47 ps (route-10 46.0 ps and route-11 49.9 ps passed), with the result
-  assembly's output registers latest, and the clock through the hierarchy
-  726.2 / 192.7 ps at SS against 595 / 100 ps (route-10 626.4 / 111.8 ps,
-  passing at TT and FF); route-13's registers sit 40 to 70 ps later than
-  route-10's over the new netlist's placement, not traced further.
-- Static IR drop 2.31% at the top against 1.5% in route-13 (2.61% through
-  the hierarchy against 2%; route-10 2.34% and 2.64%), at `u_rowstat_1`,
-  which draws 7.84 mW; each tile instance draws 11.23 mW in the analysis.
-  A study on route-14's database (ir-1, record *IR-1*) puts 13 of the
-  16.2 mV on the M7 straps between two feed points, in the column where
-  four register files draw about a quarter of the band's power; M7 is
-  already at the kit's widest strap, and the best grid tried read 10.79 mV.
-  The fix it points to is a floorplan that spreads those macros.
+- Route-18 (record *Route-18* in `runs/`), the latest run, ends PARTIAL
+  (sign-off without DRC) on routing, ir, lvs, slack, clocks and
+  electrical. Hold is met at every corner. Setup misses by 47.9 ps at SS
+  on 40 endpoints, on the path of route-16's worst miss, where a repeater
+  stands at the driver's end of a 150 um net and the capture clock comes
+  99.6 ps before the launch clock. The ECO stage's route pass was
+  restarted in the same session after `DRT-1231` and stalled at 741
+  markers. It now starts each attempt from the repaired database, which
+  route-19 was running when these figures were written.
+- Routing and LVS: sign-off's routing misses and the LVS short lie at tile
+  7's west edge and tile 0's, on return-data nets whose global routes run
+  from pins under tile 7 through the south strip and the west column and
+  then through the tile's outline, where M2 to M6 have no capacity. Why
+  the global router leaves M7 over the tile for these few nets was not
+  found. The hold buffers that stood beside tile 7 are gone (route-18).
+- Clocks: the port registers' spread (73.9 ps at SS against 47 ps) comes
+  only from the result assembly's output registers, two of whose leaf
+  buffers hang 122 um from their driver in the north-west corner (106 ps
+  where a level takes 26 to 45 ps). The clock through the hierarchy is
+  687.9 / 152.5 ps at SS against 595 / 100 ps (route-16), latest in the
+  same west column. A separate west tree from the port (cts-w1) made both
+  worse at the clock stage and was not kept.
+- The static IR drop needs a new band plan (2.32% against 1.5% at
+  `u_rowstat_1`, 2.61% through the hierarchy against 2%). IR-2's order,
+  with the row statistics files in columns of their own and a wider grid,
+  meets the drop at placement but tripled the global-route overflow
+  (route-17), so the band needs M6 capacity found elsewhere first.
 - The sign-off command's record check (signoff 1.6d) reads every value of
   `runs/signoff.csv` as a number, and on a value such as `PASS` or a commit
   hash it stops with `runs/signoff.csv must have the columns name, figure
