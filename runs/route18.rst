@@ -186,6 +186,14 @@ clock also comes 99.6 ps before the launch clock::
 
 The worst slews (``place24395/A``, ``wire35801/A``) were not traced.
 
+The project's own checks on route-18's final database (``make -k``):
+scan shift through all 16 chains passes (141 s), and so do the SLVT share
+(6.1%), utilization, channels and keep-out. Flat timing reads the clock
+through the hierarchy at 688.4 / 153.1 ps at SS (555.0 / 131.5 ps at TT,
+484.6 / 121.0 ps at FF), latest in a result slice of the west column, and
+the views of views-1 against flat timing as before (hold over 10 ps on
+1,009 / 627 / 18 pins at SS / TT / FF).
+
 Clock of the result output registers
 ------------------------------------
 
@@ -243,9 +251,9 @@ still running when this record was written.
 Not run
 -------
 
-* Route-18's DRC, its function checks and the project's own checks
-  (flat timing, scan shift, clocks through the hierarchy, IR split) were
-  not run, and its record was not written to ``runs/signoff.csv``.
+* Route-18's DRC, its function checks and the IR split of the project's
+  own checks were not run, and its record was not written to
+  ``runs/signoff.csv``.
 * Route-18 is not a clean ``make`` run: it takes route-15's placement and
   tree, whose keys match, and route-2's tile, as route-15 did.
 * The tile views of views-2 went in after route-18 had started, so
