@@ -122,6 +122,7 @@ route-18    vsa_top     global route      -59.8                  -3.2       439 
 cts-w1      vsa_top     clock tree        -134.4     -395.1      -71.5                         not kept
 route-18    vsa_top     ECO, buffers      -47.9      -420.4      -2.2       439       741      10,813 (74.1%)
 route-18    vsa_top     GDS, sign-off     -47.9      -448        met        439       741      10,813 (74.1%)
+route-19    vsa_top     GDS, sign-off     -47.9      -450        met        439       73       10,813 (74.1%)
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:

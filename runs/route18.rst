@@ -244,9 +244,26 @@ Route-19
 
 Route-19 takes route-18's routes through the ECO stage again with the
 route pass of commit 2f0aca8 (ea90c9e's flow with that commit's two ECO
-files, 6 threads). Its first attempt stopped on ``DRT-1231`` at the same
-pin, and the second, a session of its own from the repaired database, was
-still running when this record was written.
+files, 6 threads). The repair was the same as route-18's. Its first
+attempt stopped on ``DRT-1231`` at the same pin, and the second, a session
+of its own from the repaired database, converged::
+
+   iteration  0      1     2    3    4    ...  19
+   markers    19617  1178  704  161  126  ...  73
+
+   eco: route attempt 1 stopped on DRT-1231 at u_gather.outstanding\[8\]_reg/SE
+   eco: route pass ended with 73 markers in attempt 2
+   eco: after setup -47.9 ps (33 endpoints), hold -2.2 ps (3 endpoints), slew 143 pins, capacitance 0 pins
+
+Of the 73 markers, 71 are shorts, 46 of them at tile 7's west edge. The
+sign-off without DRC gave the same timing as route-18's: setup -47.9 ps at
+SS on 40 endpoints, hold met at every corner, slew over on 127 / 52 / 59
+pins. LVS reads 5 shorts where route-18 read one: ``VDD`` to ``VSS`` to
+``chain_sum[371]`` to ``chain_sum[395]``, ``u_band.g_value[1].u_value.d[76]``
+to ``u_kbuf_1.rdata[38]``, and three chain sums to new nets of the ECO
+stage.
+The static IR drop is unchanged (2.32% / 2.27%). Sign-off's routing and
+clock checks on route-19 had not ended when this record was written.
 
 Not run
 -------
@@ -256,6 +273,7 @@ Not run
   ``runs/signoff.csv``.
 * Route-18 is not a clean ``make`` run: it takes route-15's placement and
   tree, whose keys match, and route-2's tile, as route-15 did.
+* Route-19's DRC, function and own checks were not run.
 * The tile views of views-2 went in after route-18 had started, so
   route-18 and route-19 read views-1. With views-2 every top stage is
   built again.

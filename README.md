@@ -198,8 +198,10 @@ The main ones:
   stands at the driver's end of a 150 um net and the capture clock comes
   99.6 ps before the launch clock. The ECO stage's route pass was
   restarted in the same session after `DRT-1231` and stalled at 741
-  markers. It now starts each attempt from the repaired database, which
-  route-19 was running when these figures were written.
+  markers. It now starts each attempt from the repaired database. In
+  route-19, the same ECO stage with that route pass over route-18's
+  routes, the second attempt ended at 73 markers with the same timing,
+  but LVS reads 5 shorts (route-18: 1).
 - Routing and LVS: sign-off's routing misses and the LVS short lie at tile
   7's west edge and tile 0's, on return-data nets whose global routes run
   from pins under tile 7 through the south strip and the west column and
