@@ -262,8 +262,11 @@ pins. LVS reads 5 shorts where route-18 read one: ``VDD`` to ``VSS`` to
 ``chain_sum[371]`` to ``chain_sum[395]``, ``u_band.g_value[1].u_value.d[76]``
 to ``u_kbuf_1.rdata[38]``, and three chain sums to new nets of the ECO
 stage.
-The static IR drop is unchanged (2.32% / 2.27%). Sign-off's routing and
-clock checks on route-19 had not ended when this record was written.
+The static IR drop (2.32% / 2.27%) and the port registers' spread
+(73.9 ps at SS) are unchanged. Sign-off's routing check passes 4 of 12
+items with 73 misses (route-18: 34), the router's markers. Its verdict,
+without DRC, is PARTIAL with 10 checks passed and routing, ir, lvs,
+slack, clocks and electrical open.
 
 Not run
 -------
