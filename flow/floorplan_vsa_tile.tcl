@@ -45,10 +45,10 @@ source $platform/openRoad/make_tracks.tcl
 source flow/pins_vsa_tile.tcl
 
 # CHAIN REGISTERS
-# chain_out leaves only 161 ps from clock to pin, so its registers and the
-# inverters behind their QN outputs are fenced against the east edge beside
-# their pins. The crossing of the tile then falls on the chain_in side, which
-# has 550 ps.
+# chain_out leaves only 191 ps from clock to pin (the tile constraints), so
+# its registers and the inverters behind their QN outputs are fenced against
+# the east edge beside their pins. The crossing of the tile then falls on the
+# chain_in side, which has 600 ps.
 set fence [odb::dbRegion_create $block chain_out]
 $fence setRegionType EXCLUSIVE
 set core [$block getCoreArea]
