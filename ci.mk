@@ -16,7 +16,8 @@ CI_TOP_DATABASE := $(TOP_DIR)/1_synth.v
 CI_TOP_BUILD := top-synth
 endif
 
-CI_FLOW_STEPS := tile-place tile-early floorplan-tile floorplan-fault scan-tile top-build top-early
+CI_FLOW_STEPS := tile-place tile-early floorplan-tile floorplan-fault scan-tile top-build top-early top-floorplan \
+  floorplan-top-fault
 CI_BENCH_STEPS := tile-bench top-bench tile-mutants top-mutants tile-coverage top-coverage model reset-x reset-x-fault \
   probe-go probe-go-fault
 ifeq ($(CI_TOP_PLACE),1)
@@ -70,15 +71,57 @@ ci-flow:
 	@$(call ci_step,top-build,$(MAKE) --no-print-directory $(CI_TOP_BUILD))
 	@$(call ci_step,top-early,$(call ci_passed,top-build) && \
 	  $(SIGNOFF) run signoff/vsa_top.toml -j $(CI_CORES) --early $(CI_TOP_DATABASE) --out $(CI_DIR)/vsa_top.early)
+	@$(call ci_step,top-floorplan,$(call ci_passed,tile-place) && $(call ci_passed,top-build) && \
+	  $(MAKE) --no-print-directory ci-top-floorplan)
+	@$(call ci_step,floorplan-top-fault,$(call ci_passed,top-floorplan) && \
+	  DATABASE=$(CI_TOP_FLOORPLAN)/2_2_pdn.odb OUTPUT=$(CI_DIR)/floorplan_turned.odb \
+	    $(OPENROAD) -no_init -exit tests/cases/floorplan/turn_south_tile.tcl && \
+	  ! LEVEL=vsa_top STAGE=floorplan TOP_LAYER=$(vsa_top_TOP_LAYER) DATABASE=$(CI_DIR)/floorplan_turned.odb \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CI_DIR)/floorplan_turned.log 2>&1 && \
+	  grep '^MISSED  tile orientation: u_tile_4 in R0' $(CI_DIR)/floorplan_turned.log)
 ifeq ($(CI_TOP_PLACE),1)
 	@$(call ci_step,floorplan-top,$(call ci_passed,top-build) && $(MAKE) --no-print-directory check-floorplan-top)
 endif
 
+# TOP FLOORPLAN
+# The top's floorplan and grid scripts run against the abstract of the placed
+# tile, which has the routed tile's outline and pins, and without the tile's
+# timing views. The check then holds the top's pin sides, tiles, band,
+# keep-out, grid and routing layers. Placement and chains wait for the placed
+# top, which make signoff checks.
+CI_TOP_FLOORPLAN := $(CI_DIR)/vsa_top_floorplan
+ci_top_env = $(vsa_top_ENV) LEVEL_DIR=$(CI_TOP_FLOORPLAN) THREADS=$(CI_CORES) \
+  MACRO_LEFS="$(SRAM_LEFS) $(CI_TOP_FLOORPLAN)/vsa_tile.lef" LIB_SS="$(STD_LIB_SS) $(SRAM_LIBS)" LIB_FF="$(STD_LIB_FF) $(SRAM_LIBS)"
+
+.PHONY: ci-top-floorplan check-floorplan
+
+ci-top-floorplan:
+	rm -rf $(CI_TOP_FLOORPLAN) && mkdir -p $(CI_TOP_FLOORPLAN)
+	$(vsa_tile_ENV) THREADS=$(CI_CORES) DATABASE=$(TILE_DIR)/3_place.odb OUTPUT=$(CI_TOP_FLOORPLAN)/vsa_tile.lef \
+	  $(OPENROAD) -no_init -exit scripts/tile_abstract.tcl > $(CI_TOP_FLOORPLAN)/abstract.log 2>&1
+	cp $(TOP_DIR)/1_synth.v $(CI_TOP_FLOORPLAN)/1_synth.v
+	$(ci_top_env) $(OPENROAD) -no_init -exit flow/floorplan_vsa_top.tcl > $(CI_TOP_FLOORPLAN)/2_1_floorplan.log 2>&1 \
+	  || { tail -20 $(CI_TOP_FLOORPLAN)/2_1_floorplan.log; exit 1; }
+	$(ci_top_env) $(OPENROAD) -no_init -exit flow/pdn_vsa_top.tcl > $(CI_TOP_FLOORPLAN)/2_2_pdn.log 2>&1 \
+	  || { tail -20 $(CI_TOP_FLOORPLAN)/2_2_pdn.log; exit 1; }
+	$(ci_top_env) STAGE=floorplan DATABASE=$(CI_TOP_FLOORPLAN)/2_2_pdn.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# The newest placed database of each level, as the project's other own checks
+# read it, so that make signoff checks the final layout.
+floorplan_check = db="$(call placed_db,$(1))"; \
+  test -n "$$db" || { echo "FAIL  $(1): no placed database in $(BUILD)/$(1)"; exit 1; }; \
+  echo "check_floorplan.tcl on $$db"; LEVEL=$(1) DATABASE=$$db $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
 check-floorplan-tile:
-	LEVEL=vsa_tile DATABASE=$(TILE_DIR)/3_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	@$(call floorplan_check,vsa_tile)
 
 check-floorplan-top:
-	LEVEL=vsa_top DATABASE=$(TOP_DIR)/3_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	@$(call floorplan_check,vsa_top)
+
+# Both levels run even when the first fails.
+check-floorplan:
+	@status=0; $(MAKE) --no-print-directory check-floorplan-tile || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan-top || status=1; exit $$status
 
 # BENCH LANE
 # Mutants join CI once the level's bench check passes outright. While the bench

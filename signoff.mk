@@ -10,7 +10,7 @@
 # check-own runs with -k, so that a failing check does not hide the others.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
-SIGNOFF_STEPS := vsa_tile vsa_top check-scan-tile check-scan-top check-reset-x check-own check-flat
+SIGNOFF_STEPS := vsa_tile vsa_top check-scan-tile check-scan-top check-floorplan check-reset-x check-own check-flat
 SIGNOFF_CSV ?= runs/signoff.csv
 
 signoff_step = mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/$(1).status; \

@@ -2,12 +2,20 @@ set level $::env(LEVEL)
 set database $::env(DATABASE)
 read_db $database
 
+# A floorplan database has its macros, pins, grid and scan flops, but no
+# placed cells and no chains yet, so those targets are left to the placed check.
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
+if {$stage ni {placed floorplan}} {
+  error "check_floorplan: unknown stage $stage"
+}
+
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set met 0
 set missed 0
+set skipped 0
 
 proc check {name condition {detail ""}} {
   global met missed
@@ -18,6 +26,12 @@ proc check {name condition {detail ""}} {
     incr missed
     puts "MISSED  $name: $detail"
   }
+}
+
+proc skip {name} {
+  global skipped
+  incr skipped
+  puts "skipped $name: not built before placement"
 }
 
 proc microns {value} {
@@ -198,9 +212,17 @@ if {$level eq "vsa_tile"} {
 # The routing range that the flow set with set_routing_layers is stored in the
 # database, and every pin and supply wire must keep below the level's top layer.
 set top_level [routing_level $top_layer]
-set flow_top [$block getMaxRoutingLayer]
-check "flow routing layers up to $top_layer" {$flow_top > 0 && $flow_top <= $top_level} \
-  [expr {$flow_top > 0 ? "the flow routes up to [[$tech findRoutingLayer $flow_top] getName]" : "the database holds no routing layers"}]
+if {$stage eq "floorplan"} {
+  # The routing range is stored from placement on, so the flow's setting is read.
+  set flow_layer [expr {[info exists ::env(TOP_LAYER)] ? $::env(TOP_LAYER) : ""}]
+  check "flow routing layers up to $top_layer" \
+    {$flow_layer ne "" && [tech_layer $flow_layer] ne "NULL" && [routing_level $flow_layer] > 0 && [routing_level $flow_layer] <= $top_level} \
+    [expr {$flow_layer eq "" ? "TOP_LAYER is not set" : "the flow routes up to $flow_layer"}]
+} else {
+  set flow_top [$block getMaxRoutingLayer]
+  check "flow routing layers up to $top_layer" {$flow_top > 0 && $flow_top <= $top_level} \
+    [expr {$flow_top > 0 ? "the flow routes up to [[$tech findRoutingLayer $flow_top] getName]" : "the database holds no routing layers"}]
+}
 
 set high_pins {}
 foreach bterm $signal_pins {
@@ -254,14 +276,19 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-check "every instance placed" {[llength $unplaced] == 0} "[llength $unplaced] unplaced: [some $unplaced]"
 set utilization [expr {$cell_area / $core_area}]
-if {$level eq "vsa_tile"} {
-  check [format "utilization %.1f%% near %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_target}]] \
-    {abs($utilization - $utilization_target) <= $utilization_margin} \
-    [format "%.0f um2 of cells in %.0f um2 of core" $cell_area $core_area]
+if {$stage eq "floorplan"} {
+  skip "every instance placed"
+  skip "utilization"
 } else {
-  puts [format "note    utilization %.1f%%" [expr {100 * $utilization}]]
+  check "every instance placed" {[llength $unplaced] == 0} "[llength $unplaced] unplaced: [some $unplaced]"
+  if {$level eq "vsa_tile"} {
+    check [format "utilization %.1f%% near %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_target}]] \
+      {abs($utilization - $utilization_target) <= $utilization_margin} \
+      [format "%.0f um2 of cells in %.0f um2 of core" $cell_area $core_area]
+  } else {
+    puts [format "note    utilization %.1f%%" [expr {100 * $utilization}]]
+  }
 }
 
 # KEEP-OUT
@@ -566,82 +593,87 @@ foreach inst [$block getInsts] {
 check "scan_en reaches every SE pin" {[llength $wrong_enable] == 0} "[llength $wrong_enable] pins: [some $wrong_enable]"
 
 set chains [expr {$level eq "vsa_tile" ? 8 : 16}]
-set on_chain [dict create]
-set chain_faults {}
-set lengths {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set port [$block findBTerm "scan_in\[$chain\]"]
-  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-    lappend chain_faults "scan_in\[$chain\] missing"
-    continue
-  }
-  set net [$port getNet]
-  set length 0
-  set tiles_passed {}
-  set clocks {}
-  set end ""
-  while {$end eq ""} {
-    set next [next_elements $net]
-    if {[llength $next] == 0} {
-      set end "stops before a scan_out port"
-      break
+if {$stage eq "floorplan"} {
+  skip "$chains chains from scan_in to scan_out"
+  skip "every scan flop on a chain"
+} else {
+  set on_chain [dict create]
+  set chain_faults {}
+  set lengths {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      lappend chain_faults "scan_in\[$chain\] missing"
+      continue
     }
-    if {[llength $next] > 1} {
-      set end "forks into [llength $next] elements"
-      break
-    }
-    lassign [lindex $next 0] kind element tile_chain
-    if {$kind eq "port"} {
-      set end $element
-    } elseif {$kind eq "tile"} {
-      lappend tiles_passed [$element getName]
-      set iterm [$element findITerm "scan_out\[$tile_chain\]"]
-      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-    } else {
-      if {[dict exists $on_chain [$element getName]]} {
-        set end "meets [$element getName] a second time"
+    set net [$port getNet]
+    set length 0
+    set tiles_passed {}
+    set clocks {}
+    set end ""
+    while {$end eq ""} {
+      set next [next_elements $net]
+      if {[llength $next] == 0} {
+        set end "stops before a scan_out port"
         break
       }
-      dict set on_chain [$element getName] $chain
-      incr length
-      set clock_net [input_net $element CLK]
-      dict set clocks [expr {$clock_net eq "NULL" ? "none" : [source_of $clock_net]}] 1
-      set net [output_net $element]
+      if {[llength $next] > 1} {
+        set end "forks into [llength $next] elements"
+        break
+      }
+      lassign [lindex $next 0] kind element tile_chain
+      if {$kind eq "port"} {
+        set end $element
+      } elseif {$kind eq "tile"} {
+        lappend tiles_passed [$element getName]
+        set iterm [$element findITerm "scan_out\[$tile_chain\]"]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      } else {
+        if {[dict exists $on_chain [$element getName]]} {
+          set end "meets [$element getName] a second time"
+          break
+        }
+        dict set on_chain [$element getName] $chain
+        incr length
+        set clock_net [input_net $element CLK]
+        dict set clocks [expr {$clock_net eq "NULL" ? "none" : [source_of $clock_net]}] 1
+        set net [output_net $element]
+      }
+      if {$end eq "" && $net eq "NULL"} {
+        set end "ends on an open output"
+      }
     }
-    if {$end eq "" && $net eq "NULL"} {
-      set end "ends on an open output"
+    if {$end ne "scan_out\[$chain\]"} {
+      lappend chain_faults "chain $chain $end"
+      continue
+    }
+    set clocks [dict keys $clocks]
+    if {$level eq "vsa_top"} {
+      if {$chain < 8 && $tiles_passed ne {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7}} {
+        lappend chain_faults "chain $chain passes [some $tiles_passed]"
+      }
+      if {$chain >= 8 && [llength $tiles_passed] > 0} {
+        lappend chain_faults "chain $chain passes tiles"
+      }
+      set wanted [expr {$chain == 15 ? "pclk" : "clk"}]
+      if {$length > 0 && $clocks ne $wanted} {
+        lappend chain_faults "chain $chain has flops on [join $clocks {, }]"
+      }
+    }
+    lappend lengths $length
+  }
+  set missing_flops {}
+  foreach inst $flops {
+    if {![dict exists $on_chain [$inst getName]]} {
+      lappend missing_flops [$inst getName]
     }
   }
-  if {$end ne "scan_out\[$chain\]"} {
-    lappend chain_faults "chain $chain $end"
-    continue
-  }
-  set clocks [dict keys $clocks]
-  if {$level eq "vsa_top"} {
-    if {$chain < 8 && $tiles_passed ne {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7}} {
-      lappend chain_faults "chain $chain passes [some $tiles_passed]"
-    }
-    if {$chain >= 8 && [llength $tiles_passed] > 0} {
-      lappend chain_faults "chain $chain passes tiles"
-    }
-    set wanted [expr {$chain == 15 ? "pclk" : "clk"}]
-    if {$length > 0 && $clocks ne $wanted} {
-      lappend chain_faults "chain $chain has flops on [join $clocks {, }]"
-    }
-  }
-  lappend lengths $length
+  check "$chains chains from scan_in to scan_out" {[llength $chain_faults] == 0} [some $chain_faults]
+  check "every scan flop on a chain" {[llength $missing_flops] == 0} "[llength $missing_flops] left out: [some $missing_flops]"
+  puts "note    chain lengths $lengths"
 }
-set missing_flops {}
-foreach inst $flops {
-  if {![dict exists $on_chain [$inst getName]]} {
-    lappend missing_flops [$inst getName]
-  }
-}
-check "$chains chains from scan_in to scan_out" {[llength $chain_faults] == 0} [some $chain_faults]
-check "every scan flop on a chain" {[llength $missing_flops] == 0} "[llength $missing_flops] left out: [some $missing_flops]"
-puts "note    chain lengths $lengths"
 
-puts "check_floorplan $level: $met targets met, $missed missed"
+puts "check_floorplan $level: $met targets met, $missed missed, $skipped left to the placed design"
 if {$missed > 0} {
   exit 1
 }

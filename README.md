@@ -160,6 +160,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
     make check-requests       # every request leaves the port once, in order, at most LEAD outstanding (same way)
     make check-config         # each registered copy of a cfg_n term equals the term whenever it is used (same way)
     make check-flat           # flat timing of the hierarchy against the tile's views
+    make check-floorplan      # pin sides, layers, keep-out, tiles and band, scan chains of both levels' newest placed database
     make check-scan-tile      # scan shift through every chain (also check-scan-top)
     make check-reset-x        # four-state reset simulation of both levels
     make check-probe-go       # the top's surviving mutant proved equivalent (Yosys, SymbiYosys)
@@ -170,10 +171,16 @@ from `tests/cases/` and passes only when the check fails there.
 `make ci` runs `signoff run --only lock,design,bench` on each level, mutants
 once the bench passes, coverage, `signoff run --early` on each level, the
 tile's flow through placement, the floorplan check (and that check failing on
-a shifted chain pin), the model's tests, the reset simulation with its fault
+a shifted chain pin), the top's floorplan and grid scripts run against the
+abstract of the placed tile with the same check on their database (and that
+check failing on a south-row tile turned to R0), the model's tests, the reset simulation with its fault
 and `make check-probe-go` with its fault. It ends with a line `N passed,
 N failed, N skipped`. The reset fault took 6 s, the probe_go proof 8 s and
-its fault 1 s. `make check-landing`, `make check-requests`, `make check-config`
+its fault 1 s. The top's floorplan step took 3.4 minutes at four threads.
+It checks pin sides, routing layers, supply pins, keep-out, tile rows and
+orientation, the band and the scan enable. Placement, utilization and the
+chains are left to `make check-floorplan`, a step of `make signoff`, which
+reads the final databases. `make check-landing`, `make check-requests`, `make check-config`
 and their faults stay out of CI because they build the bench with a bound monitor in
 Verilator, and we keep every CI step under about two minutes. The landing
 check took 179 s (two threads) and its fault 198 s (one thread, two builds),
