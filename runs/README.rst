@@ -123,6 +123,7 @@ cts-w1      vsa_top     clock tree        -134.4     -395.1      -71.5          
 route-18    vsa_top     ECO, buffers      -47.9      -420.4      -2.2       439       741      10,813 (74.1%)
 route-18    vsa_top     GDS, sign-off     -47.9      -448        met        439       741      10,813 (74.1%)
 route-19    vsa_top     GDS, sign-off     -47.9      -450        met        439       73       10,813 (74.1%)
+trip-2      vsa_top     bench, RTL                                                             RTL of c55475f
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:
@@ -138,7 +139,7 @@ Records:
 * *ECO stage on the routed top (eco-1)*
 * *Top route-5: the band re-planned*
 * *Top clock tree from the data flow (clock-1 to clock-7)*
-* *Round trip at the memory port (trip-1)*
+* *Round trip at the memory port (trip-1 and trip-2)*
 * *Route-6: M7 over the tiles, and the result assembly*
 * *Route-7: setup repair on the global routes, and the first routed re-planned top*
 * *Release 1.0 (release-1)*

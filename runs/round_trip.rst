@@ -1,5 +1,5 @@
-Round trip at the memory port (trip-1)
-======================================
+Round trip at the memory port (trip-1 and trip-2)
+=================================================
 
 The integration notes promised a block period within 17,200 cycles whenever
 the memory returns one row a cycle with a round trip of at most ``LEAD``
@@ -143,3 +143,115 @@ What was not run
 * The sign-off's coverage, mutant and gate-level runs, and the tile's bench
   (which runs the same twelve runs), were not repeated with the new job.
 * Nothing was synthesized, placed or timed. The RTL is unchanged.
+
+Trip-2: small ``LEAD`` on both builds, and the port's waits
+-----------------------------------------------------------
+
+Trip-2 ran the bench of commit c55475f on its RTL, which matches trip-1's at
+the port. It fills the gaps of trip-1 (``LEAD`` 5 to 7, and ``LANES`` = 8),
+checks the interface's bound on block 0's first key request in the three
+cases where it was in doubt, and measures how long a returned row waits on
+``rret_ready``.
+
+The 16-lane bench was built with the Verilator command of ``make
+sim-lanes8`` on ``rtl/``, and the 8-lane bench with ``make
+build/lanes8/obj/Vvsa_tb``. Each ``LEAD`` ran ``+test=round_trip`` on a copy
+of case ``workload`` (N = 384, NV = NS = 128) with only ``LEAD`` changed in
+``cfg.hex``, made in the build folder and not kept::
+
+   Vvsa_tb +test=round_trip +cases=build/trip2/lead5 +period_ns=0.941
+   round trip 5 to 257 cycles
+   BENCH FAIL block period 17219 cycles at a round trip of LEAD = 5, limit 17200 (134223837)
+
+   Vvsa_tb +test=round_trip +lanes=8 +cases=build/trip2/lead6 +period_ns=0.941
+   round trip 6 to 512 cycles
+   block period 33547 cycles at a round trip of LEAD = 6, limit 33600
+
+========  ==========  ===============  ===============
+``LEAD``  round trip  16 lanes         8 lanes
+========  ==========  ===============  ===============
+1         2           18,952 (fail)    35,335 (fail)
+2         2           17,674 (fail)    34,057 (fail)
+4         4           17,290 (fail)    33,673 (fail)
+5         5           17,219 (fail)    33,602 (fail)
+6         6           17,164           33,547
+7         7           17,128           33,511
+8         8           17,098           33,481
+128       128         16,918           33,301
+========  ==========  ===============  ===============
+
+The 16-lane figures at 1, 2, 4, 8 and 128 repeat trip-1's. The limit is
+missed at ``LEAD`` of 5 or less on both builds and met from 6 up, with 36
+cycles to spare at 6 and 102 at 8 (53 and 119 at 8 lanes). At ``LEAD`` = 1
+both jobs also fail the round-trip check, as in trip-1. Every job's data
+matched the reference model.
+
+Block 0's first key request
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's check of this bound still counts two cycles after the freeing
+return, four cycles for each of at most 64 verticals, and no term for
+block 0's last query row. We wrote three small jobs with the builder and
+the model of ``model/gen_cases.py`` into the build folder (as folder
+``workload``, not kept) and ran ``+test=workload +cases=DIR +latency=L``,
+which gives a fixed round trip of ``L + 1`` with no stalls:
+
+* A: N = 16, NV = 2, NS = 1, ``LEAD`` = 1, latency 47.
+* B: the same job with ``LEAD`` = 3, latency 150.
+* C: N = 130, NV = 128, NS = 1, ``LEAD`` = 255, latency 1, once with keys
+  0 to 63 all among the verticals (seed 215) and once with 63 of them
+  (seed 202).
+
+======  ========  ====================================  ====================================
+case    lanes     printed                               against the interface's bound
+======  ========  ====================================  ====================================
+A       16        offered 373 cycles after the probe,   the window term, three cycles after
+                  due by 372                            the return
+B       16        offered 249, due by 247               six cycles after block 0's last
+                                                        query row was offered
+C, 64   16 and 8  offered 725, due by 723               ``T_merge`` with 65 verticals read
+C, 63   16 and 8  721, due by 723                       within the bound
+A, B    8         174, due by 181                       the probe term binds
+======  ========  ====================================  ====================================
+
+Each job ran to its end with every beat matching the model. The runs end in
+``BENCH FAIL`` also because the ``workload`` run needs six blocks. The bench
+prints its cycles from the end of the probe term, so the runs confirm the
+differences and not the absolute edges. The interface now gives the bound
+with all four terms.
+
+Waits on ``rret_ready``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench fails a return that waits 2,000 cycles and prints nothing shorter.
+A copy of ``vsa_tb_memory`` in the build folder, not kept, also printed the
+longest run of cycles with ``rret_valid`` high and ``rret_ready`` low and the
+row that ended it. It ran the twelve bench runs on both builds, the table
+above, and the runs ``workload``, ``gaps``, ``select``, ``short``,
+``masked``, ``rst_apb``, ``res_stall`` and ``lead_small`` at 16 lanes with
+seeds 1 to 3 and latencies of 1, 5, 60, 200 and the run's own (120 more
+runs, all passed)::
+
+   +test=round_trip, LEAD = 1, 16 lanes
+   WAIT longest 256 cycles, request 2432, memory row 384 (chunk 384), cycle 112328
+   +test=round_trip, LEAD = 1, 8 lanes
+   WAIT longest 511 cycles, request 2432, memory row 384 (chunk 384), cycle 193468
+
+The longest wait of every run was a block's first key row (request 2432 is
+block 5's). It reached 256 cycles at 16 lanes and 511 at 8 lanes at a round
+trip of 2, one cycle under the bound of 255 ``STEPS`` + 2 that *Interface
+and behaviour* derives for a round trip of 1, which the bench's memory
+cannot give.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* No ``LEAD`` between 8 and 128 at 8 lanes, and none from 9 to 15 at either
+  size. No round trip other than ``LEAD`` below 128.
+* No random configurations. The bound on block 0's first key request was
+  checked in the five jobs above and in the bench's own cases only.
+* The reset and ``STATUS`` timing in *Interface and behaviour* is derived
+  from the RTL. The bench checks the core ports from the fourth ``clk`` edge
+  of a reset, and nothing was measured beyond that.
+* Nothing was synthesized, placed or timed. The RTL and the bench are
+  unchanged.
