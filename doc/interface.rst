@@ -317,21 +317,21 @@ APB3 with ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
 ``apb_pslverr``. Registers are 32 bits at word addresses. ``apb_pready`` is
 high in the access phase except as stated under resets.
 
-==========  ==============  ======  ========  ==========================================
-address     name            access  reset     fields
-==========  ==============  ======  ========  ==========================================
+==========  ==============  ======  ==========  ==========================================
+address     name            access  reset       fields
+==========  ==============  ======  ==========  ==========================================
 0x000       ``ID``          RO      0x56534101  identification
-0x004       ``CTRL``        WO      0         bit 0 ``START``: write 1 to start a job
-0x008       ``STATUS``      RO      0         bits 1:0 state: 0 idle, 1 busy, 3 done;
-                                              bit 2 start pending
-0x010       ``CHUNK_LEN``   RW      4096      bits 12:0 ``N``, 1 to 4,096
-0x014       ``NUM_VERT``    RW      64        bits 7:0 ``NV``, 0 to 128
-0x018       ``NUM_SLASH``   RW      64        bits 7:0 ``NS``, 1 to 128
-0x01C       ``LEAD``        RW      128       bits 7:0, 1 to 255
-0x020       ``Q_BASE``      RW      0         bits 31:7; bits 6:0 read 0
-0x024       ``K_BASE``      RW      0         bits 31:7; bits 6:0 read 0
-0x028       ``V_BASE``      RW      0         bits 31:7; bits 6:0 read 0
-==========  ==============  ======  ========  ==========================================
+0x004       ``CTRL``        WO      0           bit 0 ``START``: write 1 to start a job
+0x008       ``STATUS``      RO      0           bits 1:0 state: 0 idle, 1 busy, 3 done;
+                                                bit 2 start pending
+0x010       ``CHUNK_LEN``   RW      4096        bits 12:0 ``N``, 1 to 4,096
+0x014       ``NUM_VERT``    RW      64          bits 7:0 ``NV``, 0 to 128
+0x018       ``NUM_SLASH``   RW      64          bits 7:0 ``NS``, 1 to 128
+0x01C       ``LEAD``        RW      128         bits 7:0, 1 to 255
+0x020       ``Q_BASE``      RW      0           bits 31:7; bits 6:0 read 0
+0x024       ``K_BASE``      RW      0           bits 31:7; bits 6:0 read 0
+0x028       ``V_BASE``      RW      0           bits 31:7; bits 6:0 read 0
+==========  ==============  ======  ==========  ==========================================
 
 Unused field bits read 0. Bits 6:0 of a base register are ignored on a
 write. An access completes with ``apb_pslverr`` high and
@@ -346,11 +346,14 @@ A write of ``CTRL`` with bit 0 low is accepted and does nothing. A read of
 ``CTRL`` returns 0 with ``apb_pslverr`` low.
 
 **Status.** Writing ``START`` sets the start-pending bit. The core takes the
-configuration as it stands and the state becomes busy, at which point the
-pending bit clears. The state becomes done after the job's last beat has been
-taken on the result stream, and stays done until the next start. A status read
-sees the core's state a few ``pclk`` cycles late, and the three state values
-change one bit at a time, so a read never sees a value that was not held.
+configuration as it stands and the state becomes busy, and the pending bit
+clears when the ``pclk`` half sees the busy state. The state becomes done after the job's last beat has been
+taken on the result stream, and stays done until the next start. The state
+passes a register in the ``clk`` domain, a two-flop synchronizer and the
+read's own setup phase, so a status read sees it at most five ``pclk`` cycles
+and three ``clk`` cycles late, counted to the end of the read, and writes are
+refused on the same view. The three state values change one bit at a time,
+so a read never sees a value that was not held.
 
 Resets
 ------
@@ -362,13 +365,17 @@ clock that it reaches (40 ns at the nominal ``pclk``).
 
 ``rst_n`` alone
 
-* aborts the job. ``greq_valid``, ``rret_ready`` and ``res_valid`` are low
-  from the first ``clk`` edge at which ``rst_n`` is seen low, through the reset
-  and until the next job issues them. Beats not yet taken are dropped.
+* aborts the job. ``rst_n`` passes a two-flop synchronizer, so
+  ``greq_valid``, ``rret_ready`` and ``res_valid`` can still be high, and
+  transfer, at the two ``clk`` edges after the first edge at which the
+  ``rst_n`` pin is low. From the next edge on they are low, also at power-up,
+  through the reset and until the next job issues them. Beats not yet taken
+  are dropped.
 * The memory side of the gather port is reset with ``rst_n`` as well: no return
   is outstanding afterwards.
 * The APB registers keep their values. ``STATUS`` reads idle, with no start
-  pending, from a few ``pclk`` cycles after ``rst_n`` falls.
+  pending, from five ``pclk`` cycles after ``rst_n`` falls, counted to the end
+  of the read.
 * A start that the core has not taken when ``rst_n`` falls is dropped.
 * A write of ``CTRL`` while the ``pclk`` half still sees the core in reset
   (until about three ``pclk`` cycles after ``rst_n`` rises) is held with
@@ -383,8 +390,9 @@ clock that it reaches (40 ns at the nominal ``pclk``).
 * ``apb_pready`` is low while the APB logic is in reset, up to three ``pclk``
   cycles after ``presetn`` rises, so an access in the first cycle after the
   reset waits.
-* A running job carries on with the configuration it took. ``STATUS`` reads
-  its state correctly once the reset has ended.
+* A running job carries on with the configuration it took. ``STATUS`` keeps
+  showing the core's state, done included, because ``presetn`` does not reach
+  the core or the state's synchronizer.
 
 Both together return everything to its reset state.
 
