@@ -255,41 +255,65 @@ time. A request is issued only when the place where its row will land is sure
 to be free without waiting for the result stream: a query row only once the
 row it replaces has been taken, and the next block's key and value rows only
 once the current block's last query has started, with room for its result
-reserved. So ``rret_ready`` may be low for a bounded time while a landing place
-is still read, but it never waits on ``res_ready``. ``rret_ready`` is low
-whenever no request is outstanding.
+reserved. So a returned row can wait on ``rret_ready`` while its landing place
+is still read, but never on ``res_ready``. ``rret_ready`` is low whenever no
+request is outstanding.
+
+The longest wait is that of a block's first key row. Its request leaves only
+once the previous block's last query has started, and its landing place frees
+only when that query has read its ``m`` keys (at most 256) from all four
+banks. With ``STEPS = 16 / LANES`` (see the tile ports), and counting the
+bank skew and the landing registers, ``rret_ready`` can rise
+``(m - 1) STEPS + 9`` cycles after the query's first bank read. Through the list iterator, the request port and
+a round trip of one cycle, the row is offered seven cycles after that read at
+the earliest. A returned row therefore waits at most ``255 STEPS + 2`` cycles
+with ``rret_valid`` high and ``rret_ready`` low (257 cycles at ``LANES`` = 16,
+512 at ``LANES`` = 8). At round trips of two cycles and more the bench's runs
+waited at most 256 and 511 cycles (run trip-2, *Round trip at the memory
+port*). The other landing places free within a few cycles (probe keys, and a
+block's query rows behind a four-cycle access of the query-row RAM) or with
+the last query's value reads, which trail its key reads by the softmax
+pipeline (value rows).
 
 The return is registered at the port, so ``rret_ready`` reacts to a transfer
 one cycle late and is set without knowing whether the current cycle transfers
 a row. It is low in the two cycles after the last row of a segment (the probe
-rows, the key rows of both passes, and each block's query, key and value rows)
-and in the four cycles after a query row. When it was high while such a row
-was the next to return and no row was transferred, it is low for one cycle.
+rows, the key rows of both passes, which form one segment, and each block's
+query, key and value rows) and in the four cycles after a block's query row.
+When it was high while such a row was the next to return and no row was
+transferred, it is low for one cycle.
 A request counts as outstanding for ``rret_ready`` from the cycle after it is
 taken, so after a request that finds none outstanding ``rret_ready`` rises two
 cycles after the transfer at the earliest.
 
-The throughput of one key a cycle holds when the memory returns one row a
-cycle with a round trip of at most ``LEAD`` cycles. The round trip of a
-request runs from the edge at which the request is transferred to the edge
-at which its return is transferred.
+The throughput of one key a cycle, and with it the block period of 17,200
+cycles (33,600 at ``LANES`` = 8), holds when ``LEAD`` is 8 or more and the
+memory returns one row a cycle with a round trip of at most ``LEAD`` cycles.
+The round trip of a request runs from the edge at which the request is
+transferred to the edge at which its return is transferred.
 
 Block 0's first key request is offered (``greq_valid`` high) no later than the
 latest of
 
 * ``P + 42 + T_sel + T_merge``;
-* two cycles after the return that brings the requests outstanding below
-  ``LEAD``;
+* three cycles after the return that brings the requests offered and not yet
+  returned below ``LEAD``;
+* six cycles after block 0's last query row is first offered;
 * one cycle after the request before it was taken.
 
 Here ``P`` is the largest ``R_k + 64 STEPS (2N - k)`` over the probe's key
 rows, where ``k`` (0 to ``2N - 1``) counts the key requests of both passes in
-order, ``R_k`` is the cycle in which row ``k`` returned and ``STEPS`` is
-``16 / LANES`` (see the tile ports). It is when the probe would end if every
+order and ``R_k`` is the cycle in which row ``k`` returned. It is when the probe would end if every
 key took its ``64 STEPS`` cycles as soon as it had landed.
-``T_merge = 8 + 4 min(NV', 64) + 14 NS'`` bounds the build of block 0's list,
-and 42 cycles cover the pipeline from the last probe score to the sum RAMs and
-from the finished list to the request.
+``T_merge = 8 + 4 min(NV', 65) + 14 NS'`` bounds the build of block 0's list.
+The merge spends four cycles on each vertical it reads, and it reads the first
+vertical above ``t`` to stop, so it reads 65 when keys 0 to 63 are all
+verticals. 42 cycles cover the pipeline from the last probe score to the sum
+RAMs and from the finished list to the request. The gather counts a request
+in its window from a cycle before it is offered until the cycle after its
+return is accepted, so a freed place reaches the port three cycles after the
+return. The key list is read only once the request order has passed block
+0's last query row, and its first key is offered six cycles after that row.
 
 Result stream (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~
