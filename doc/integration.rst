@@ -152,14 +152,20 @@ any time, in any order and without reference to either clock. Each enters a
 two-flop synchronizer in the ``clk`` domain and another in the ``pclk``
 domain (``vsa_reset_sync``), and every flop behind them is reset
 synchronously, because scan flops have no asynchronous reset. Both clocks
-must therefore run while either reset is asserted.
+must therefore run while either reset is asserted. ``pclk`` must also run
+from a ``START`` write until ``STATUS`` no longer shows the start pending,
+because the pending bit clears only when the ``pclk`` half sees the core
+busy. If it stops in that time and the job ends before it runs again,
+``STATUS`` reads 0x7 and every configuration and ``CTRL`` write is refused
+until a reset. At other times either clock may stop.
 
 Each reset must be held low for at least 8 cycles of the slower of the two
 clocks, 40 ns with ``pclk`` at 200 MHz. What each reset does alone is
 specified in *Interface and behaviour*, section *Resets*.
 
 ``rst_n`` must also reset the cluster's side of the memory port: requests
-outstanding when ``rst_n`` asserts are dropped, and no return may follow.
+outstanding when ``rst_n`` asserts, and those taken at the two ``clk`` edges
+after it, are dropped, and no return may follow.
 Returns carry no tag, so a stale return would be taken as the next job's
 data.
 
@@ -185,17 +191,17 @@ requests outstanding             at most ``LEAD`` (128 after reset, 1 to 255)
 return buffering needed          ``LEAD`` rows
 round trip within 17,200 cycles  at most ``LEAD`` cycles with ``LEAD`` of 8 or
                                  more (16,918 cycles at exactly 128 with
-                                 ``LEAD`` = 128, 17,098 at 8 with ``LEAD`` = 8,
-                                 run trip-1); ``LEAD`` of 4 or less misses
-                                 (17,290 cycles at 4 with ``LEAD`` = 4)
+                                 ``LEAD`` = 128, 17,098 at 8 with ``LEAD`` = 8);
+                                 ``LEAD`` of 5 or less misses (17,219 cycles at
+                                 5 with ``LEAD`` = 5), runs trip-1 and trip-2
 round trip with no slowdown      at most ``LEAD`` - 6 cycles (16,909 cycles up
                                  to 122 with ``LEAD`` = 128, run trip-1)
 ``rret_ready`` after a transfer  reacts one cycle late, because the return is
                                  registered at the port (synth-2). It is low for
                                  two cycles after the last row of a segment and
-                                 four after a query row, and for one cycle when
-                                 it was high ahead of such a row and no row was
-                                 transferred
+                                 four after a block's query row, and for one
+                                 cycle when it was high ahead of such a row and
+                                 no row was transferred
 ===============================  =================================================
 
 The block period against the round trip, with ``LEAD`` = 128, case
@@ -222,10 +228,11 @@ round trip measured.
   cycles with ``LEAD`` = 128, and its ``gaps`` run ends with a job at a round
   trip of exactly ``LEAD``, whose block period must stay within 17,200
   cycles.
-* ``rret_ready`` may be low for a bounded time while a landing slot is still
-  being read, but it never waits on ``res_ready``. The result stream can be
-  stalled for any time without blocking returns, so the memory may share a
-  path with the result writer.
+* A return can wait on ``rret_ready`` while its landing slot is still being
+  read, for at most the time that *Interface and behaviour* gives (gather
+  port, 257 cycles at ``LANES`` = 16), but never on ``res_ready``. The result
+  stream can be stalled for any time without blocking returns, so the memory
+  may share a path with the result writer.
 
 Register map
 ------------
@@ -239,8 +246,9 @@ Test
 ----
 
 ``scan_en`` selects shift and must be 0 in functional operation. Shift is
-timed at 10 ns on both clocks (mode ``shift``), with ``scan_en`` at 1 and
-the clock gates opened by their test enable.
+timed at 10 ns on both clocks (mode ``shift``). The constraints leave
+``scan_en`` free in that mode, so both of its values are timed, the clock
+gates' test enables included.
 
 =============  ========  ==========================================  =====
 chains         clock     route                                       flops
