@@ -316,10 +316,13 @@ Clocks
   sit on one branch within 30 ps of their mean. The integration notes give
   their insertion delay.
 * SRAM clock pins hang on the register tree, not on a separate macro tree.
-* Clock gates sit at the leaves of the register tree. Each synthesized gate
-  is copied for every group of at most 24 of its flops within 40 um, and a
-  copy drives its group directly, so a gated flop is no deeper in the tree
-  than a free one.
+* At the top, clock gates sit at the leaves of the register tree. The clock
+  stage copies each synthesized gate for every group of at most 16 of its
+  flops within 28 um (half the perimeter of the group's box), and a copy
+  drives its group directly, so a gated flop is no deeper in the tree than a
+  free one. Larger groups (21 to 23 flops, route-8) gave their flops more
+  clock slew than the 60 ps limit at TT. The tile's gates are left to the
+  tree builder.
 * A chain hop is one cycle. The tile constraints give 191 ps from the
   ``chain_out`` register to the tile pin, 120 ps to the channel and the clock
   offset between neighbouring tiles, and 600 ps from the ``chain_in`` pin
@@ -336,8 +339,10 @@ synchronized four-phase handshake, and the state crosses back as a 2-bit
 value that changes one bit at a time. Each reset is synchronized in its own
 domain and also into the other one, so both halves of every crossing go idle
 while either reset is active, and a start in flight is dropped. Every flop is
-a scan flop, so there are no asynchronous resets. A clock gate's enable
-includes the reset, so a synchronous reset reaches gated flops.
+a scan flop, so there are no asynchronous resets. A clock gate whose flops
+have a reset carries the reset in its enable, so the synchronous reset
+reaches them. The tile's gated flops have no reset, and its gates leave it
+out.
 
 Power
 -----
@@ -363,8 +368,8 @@ Test
   ``scan_in[14:8]`` cover the top's ``clk`` flops and ``scan_in[15]`` its
   ``pclk`` flops. No chain ends on a synchronizer's first stage.
 * Clock gates are ICG cells with their test enable on ``scan_en``.
-* Mode ``shift`` times scan shift at 10 ns on both clocks with ``scan_en``
-  held at 1.
+* Mode ``shift`` times scan shift at 10 ns on both clocks. ``scan_en`` is
+  left free in that mode, so both of its values are timed.
 
 Units
 -----
