@@ -238,12 +238,14 @@ The main ones:
   lumped load behind the tile pin. Views-1 carried only the late
   clock-to-output delay and read hold up to 21.6 ps better on every
   output-launched path. No top has been built or signed off with views-2.
-- The interface promises the block period for any `LEAD` (1 to 255) with a
-  round trip of at most `LEAD` cycles. At `LEAD` = 128 it holds (16,918
-  cycles at exactly 128), but at `LEAD` of 4 or less it is missed: 17,290
-  cycles at `LEAD` = 4, 17,674 at 2 and 18,952 at 1, where the round trip
-  cannot be 1 (run trip-1, *Round trip at the memory port*). `LEAD` of 8 gives
-  17,098. The integration notes ask for `LEAD` of 8 or more.
+- With a round trip of exactly `LEAD`, the block period misses its limit at
+  `LEAD` of 5 or less: 17,219 cycles at `LEAD` = 5, 17,290 at 4, 17,674 at 2
+  and 18,952 at 1 (round trip 2), and at `LANES` = 8 33,602, 33,673, 34,057
+  and 35,335 against 33,600 (runs trip-1 and trip-2, *Round trip at the
+  memory port*). It is met at the reset value and at every `LEAD` measured
+  from 6 up (6, 7, 8 and 128: 17,164, 17,128, 17,098 and 16,918 cycles, and
+  33,547, 33,511, 33,481 and 33,301 at `LANES` = 8). The interface and the
+  integration notes ask for `LEAD` of 8 or more.
 - The sign-off's mutants check counts a survivor at the top that is
   equivalent at the ports: `probe_go` inverted as the load condition of
   `unit_final` in `vsa_sequencer` (rtl/vsa_sequencer.sv:104). `make
