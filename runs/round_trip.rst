@@ -147,9 +147,8 @@ What was not run
 Trip-2: small ``LEAD`` on both builds, and the port's waits
 -----------------------------------------------------------
 
-Trip-2 ran the bench of commit c55475f on its RTL, which matches trip-1's at
-the port. It fills the gaps of trip-1 (``LEAD`` 5 to 7, and ``LANES`` = 8),
-checks the interface's bound on block 0's first key request in the three
+Trip-2 ran the bench of commit c55475f on its RTL. It fills the gaps of
+trip-1 (``LEAD`` 5 to 7, and ``LANES`` = 8), checks the interface's bound on block 0's first key request in the three
 cases where it was in doubt, and measures how long a returned row waits on
 ``rret_ready``.
 
@@ -240,8 +239,7 @@ runs, all passed)::
 The longest wait of every run was a block's first key row (request 2432 is
 block 5's). It reached 256 cycles at 16 lanes and 511 at 8 lanes at a round
 trip of 2, one cycle under the bound of 255 ``STEPS`` + 2 that *Interface
-and behaviour* derives for a round trip of 1, which the bench's memory
-cannot give.
+and behaviour* derives for a round trip of 1, which no bench run gives.
 
 What was not run
 ~~~~~~~~~~~~~~~~
