@@ -230,9 +230,9 @@ round trip measured.
   cycles.
 * A return can wait on ``rret_ready`` while its landing slot is still being
   read, for at most the time that *Interface and behaviour* gives (gather
-  port, 257 cycles at ``LANES`` = 16), but never on ``res_ready``. The result
-  stream can be stalled for any time without blocking returns, so the memory
-  may share a path with the result writer.
+  port, 256 cycles at ``LANES`` = 16 and 511 at 8), but never on
+  ``res_ready``. The result stream can be stalled for any time without
+  blocking returns, so the memory may share a path with the result writer.
 
 Register map
 ------------

@@ -262,18 +262,24 @@ request is outstanding.
 The longest wait is that of a block's first key row. Its request leaves only
 once the previous block's last query has started, and its landing place frees
 only when that query has read its ``m`` keys (at most 256) from all four
-banks. With ``STEPS = 16 / LANES`` (see the tile ports), and counting the
-bank skew and the landing registers, ``rret_ready`` can rise
-``(m - 1) STEPS + 9`` cycles after the query's first bank read. Through the list iterator, the request port and
-a round trip of one cycle, the row is offered seven cycles after that read at
-the earliest. A returned row therefore waits at most ``255 STEPS + 2`` cycles
-with ``rret_valid`` high and ``rret_ready`` low (257 cycles at ``LANES`` = 16,
-512 at ``LANES`` = 8). At round trips of two cycles and more the bench's runs
-waited at most 256 and 511 cycles (run trip-2, *Round trip at the memory
-port*). The other landing places free within a few cycles (probe keys, and a
-block's query rows behind a four-cycle access of the query-row RAM) or with
-the last query's value reads, which trail its key reads by the softmax
-pipeline (value rows).
+banks. With ``STEPS = 16 / LANES`` (see the tile ports), the query's bank 0
+reads take one key every ``STEPS`` cycles from its first read on and never
+stall once the query has started. Counting the bank skew and the landing
+registers, ``rret_ready`` rises ``(m - 1) STEPS + 9`` cycles after the
+query's first bank read. The list iterator offers the request seven cycles
+after that read at the earliest, and it is taken a cycle later, so with a
+round trip of one cycle the row is offered from the eighth cycle. A returned
+row therefore waits at most ``(m - 1) STEPS + 1`` cycles with ``rret_valid``
+high and ``rret_ready`` low, which is ``255 STEPS + 1`` for a full list (256
+cycles at ``LANES`` = 16, 511 at ``LANES`` = 8). A longer round trip, a late
+``greq_ready`` or a shorter list only shortens the wait. Stalls on
+``res_ready`` and the queries held in the tiles can delay the last query's
+start, but its request waits for that start as well, so they do not lengthen
+the wait. The bench reaches the bound exactly and never exceeds it (run
+trip-2, *Round trip at the memory port*). The other landing places free
+within a few cycles (probe keys, and a block's query rows behind a four-cycle
+access of the query-row RAM) or with the last query's value reads, which
+trail its key reads by the softmax pipeline (value rows).
 
 The return is registered at the port, so ``rret_ready`` reacts to a transfer
 one cycle late and is set without knowing whether the current cycle transfers
