@@ -86,7 +86,9 @@ First round
        (the stream FIFO while ``res_ready`` is low), so old beats appear after
        reset.
      - minor
-     - Every clock gate's enable includes the reset.
+     - A clock gate whose flops have a reset carries the reset in its
+       enable, so the synchronous reset reaches them. The tile's gated flops
+       have no reset, and its gates leave it out.
      - bench run ``test=res_stall``
    * - R9
      - Registering every tile input would register ``scan_en`` and
