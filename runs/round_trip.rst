@@ -237,17 +237,91 @@ runs, all passed)::
    WAIT longest 511 cycles, request 2432, memory row 384 (chunk 384), cycle 193468
 
 The longest wait of every run was a block's first key row (request 2432 is
-block 5's). It reached 256 cycles at 16 lanes and 511 at 8 lanes at a round
-trip of 2, one cycle under the bound of 255 ``STEPS`` + 2 that *Interface
-and behaviour* derives for a round trip of 1, which no bench run gives.
+block 4's). The ``round_trip`` job at ``LEAD`` = 1 sets the memory's latency
+to 0, so the row is offered in the cycle after its request is taken, which is
+a round trip of 1 for that row. Its shortest round trip prints as 2 only
+because ``rret_ready`` rises two cycles after a request that finds none
+outstanding. The interface first gave 255 ``STEPS`` + 2 cycles, counting the
+row as offered when its request was.
+
+Waits under stalls, other lists and every ``LEAD``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bound was then derived again from the landing rules (*Interface and
+behaviour*, gather port) and tested against runs meant to stretch it: stalls
+on ``res_ready`` and ``greq_ready``, gaps in the returns, long and varied
+round trips, ``LEAD`` from 1 to 255, and lists from 1 to 256 keys. The copy
+of ``vsa_tb_memory`` printed every wait of 200 cycles or more with its row,
+the cycle at which its request was taken and the start of the last key
+stream (``u_band.start``), and the longest wait by row kind. A copy of
+``vsa_tb`` took ``+lead``, ``+mem_ready``, ``+gap`` and ``+res_ready`` to
+override the case's ``LEAD``, the percentage of cycles with ``greq_ready``
+high, the percentage of gaps in the returns and the percentage of cycles
+with ``res_ready`` high. Both copies and the
+benches built from them stayed in the build folder. The jobs were the
+bench's cases and six more written with ``model/gen_cases.py`` (``N`` = 65,
+129, 512, 640, 1,024 and 4,096, ``NV`` 0 or 128, ``NS`` 1 or 128)::
+
+   Vvsa_tb +test=round_trip +cases=DIR +lead=L +period_ns=0.941 +wait_print=200
+   Vvsa_tb +test=workload +cases=DIR +lead=L +latency=T +res_ready=R +mem_ready=M +gap=G +seed=S ...
+
+   +test=round_trip, LEAD = 1, 16 lanes
+   WAIT 256 cycles, request 2432, K row 0, taken 112071, offered 112072, ended 112328, started 256 at begin,
+     256 at end, ..., return block 4, last stream start 112062 len 256
+   +test=workload, N = 1024, LEAD = 128, latency 1, res_ready 30%, greq_ready 70%, gaps 20%, 16 lanes
+   WAIT 255 cycles, request 8838, K row 0, taken 342502, offered 342504, ended 342759, started 832 at begin, ...
+   +test=workload, latency 128, 8 lanes
+   WAIT 383 cycles, request 2432, K row 0, taken 187885, offered 188014, ended 188397, started 256 at begin, ...
+
+======================================  ========  ========  ========  ========
+runs                                    runs at   runs at   longest   longest
+                                        16 lanes  8 lanes   at 16     at 8
+======================================  ========  ========  ========  ========
+the twelve bench runs, seeds 1 and 2    24        24        203       429
+``round_trip``, ``LEAD`` 1 to 16, 32    31        31        256       511
+to 240 by 16, and 255
+``workload``, cases, stalls, ``LEAD``   250       70        255       510
+and latency drawn at random
+``round_trip`` repeated, ``N`` = 4,096  2         7         256       511
+and latency 128 at 8 lanes
+======================================  ========  ========  ========  ========
+
+In all 439 runs every wait of 200 cycles or more (229 at 16 lanes, 425 at 8)
+was a block's first key row, and it ended exactly ``(m - 1) STEPS + 10``
+cycles after the previous block's last query read its first key, with ``m``
+that query's list length. The request was never taken earlier than eight
+cycles after that read. So the query's key reads were never slowed by
+``res_ready``, by the queries held in the tiles or by the other queries, and
+the wait is at most ``(m - 1) STEPS + 2`` less the round trip. With ``LEAD`` = 128 it
+is 129 cycles at 16 lanes and 384 at 8 lanes, and 383 at 8 lanes with a
+round trip of 129. No run waited longer than 256 cycles at 16 lanes or 511
+at 8 lanes, the bound that the interface now gives. The other rows waited at
+most 4 cycles (query rows) and 32 (value rows, at 8 lanes in ``short``).
+
+The runs that did not end in ``BENCH PASS`` failed only the bench's own
+limits, and every beat they returned matched the model:
+
+* ``workload`` on a case with fewer than six blocks, or without full lists
+  in blocks 4 and 5, cannot print the block period;
+* ``round_trip`` misses the block period at ``LEAD`` of 5 or less, as above;
+* 65 jobs with ``res_ready`` high 1% of the time, or a round trip of 37 or
+  more times ``LEAD``, ran past the bench's job limit;
+* 11 jobs failed the bench's check of block 0's first key request by one or
+  two cycles, which the interface's bound allows (*Top-level testbench*).
 
 What was not run
 ~~~~~~~~~~~~~~~~
 
-* No ``LEAD`` between 8 and 128 at 8 lanes, and none from 9 to 15 at either
-  size. No round trip other than ``LEAD`` below 128.
-* No random configurations. The bound on block 0's first key request was
-  checked in the five jobs above and in the bench's own cases only.
+* The block period was not measured at ``LEAD`` 9 to 127 other than in the
+  wait runs above, which did not check it against its limit.
+* The bound on block 0's first key request was checked in the five jobs
+  above and in the bench's own cases only.
+* The wait runs drew ``LEAD``, latencies, stalls and cases at random from
+  small sets, and 31 of the 255 values of ``LEAD`` ran with a round trip of
+  exactly ``LEAD``. No ``clk`` stop, no reset within a wait, and no jobs
+  stopped by ``rst_n`` other than the bench's own were run. The bound rests
+  on the landing rules as read from the RTL and on these runs, not on a
+  proof.
 * The reset and ``STATUS`` timing in *Interface and behaviour* is derived
   from the RTL. The bench checks the core ports from the fourth ``clk`` edge
   of a reset, and nothing was measured beyond that.
