@@ -255,41 +255,71 @@ time. A request is issued only when the place where its row will land is sure
 to be free without waiting for the result stream: a query row only once the
 row it replaces has been taken, and the next block's key and value rows only
 once the current block's last query has started, with room for its result
-reserved. So ``rret_ready`` may be low for a bounded time while a landing place
-is still read, but it never waits on ``res_ready``. ``rret_ready`` is low
-whenever no request is outstanding.
+reserved. So a returned row can wait on ``rret_ready`` while its landing place
+is still read, but never on ``res_ready``. ``rret_ready`` is low whenever no
+request is outstanding.
+
+The longest wait is that of a block's first key row. Its request leaves only
+once the previous block's last query has started, and its landing place frees
+only when that query has read its ``m`` keys (at most 256) from all four
+banks. With ``STEPS = 16 / LANES`` (see the tile ports), the query's bank 0
+reads take one key every ``STEPS`` cycles from its first read on and never
+stall once the query has started. Counting the bank skew and the landing
+registers, ``rret_ready`` rises ``(m - 1) STEPS + 9`` cycles after the
+query's first bank read. The list iterator offers the request seven cycles
+after that read at the earliest, and it is taken a cycle later, so with a
+round trip of one cycle the row is offered from the eighth cycle. A returned
+row therefore waits at most ``(m - 1) STEPS + 1`` cycles with ``rret_valid``
+high and ``rret_ready`` low, which is ``255 STEPS + 1`` for a full list (256
+cycles at ``LANES`` = 16, 511 at ``LANES`` = 8). A longer round trip, a late
+``greq_ready`` or a shorter list only shortens the wait. Stalls on
+``res_ready`` and the queries held in the tiles can delay the last query's
+start, but its request waits for that start as well, so they do not lengthen
+the wait. The bench reaches the bound exactly and never exceeds it (run
+trip-2, *Round trip at the memory port*). The other landing places free
+within a few cycles (probe keys, and a block's query rows behind a four-cycle
+access of the query-row RAM) or with the last query's value reads, which
+trail its key reads by the softmax pipeline (value rows).
 
 The return is registered at the port, so ``rret_ready`` reacts to a transfer
 one cycle late and is set without knowing whether the current cycle transfers
 a row. It is low in the two cycles after the last row of a segment (the probe
-rows, the key rows of both passes, and each block's query, key and value rows)
-and in the four cycles after a query row. When it was high while such a row
-was the next to return and no row was transferred, it is low for one cycle.
+rows, the key rows of both passes, which form one segment, and each block's
+query, key and value rows) and in the four cycles after a block's query row.
+When it was high while such a row was the next to return and no row was
+transferred, it is low for one cycle.
 A request counts as outstanding for ``rret_ready`` from the cycle after it is
 taken, so after a request that finds none outstanding ``rret_ready`` rises two
 cycles after the transfer at the earliest.
 
-The throughput of one key a cycle holds when the memory returns one row a
-cycle with a round trip of at most ``LEAD`` cycles. The round trip of a
-request runs from the edge at which the request is transferred to the edge
-at which its return is transferred.
+The throughput of one key a cycle, and with it the block period of 17,200
+cycles (33,600 at ``LANES`` = 8), holds when ``LEAD`` is 8 or more and the
+memory returns one row a cycle with a round trip of at most ``LEAD`` cycles.
+The round trip of a request runs from the edge at which the request is
+transferred to the edge at which its return is transferred.
 
 Block 0's first key request is offered (``greq_valid`` high) no later than the
 latest of
 
 * ``P + 42 + T_sel + T_merge``;
-* two cycles after the return that brings the requests outstanding below
-  ``LEAD``;
+* three cycles after the return that brings the requests offered and not yet
+  returned below ``LEAD``;
+* six cycles after block 0's last query row is first offered;
 * one cycle after the request before it was taken.
 
 Here ``P`` is the largest ``R_k + 64 STEPS (2N - k)`` over the probe's key
 rows, where ``k`` (0 to ``2N - 1``) counts the key requests of both passes in
-order, ``R_k`` is the cycle in which row ``k`` returned and ``STEPS`` is
-``16 / LANES`` (see the tile ports). It is when the probe would end if every
+order and ``R_k`` is the cycle in which row ``k`` returned. It is when the probe would end if every
 key took its ``64 STEPS`` cycles as soon as it had landed.
-``T_merge = 8 + 4 min(NV', 64) + 14 NS'`` bounds the build of block 0's list,
-and 42 cycles cover the pipeline from the last probe score to the sum RAMs and
-from the finished list to the request.
+``T_merge = 8 + 4 min(NV', 65) + 14 NS'`` bounds the build of block 0's list.
+The merge spends four cycles on each vertical it reads, and it reads the first
+vertical above ``t`` to stop, so it reads 65 when keys 0 to 63 are all
+verticals. 42 cycles cover the pipeline from the last probe score to the sum
+RAMs and from the finished list to the request. The gather counts a request
+in its window from a cycle before it is offered until the cycle after its
+return is accepted, so a freed place reaches the port three cycles after the
+return. The key list is read only once the request order has passed block
+0's last query row, and its first key is offered six cycles after that row.
 
 Result stream (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -317,21 +347,21 @@ APB3 with ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
 ``apb_pslverr``. Registers are 32 bits at word addresses. ``apb_pready`` is
 high in the access phase except as stated under resets.
 
-==========  ==============  ======  ========  ==========================================
-address     name            access  reset     fields
-==========  ==============  ======  ========  ==========================================
+==========  ==============  ======  ==========  ==========================================
+address     name            access  reset       fields
+==========  ==============  ======  ==========  ==========================================
 0x000       ``ID``          RO      0x56534101  identification
-0x004       ``CTRL``        WO      0         bit 0 ``START``: write 1 to start a job
-0x008       ``STATUS``      RO      0         bits 1:0 state: 0 idle, 1 busy, 3 done;
-                                              bit 2 start pending
-0x010       ``CHUNK_LEN``   RW      4096      bits 12:0 ``N``, 1 to 4,096
-0x014       ``NUM_VERT``    RW      64        bits 7:0 ``NV``, 0 to 128
-0x018       ``NUM_SLASH``   RW      64        bits 7:0 ``NS``, 1 to 128
-0x01C       ``LEAD``        RW      128       bits 7:0, 1 to 255
-0x020       ``Q_BASE``      RW      0         bits 31:7; bits 6:0 read 0
-0x024       ``K_BASE``      RW      0         bits 31:7; bits 6:0 read 0
-0x028       ``V_BASE``      RW      0         bits 31:7; bits 6:0 read 0
-==========  ==============  ======  ========  ==========================================
+0x004       ``CTRL``        WO      0           bit 0 ``START``: write 1 to start a job
+0x008       ``STATUS``      RO      0           bits 1:0 state: 0 idle, 1 busy, 3 done;
+                                                bit 2 start pending
+0x010       ``CHUNK_LEN``   RW      4096        bits 12:0 ``N``, 1 to 4,096
+0x014       ``NUM_VERT``    RW      64          bits 7:0 ``NV``, 0 to 128
+0x018       ``NUM_SLASH``   RW      64          bits 7:0 ``NS``, 1 to 128
+0x01C       ``LEAD``        RW      128         bits 7:0, 1 to 255
+0x020       ``Q_BASE``      RW      0           bits 31:7; bits 6:0 read 0
+0x024       ``K_BASE``      RW      0           bits 31:7; bits 6:0 read 0
+0x028       ``V_BASE``      RW      0           bits 31:7; bits 6:0 read 0
+==========  ==============  ======  ==========  ==========================================
 
 Unused field bits read 0. Bits 6:0 of a base register are ignored on a
 write. An access completes with ``apb_pslverr`` high and
@@ -346,11 +376,14 @@ A write of ``CTRL`` with bit 0 low is accepted and does nothing. A read of
 ``CTRL`` returns 0 with ``apb_pslverr`` low.
 
 **Status.** Writing ``START`` sets the start-pending bit. The core takes the
-configuration as it stands and the state becomes busy, at which point the
-pending bit clears. The state becomes done after the job's last beat has been
-taken on the result stream, and stays done until the next start. A status read
-sees the core's state a few ``pclk`` cycles late, and the three state values
-change one bit at a time, so a read never sees a value that was not held.
+configuration as it stands and the state becomes busy, and the pending bit
+clears when the ``pclk`` half sees the busy state. The state becomes done after the job's last beat has been
+taken on the result stream, and stays done until the next start. The state
+passes a register in the ``clk`` domain, a two-flop synchronizer and the
+read's own setup phase, so a status read sees it at most five ``pclk`` cycles
+and three ``clk`` cycles late, counted to the end of the read, and writes are
+refused on the same view. The three state values change one bit at a time,
+so a read never sees a value that was not held.
 
 Resets
 ------
@@ -362,13 +395,17 @@ clock that it reaches (40 ns at the nominal ``pclk``).
 
 ``rst_n`` alone
 
-* aborts the job. ``greq_valid``, ``rret_ready`` and ``res_valid`` are low
-  from the first ``clk`` edge at which ``rst_n`` is seen low, through the reset
-  and until the next job issues them. Beats not yet taken are dropped.
+* aborts the job. ``rst_n`` passes a two-flop synchronizer, so
+  ``greq_valid``, ``rret_ready`` and ``res_valid`` can still be high, and
+  transfer, at the two ``clk`` edges after the first edge at which the
+  ``rst_n`` pin is low. From the next edge on they are low, also at power-up,
+  through the reset and until the next job issues them. Beats not yet taken
+  are dropped.
 * The memory side of the gather port is reset with ``rst_n`` as well: no return
   is outstanding afterwards.
 * The APB registers keep their values. ``STATUS`` reads idle, with no start
-  pending, from a few ``pclk`` cycles after ``rst_n`` falls.
+  pending, from five ``pclk`` cycles after ``rst_n`` falls, counted to the end
+  of the read.
 * A start that the core has not taken when ``rst_n`` falls is dropped.
 * A write of ``CTRL`` while the ``pclk`` half still sees the core in reset
   (until about three ``pclk`` cycles after ``rst_n`` rises) is held with
@@ -383,8 +420,9 @@ clock that it reaches (40 ns at the nominal ``pclk``).
 * ``apb_pready`` is low while the APB logic is in reset, up to three ``pclk``
   cycles after ``presetn`` rises, so an access in the first cycle after the
   reset waits.
-* A running job carries on with the configuration it took. ``STATUS`` reads
-  its state correctly once the reset has ended.
+* A running job carries on with the configuration it took. ``STATUS`` keeps
+  showing the core's state, done included, because ``presetn`` does not reach
+  the core or the state's synchronizer.
 
 Both together return everything to its reset state.
 
