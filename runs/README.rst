@@ -124,6 +124,10 @@ route-18    vsa_top     ECO, buffers      -47.9      -420.4      -2.2       439 
 route-18    vsa_top     GDS, sign-off     -47.9      -448        met        439       741      10,813 (74.1%)
 route-19    vsa_top     GDS, sign-off     -47.9      -450        met        439       73       10,813 (74.1%)
 trip-2      vsa_top     bench, RTL                                                             RTL of c55475f
+route-20    vsa_tile    GDS, sign-off     +11.5      0.0         +5.1       0         0        4,893 (62.5%)
+route-20    vsa_top     clock tree        -39.2      -156.7      -49.9                         10,394 (73.9%)
+route-20    vsa_top     global route      -57.7      -707.9      -4.4       548                10,636 (74.0%)
+route-20    vsa_top     detailed route                                      548       76       10,636 (74.0%)
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:
@@ -153,6 +157,7 @@ Records:
 * *Route-16 and route-17: buffering in the ECO stage, and IR-2's band at global route* (also eco-5)
 * *Early clock-to-output in the tile views (views-2)*
 * *Route-18: new cells beside their chain's pins, and the ECO repair on estimated nets* (also eco-6, cts-w1 and route-19)
+* *Route-20: a clean build of both levels with the views-2 tile*
 
 The layout pictures (drawn by ``scripts/layout_image.py``) of the placed
 levels are ``vsa_tile_place.png`` (route-2) and ``vsa_top_place.png``
@@ -175,7 +180,10 @@ global-route overflow. ``vsa_top_route10.png`` and
 and ``vsa_top_route17_congestion.png`` route-17's placement and final
 global-route overflow, ``vsa_top_route18.png`` and
 ``vsa_top_route18_congestion.png`` route-18's routed top and its final
-global-route overflow
+global-route overflow, ``vsa_top_route20_place.png`` and
+``vsa_top_route20_congestion.png`` route-20's placement and final
+global-route overflow (route-20's tile drew route-2's two tile pictures
+byte for byte)
 (route-9 drew route-8's
 picture and congestion map byte for byte). The
 route-1 tile figures come from its whole sign-off run (extracted, SS for

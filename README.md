@@ -53,6 +53,8 @@ The open items are listed below and in `signoff/pending`.
 ## Targets and results
 
 Each figure names its run, and each run the commit its flow came from:
+route-20 c55475f (clean `make signoff` from RTL, both levels; the top
+reached detailed routing),
 release-1 f23fcb4 (clean `make signoff`, both levels; its tile equals
 route-2's and its top route-7's routes with the ECO stage's swaps),
 route-18 ea90c9e (top, from the global-route stage on, over route-15's
@@ -198,7 +200,15 @@ the bench on a copy of the RTL with half the request window, where the
 Every check that is not met has a row in `signoff/pending` with its figure.
 The main ones:
 
-- Route-18 (record *Route-18* in `runs/`), the latest run, ends PARTIAL
+- Route-20 (record *Route-20* in `runs/`), a clean build of c55475f with
+  the views-2 tile, signed off the tile again (PASS; LEF and GDS as
+  release-1's, Liberty views as views-2's, byte for byte) and took the top to
+  detailed routing: setup -57.7 ps on 46 endpoints and hold -4.4 ps on 8
+  at global route (overflow 548), and 76 router markers, 69 of them at
+  tile 7's west edge. Its ECO stage, final stage and sign-off of the top
+  did not finish within the session.
+- Route-18 (record *Route-18* in `runs/`), the latest top with a sign-off
+  run, ends PARTIAL
   (sign-off without DRC) on routing, ir, lvs, slack, clocks and
   electrical. Hold is met at every corner. Setup misses by 47.9 ps at SS
   on 40 endpoints, on the path of route-16's worst miss, where a repeater
@@ -215,13 +225,19 @@ The main ones:
   then through the tile's outline, where M2 to M6 have no capacity. Why
   the global router leaves M7 over the tile for these few nets was not
   found. The hold buffers that stood beside tile 7 are gone (route-18).
+  In route-20 the detailed router left 69 of its 76 markers at that edge,
+  on nine return-data nets and the supply.
 - Clocks: the port registers' spread (73.9 ps at SS against 47 ps) comes
   only from the result assembly's output registers, two of whose leaf
   buffers hang 122 um from their driver in the north-west corner (106 ps
   where a level takes 26 to 45 ps). The clock through the hierarchy is
   687.9 / 152.5 ps at SS against 595 / 100 ps (route-16), latest in the
   same west column. A separate west tree from the port (cts-w1) made both
-  worse at the clock stage and was not kept.
+  worse at the clock stage and was not kept. On route-20's first
+  global-route pass the 43 port registers over the limit sat behind five
+  output gate copies in that corner, whose leaf buffers take their clock 64
+  to 122 um from the level-6 buffers. The gates moved onto the level-6
+  nets left 19 over, and as ICGx5 all 43 (trials, not kept).
 - The static IR drop needs a new band plan (2.32% against 1.5% at
   `u_rowstat_1`, 2.61% through the hierarchy against 2%). IR-2's order,
   with the row statistics files in columns of their own and a wider grid,
@@ -244,7 +260,8 @@ The main ones:
   hold at SS / TT / FF), because the view's table sees the top's net as a
   lumped load behind the tile pin. Views-1 carried only the late
   clock-to-output delay and read hold up to 21.6 ps better on every
-  output-launched path. No top has been built or signed off with views-2.
+  output-launched path. Route-20 built a top with views-2 up to detailed
+  routing, and no top with views-2 has been signed off or timed flat.
 - With a round trip of exactly `LEAD`, the block period misses its limit at
   `LEAD` of 5 or less: 17,219 cycles at `LEAD` = 5, 17,290 at 4, 17,674 at 2
   and 18,952 at 1 (round trip 2), and at `LANES` = 8 33,602, 33,673, 34,057
