@@ -23,7 +23,7 @@ Top
 
 The top's floorplan and grid ran from 02:25 to 02:27, placement to 02:43,
 the clock stage to 03:00, the global-route stage to 04:28 and detailed
-routing to 06:19.
+routing to 06:19, and the ECO stage had its repair by 06:37.
 
 ========================  ==========  ==========  ==========
 stage (SS, placement or   setup WNS   failing     hold
@@ -94,6 +94,25 @@ same class of miss as in route-15 to route-19, on more nets. The other
 seven are four end-of-line keep-outs, two metal spacings and one
 end-of-line spacing, spread over the die.
 
+ECO stage
+---------
+
+The ECO stage started at 06:19 on the extracted routes. Its swaps and its
+buffering round, on estimated new nets, printed::
+
+   eco: before setup -72.3 ps (450 endpoints), hold -29.7 ps (512 endpoints), slew 269 pins, capacitance 0 pins
+   eco: repaired setup -33.4 ps (37 endpoints), hold -29.7 ps (455 endpoints), slew 266 pins, capacitance 0 pins
+   eco: buffer_slew setup -33.4 ps (37 endpoints), hold -29.7 ps (459 endpoints), slew 59 pins, capacitance 0 pins
+   eco: buffer_setup setup -5.2 ps (1 endpoints), hold -29.7 ps (460 endpoints), slew 59 pins, capacitance 0 pins
+   eco: buffer_hold setup -30.6 ps (3 endpoints), hold 5.0 ps (0 endpoints), slew 59 pins, capacitance 0 pins
+   eco: buffer_sizing setup -5.2 ps (1 endpoints), hold -1.9 ps (1 endpoints), slew 59 pins, capacitance 0 pins
+   eco: 1721 cells added, 27 resized, 92 moves off a macro
+
+Route-18's stage had read -20.7 ps and 306 slew pins after its swaps and
++0.9 ps, -1.8 ps and 44 pins ahead of its route pass. Route-20's route pass, a session of its own from
+the repaired database, was in its first iteration (8,594 markers at 50%)
+at 06:46, when this record was written.
+
 The floorplan check
 -------------------
 
@@ -110,8 +129,8 @@ it.
 What did not run
 ----------------
 
-The ECO stage, the final stage, the top's views and the top's sign-off did
-not finish within the session, so route-20 has no sign-off verdict for the
+The ECO stage's route pass, the final stage, the top's views and the top's
+sign-off had not finished when this record was written, so route-20 has no sign-off verdict for the
 top, no routed picture, and no flat timing or own checks of the top. Its
 pictures are the placement (``vsa_top_route20_place.png``) and the final
 global route's overflow (``vsa_top_route20_congestion.png``).

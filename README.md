@@ -205,8 +205,8 @@ The main ones:
   release-1's, Liberty views as views-2's, byte for byte) and took the top to
   detailed routing: setup -57.7 ps on 46 endpoints and hold -4.4 ps on 8
   at global route (overflow 548), and 76 router markers, 69 of them at
-  tile 7's west edge. Its ECO stage, final stage and sign-off of the top
-  did not finish within the session.
+  tile 7's west edge. The ECO stage's route pass, the final stage and the
+  top's sign-off had not finished when this was written.
 - Route-18 (record *Route-18* in `runs/`), the latest top with a sign-off
   run, ends PARTIAL
   (sign-off without DRC) on routing, ir, lvs, slack, clocks and
