@@ -109,9 +109,15 @@ buffering round, on estimated new nets, printed::
    eco: 1721 cells added, 27 resized, 92 moves off a macro
 
 Route-18's stage had read -20.7 ps and 306 slew pins after its swaps and
-+0.9 ps, -1.8 ps and 44 pins ahead of its route pass. Route-20's route pass, a session of its own from
-the repaired database, was in its first iteration (8,594 markers at 50%)
-at 06:46, when this record was written.
++0.9 ps, -1.8 ps and 44 pins ahead of its route pass. Route-20's first route attempt, a session of its own from
+the repaired database, stopped on ``DRT-1231`` after 29 minutes::
+
+   eco: route attempt 1 stopped on DRT-1231 at u_colsum.u_macro/rd_out[100]
+
+The second attempt, from the repaired database again with that pin's net
+taken out, started at 06:58 and had not finished at 07:01, when this record
+was written. The pin is an SRAM output, not one of the ECO stage's new
+cells (route-18 stopped on ``u_gather.outstanding[8]_reg/SE``).
 
 The floorplan check
 -------------------
