@@ -206,7 +206,9 @@ The main ones:
   detailed routing: setup -57.7 ps on 46 endpoints and hold -4.4 ps on 8
   at global route (overflow 548), and 76 router markers, 69 of them at
   tile 7's west edge. The ECO stage's route pass, the final stage and the
-  top's sign-off had not finished when this was written.
+  top's sign-off had not finished when this was written. `make
+  check-floorplan` passed on its placed top (19 targets met) and final
+  tile (13), but has not yet run on a final top.
 - Route-18 (record *Route-18* in `runs/`), the latest top with a sign-off
   run, ends PARTIAL
   (sign-off without DRC) on routing, ir, lvs, slack, clocks and
