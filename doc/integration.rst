@@ -164,8 +164,9 @@ clocks, 40 ns with ``pclk`` at 200 MHz. What each reset does alone is
 specified in *Interface and behaviour*, section *Resets*.
 
 ``rst_n`` must also reset the cluster's side of the memory port: requests
-outstanding when ``rst_n`` asserts, and those taken at the two ``clk`` edges
-after it, are dropped, and no return may follow.
+outstanding when ``rst_n`` asserts, and those taken at the first three
+``clk`` edges at which ``rst_n`` is low, are dropped, and no return may
+follow.
 Returns carry no tag, so a stale return would be taken as the next job's
 data.
 
