@@ -1,6 +1,7 @@
 # PROJECT CHECKS
 # These read the placed netlists as they stand and do not rebuild them.
-.PHONY: check-scan-tile check-scan-top check-reset-x check-reset-x-fault check-probe-go check-probe-go-fault
+.PHONY: check-scan-tile check-scan-top check-reset-x check-reset-x-fault check-probe-go check-probe-go-fault \
+  check-units check-units-fault
 
 check-scan-tile:
 	$(PYTHON_EXE) scripts/scan_shift.py vsa_tile
@@ -30,3 +31,20 @@ check-probe-go:
 
 check-probe-go-fault:
 	! tests/formal/probe_go.sh tests/cases/formal/probe_go_all.patch
+
+# Unit benches of the top's units (APB, selection, merge, result assembly,
+# wrappers) and of the softmax and probe units, each against its own
+# reference in the bench.
+check-units:
+	bash tests/units/run.sh
+	sh tests/softmax/run.sh
+
+# The softmax benches on a copy of the RTL whose exponent table has one
+# threshold moved by one code must fail.
+UNITS_FAULT_RTL = $(BUILD)/ownchecks/units_fault/rtl
+
+check-units-fault:
+	rm -rf $(dir $(UNITS_FAULT_RTL)) && mkdir -p $(dir $(UNITS_FAULT_RTL))
+	cp -r rtl $(UNITS_FAULT_RTL)
+	patch -s -d $(dir $(UNITS_FAULT_RTL)) -p1 < tests/cases/units/exp2_threshold.patch
+	! RTL=$(abspath $(UNITS_FAULT_RTL)) WORK=$(abspath $(dir $(UNITS_FAULT_RTL)))/sim sh tests/softmax/run.sh exp2

@@ -323,11 +323,11 @@ module tb_softmax_probe;
 
     // row statistics
     for (int r = 0; r < 64; r++) begin
-      if (u_rowstat_0.mem[r][27] != max_inf[r]
-          || (!max_inf[r] && longint'(signed'(u_rowstat_0.mem[r][26:0])) != max_value[r])
-          || longint'(u_rowstat_1.mem[r][21:0]) != row_sum[r]) begin
+      if (u_rowstat_0.u_macro.mem[r][27] != max_inf[r]
+          || (!max_inf[r] && longint'(signed'(u_rowstat_0.u_macro.mem[r][26:0])) != max_value[r])
+          || longint'(u_rowstat_1.u_macro.mem[r][21:0]) != row_sum[r]) begin
         fail($sformatf("N=%0d row %0d: M %h L %0d, expected inf %0d M %0d L %0d", n, r,
-                       u_rowstat_0.mem[r][27:0], u_rowstat_1.mem[r][21:0], max_inf[r], max_value[r], row_sum[r]));
+                       u_rowstat_0.u_macro.mem[r][27:0], u_rowstat_1.u_macro.mem[r][21:0], max_inf[r], max_value[r], row_sum[r]));
       end
     end
 

@@ -166,6 +166,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
     make check-scan-tile      # scan shift through every chain (also check-scan-top)
     make check-reset-x        # four-state reset simulation of both levels
     make check-probe-go       # the top's surviving mutant proved equivalent (Yosys, SymbiYosys)
+    make check-units          # unit benches of the top's units and of the softmax and probe units (Verilator)
     make sim-lanes8           # the top's bench at LANES = 8 (synth-lanes8 synthesizes both levels)
 
 Each own check has a target ending in `-fault` that runs it on a bad input
@@ -175,10 +176,13 @@ once the bench passes, coverage, `signoff run --early` on each level, the
 tile's flow through placement, the floorplan check (and that check failing on
 a shifted chain pin), the top's floorplan and grid scripts run against the
 abstract of the placed tile with the same check on their database (and that
-check failing on a south-row tile turned to R0), the model's tests, the reset simulation with its fault
-and `make check-probe-go` with its fault. It ends with a line `N passed,
-N failed, N skipped`. The reset fault took 6 s, the probe_go proof 8 s and
-its fault 1 s. The top's floorplan step took 3.4 minutes at four threads.
+check failing on a south-row tile turned to R0), the model's tests, the
+reset simulation with its fault, `make check-probe-go` with its fault, and
+the unit benches (`make check-units`) with theirs, the softmax benches on an
+RTL copy whose exponent table has one threshold moved by one code. It ends
+with a line `N passed, N failed, N skipped`. The reset fault took 6 s, the
+probe_go proof 8 s and its fault 1 s; the unit benches took 195 s and
+their fault 17 s, beside a layout run. The top's floorplan step took 3.4 minutes at four threads.
 It checks pin sides, routing layers, supply pins, keep-out, tile rows and
 orientation, the band and the scan enable. Placement, utilization and the
 chains are left to `make check-floorplan`, a step of `make signoff`, which
