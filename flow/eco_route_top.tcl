@@ -6,10 +6,30 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # NETS OF EARLIER ATTEMPTS
 # A pin on which an earlier attempt stopped with DRT-1231 loses its net's
-# wire before the router starts.
+# wire before the router starts. Where the pin is a macro's, every signal
+# net on that macro loses its wire: in route-20 the attempts stopped on
+# u_colsum.u_macro/rd_out[100], then [101], then [102], one neighbour
+# after the other, each after 15 to 30 minutes.
 foreach pin $::env(ECO_ROUTE_PINS) {
   set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco route: DRT-1231 at $pin, which is on no net"
+  }
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set taken 0
+    foreach other [$inst getITerms] {
+      set net [$other getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+    puts "eco route: DRT-1231 at $pin, $taken signal nets of [$inst getName] are routed again"
+    continue
+  }
+  if {[[$iterm getNet] getWire] eq "NULL"} {
     error "eco route: DRT-1231 at $pin, which has no routed net to take out"
   }
   puts "eco route: DRT-1231 at $pin, net [[$iterm getNet] getName] is routed again"
