@@ -369,7 +369,8 @@ module vsa_tb;
 
   // SELECTION TIME
   localparam int PROBE_TAIL = 42;          // last probe key to block 0's first key request, less the two phases
-  localparam int WINDOW_DELAY = 2;         // a return frees its place in the request window two cycles later
+  localparam int WINDOW_DELAY = 3;         // a return's freed place in the request window reaches the port three cycles later
+  localparam int QUERY_DELAY = 6;          // block 0's last query row first offered to its first key request
 
   function automatic int search_cycles(int words, int winners);
     return winners == 0 ? 0 : 21 * words + 80 + winners;
@@ -390,11 +391,12 @@ module vsa_tb;
     int slashes;
     verticals = int'(case_config[1]) < chunk ? int'(case_config[1]) : chunk;
     slashes = int'(case_config[2]) < chunk ? int'(case_config[2]) : chunk;
-    return 8 + 4 * (verticals < 64 ? verticals : 64) + 14 * slashes;
+    return 8 + 4 * (verticals < 65 ? verticals : 65) + 14 * slashes;
   endfunction
 
-  // Block 0's first key request against the bound of the probe, selection
-  // and first merge, or of the request window if that is later.
+  // Block 0's first key request against the interface's bound: the latest of
+  // the probe with the selection and first merge, the request window, block
+  // 0's last query row and the request before it.
   task automatic check_selection_time();
     int first;
     int keys;
@@ -411,6 +413,8 @@ module vsa_tb;
     due = probe_end + PROBE_TAIL + selection_cycles() + first_merge_cycles();
     if (first >= lead && memory.return_cycle[first - lead] + WINDOW_DELAY > due)
       due = memory.return_cycle[first - lead] + WINDOW_DELAY;
+    if (memory.offer_cycle[first - 1] + QUERY_DELAY > due)
+      due = memory.offer_cycle[first - 1] + QUERY_DELAY;
     if (memory.request_cycle[first - 1] + 1 > due)
       due = memory.request_cycle[first - 1] + 1;
     offered = memory.offer_cycle[first];
