@@ -12,7 +12,10 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # after the other, each after 15 to 30 minutes.
 foreach pin $::env(ECO_ROUTE_PINS) {
   set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+  if {$iterm eq "NULL"} {
+    error "eco route: DRT-1231 at $pin, which the database does not hold"
+  }
+  if {[$iterm getNet] eq "NULL"} {
     error "eco route: DRT-1231 at $pin, which is on no net"
   }
   set inst [$iterm getInst]
