@@ -128,6 +128,8 @@ route-20    vsa_tile    GDS, sign-off     +11.5      0.0         +5.1       0   
 route-20    vsa_top     clock tree        -39.2      -156.7      -49.9                         10,394 (73.9%)
 route-20    vsa_top     global route      -57.7      -707.9      -4.4       548                10,636 (74.0%)
 route-20    vsa_top     detailed route                                      548       76       10,636 (74.0%)
+route-20    vsa_top     ECO, buffers      -42.0      -458.7      -7.6       548       62       10,774 (74.1%)
+route-20    vsa_top     GDS, sign-off     -50.7      -523        -7.1       548       62       10,774 (74.1%)
 ==========  ==========  ================  =========  ==========  =========  ========  =======  ====================
 
 Records:
@@ -182,7 +184,8 @@ global-route overflow, ``vsa_top_route18.png`` and
 ``vsa_top_route18_congestion.png`` route-18's routed top and its final
 global-route overflow, ``vsa_top_route20_place.png`` and
 ``vsa_top_route20_congestion.png`` route-20's placement and final
-global-route overflow (route-20's tile drew route-2's two tile pictures
+global-route overflow, ``vsa_top_route20.png`` route-20's routed top
+(route-20's tile drew route-2's two tile pictures
 byte for byte)
 (route-9 drew route-8's
 picture and congestion map byte for byte). The

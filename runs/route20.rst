@@ -5,7 +5,11 @@ Route-20 is ``make -j5 -k THREADS=8 SIGNOFF_JOBS=6 signoff`` in a fresh
 clone of commit c55475f with an empty build folder, started at 01:41 UTC on
 2026-12-27 on the 15-core machine of this project. It is the first top
 built from synthesis with the tile views of views-2, and the first since
-release-1 whose every stage comes from one commit.
+release-1 whose every stage comes from one commit up to the ECO stage's
+repair. The session ended during the ECO stage's route pass; the next
+session found the build folder intact and finished the top from the
+stage's repaired database (see *Route pass*) in a clone of commit 6a40f0a,
+whose flow differs from c55475f's only in ``flow/eco_route_top.tcl``.
 
 Tile
 ----
@@ -109,15 +113,157 @@ buffering round, on estimated new nets, printed::
    eco: 1721 cells added, 27 resized, 92 moves off a macro
 
 Route-18's stage had read -20.7 ps and 306 slew pins after its swaps and
-+0.9 ps, -1.8 ps and 44 pins ahead of its route pass. Route-20's first route attempt, a session of its own from
-the repaired database, stopped on ``DRT-1231`` after 29 minutes::
++0.9 ps, -1.8 ps and 44 pins ahead of its route pass.
+
+Route pass
+~~~~~~~~~~
+
+Each attempt is a session of its own from the repaired database
+(``6_1_eco.repaired.odb``). The first, under ``make``, stopped on
+``DRT-1231`` after 29 minutes::
 
    eco: route attempt 1 stopped on DRT-1231 at u_colsum.u_macro/rd_out[100]
 
-The second attempt, from the repaired database again with that pin's net
-taken out, started at 06:58 and had not finished at 07:01, when this record
-was written. The pin is an SRAM output, not one of the ECO stage's new
-cells (route-18 stopped on ``u_gather.outstanding[8]_reg/SE``).
+The second attempt had just started when the session of 2026-12-27 01:40
+ended. In the next session the build folder was still there, and the route
+pass was resumed by hand (``flow/eco_route_top.tcl`` with
+``ECO_ROUTE_PINS`` set, 8 threads, then the stage's extraction and report
+in a session of their own) rather than by ``make``, which would have run the
+whole stage again. With the pin's own net taken out, the attempts walked up
+the SRAM's output bank, each stopping on the next pin::
+
+   eco: route attempt 2 stopped on DRT-1231 at u_colsum.u_macro/rd_out[101]
+   eco: route attempt 3 stopped on DRT-1231 at u_colsum.u_macro/rd_out[102]
+
+The route script now takes out every signal net of a macro on which an
+attempt stopped (commit eb9a7c7), and the attempts were run again from the
+repaired database with that script::
+
+   eco: DRT-1231 at u_colsum.u_macro/rd_out[100], 518 signal nets of u_colsum.u_macro are routed again
+   eco: route attempt 2 stopped on DRT-1231 at u_probe_reduce.u_window.ring\[0\]\[1637\]_reg/SI
+   eco: DRT-1231 at u_probe_reduce.u_window.ring\[0\]\[1637\]_reg/SI, net net32046 is routed again
+   eco: route pass ended with 62 markers in attempt 3 (resumed by hand)
+   eco: after setup -42.0 ps (33 endpoints), hold -7.6 ps (5 endpoints), slew 98 pins, capacitance 0 pins
+
+The second of these stopped after 44 minutes in the router's second
+iteration, and the third took 45 minutes for its 20 iterations::
+
+   iteration  0      1     2    3    4    5    ...  15   16   17   18   19
+   markers    17786  1321  876  254  138  122  ...  88   88   111  62   62
+
+61 of the 62 markers lie at tile 7's west edge (60 shorts and one
+end-of-line keep-out, on ``rret_data[1005]``, ``[838]``, ``[884]``,
+``[915]``, ``[914]``, ``[908]``, ``[774]``, ``[874]``, ``[907]``, on
+``net19797`` and ``chain_sum[395]``, and on VDD and VSS); the other is the
+M4 spacing at ``u_sel``'s pin ``kp_rdata[0]`` that route-18 also had.
+
+The final stage and the views then ran under ``make THREADS=8 top-views``
+from 10:41 to 10:53, with the released SDCs read back alone
+(``make check-release-sdc``, every file passed)::
+
+   views: clk arrival mean 582.3 ps, at rows_landed[11]_reg/CLK 542.4 early and 622.2 late (ss)
+   views: clk arrival mean 467.4 ps, at u_band.unit_key_q[0][9]_reg/CLK 436.5 early and 498.3 late (tt)
+   views: clk arrival mean 406.7 ps, at u_band.g_stream[1].first_stage[85]_reg/CLK 379.2 early and 434.2 late (ff)
+
+The routed top is ``vsa_top_route20.png``.
+
+Return-data nets at tile 7's west edge
+--------------------------------------
+
+A probe of the final database shows why these nets cross the tile's edge.
+Their ports lie on the south edge under tile 7 (x = 41.1 to 153.8 um,
+y = 6.5 to 79.9 um), and each port's only load is a repeater north of the
+tile, in the band:
+
+===================  =========  =====================================
+net                  port (um)  its load (um)
+===================  =========  =====================================
+``rret_data[774]``   (80.3, 0)  ``wire33588`` BUFx6f at (60.7, 85.3)
+``rret_data[838]``   (67.5, 0)  ``wire29025`` BUFx12f at (55.1, 84.5)
+``rret_data[884]``   (52.8, 0)  ``input28285`` BUFx2 at (52.4, 84.5)
+``rret_data[915]``   (42.9, 0)  ``wire28965`` BUFx12f at (43.4, 85.9)
+``rret_data[1005]``  (75.2, 0)  ``wire33634`` BUFx6f at (63.3, 85.3)
+===================  =========  =====================================
+
+Each net must cross the tile's 85 um on M7, the only layer that the tile
+leaves to the top, or run round its west edge on M2 to M6. The markers
+show that some of them take the west edge, where the west column's logic
+leaves no room. The same nets lead setup: ``rret_data[774]`` has 40.2 fF on
+its port and arrives with 328 ps of slew. Why the global router sends them
+to the west edge and not over the tile was not traced.
+
+Sign-off
+--------
+
+``signoff run signoff/vsa_top.toml -j 8`` with every check but ``drc``
+(``--out build/signoff/vsa_top``), 10:53 to 11:49, in the clone of commit
+6a40f0a that holds this build folder::
+
+   SIGNOFF PARTIAL vsa_top (not signed off): 22 passed; open: routing, ir, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults; not run: drc
+
+DRC was left out, since it is most of a top's sign-off run and the routing
+check already fails. The open items::
+
+   fail setup/func/SS: -0.050701 ns (at least 0), rret_data[774] to kbuf_wdata[774]_reg/D; 42 of 37081 endpoints miss
+   fail hold/func/FF: -0.007116 ns (at least 0), kbuf_wdata[939]_reg/QN to u_vbuf_3.u_macro/wd_in[171]; 2 of 37077 endpoints miss
+   fail slew/func/SS: 94 pins over; worst wire35881/A 0.6551 ns (at most 0.32)
+   fail slew/func/TT: 40 pins over; worst wire35881/A 0.6216 ns (at most 0.32)
+   fail slew/func/FF: 39 pins over; worst wire35881/A 0.6068 ns (at most 0.32)
+   fail port_skew/func/SS/clk: 0.078714 ns (at most 0.04705), res_data[94]_reg/CLK at 0.661, mean 0.5823; 62 of 1347 port registers over
+   fail port_skew/func/TT/clk: 0.069916 ns (at most 0.04705), res_data[94]_reg/CLK at 0.5373, mean 0.4674; 47 of 1347 port registers over
+   fail port_skew/func/FF/clk: 0.065082 ns (at most 0.04705), res_data[94]_reg/CLK at 0.4718, mean 0.4067; 38 of 1347 port registers over
+   fail shorts: 12 shorts: VDD to net19797 on M6 at 42.156 50.896 um, VSS to rret_data[915] on M6 at 42.156 62.096 um, ...
+   fail rules/Short/M6: 32, rules/Short/M2 to M5: 7 each, rules/Lef58EolKeepOut/M6: 1, rules/Metal_Spacing/M4: 1 (u_sel.u_macro, kp_rdata[0])
+   fail shorts (lvs): 1 shorts: VDD to VSS to chain_sum[395] to net19797
+   fail drop/VDD: 2.3109 % (at most 1.5), 16.2 mV at u_rowstat_1.u_macro (335.362, 158.208)
+   fail drop/VSS: 2.2631 % (at most 1.5), 15.8 mV at u_rowstat_1.u_macro (335.362, 157.824)
+   fail setup_slack_ns, hold_slack_ns, cell_area_um2 against release-1's record
+
+The worst setup paths at SS are the two return ports of the west edge and
+the reset's enable of four softmax line gates:
+
+========  =======================================================
+slack     path
+========  =======================================================
+-50.7 ps  ``rret_data[774]`` to ``kbuf_wdata[774]_reg``
+-37.5 ps  ``rret_data[546]`` to ``kbuf_wdata[546]_reg``
+-31.4 ps  ``core_rst_n_reg`` to ``u_softmax.u_buffer.u_line_gate.u_icg_leaf64``
+-30.2 ps  ``core_rst_n_reg`` to ``u_icg_leaf65`` (the same gate's copies)
+-29.8 ps  ``core_rst_n_reg`` to ``u_icg_leaf63``
+========  =======================================================
+
+Hold misses only at FF, on two SRAM write-data pins behind one register:
+``kbuf_wdata[939]_reg`` to ``u_vbuf_3.u_macro/wd_in[171]`` (-7.1 ps) and to
+``u_kbuf_3.u_macro/wd_in[171]`` (-3.2 ps). The port
+registers' spread is that of route-18 (res_data[94]_reg, the north-west
+corner), now 78.7 ps at SS. The figures: 253.74 mW, cell area
+10,774 um2, 90,513 timed endpoints.
+
+Project checks of the final top
+-------------------------------
+
+Run in the same clone on the final databases:
+
+* ``make check-floorplan``: ``check_floorplan vsa_top: 19 targets met, 0
+  missed, 0 left to the placed design`` (utilization 74.1%) and the tile's
+  13.
+* ``make check-scan-top``: ``scan_shift: vsa_top PASS in 265 s``.
+* ``make check-flat`` (views-2 against route-20's top, the first flat timing
+  of a top built with views-2):
+
+  ==========================  ===============  ===============  ===============
+  item                        SS               TT               FF
+  ==========================  ===============  ===============  ===============
+  clk insertion (595 ps)      682.5 ps, fail   553.8 ps         485.9 ps
+  clk skew (100 ps)           155.4 ps, fail   130.4 ps, fail   119.8 ps, fail
+  view setup, pins over 10    0 (+9.3 ps)      5 (+11.8 ps)     10 (+12.1 ps)
+  view hold, pins over 10     0 (-9.5 ps)      1 (-10.2 ps)     3 (-10.5 ps)
+  ==========================  ===============  ===============  ===============
+
+  The latest sink is ``u_result.g_tile[7].g_slice[3].u_slice.q[8]_reg`` in
+  the west column, the earliest ``u_rowstat_0.u_macro/rclk`` at 527.2 ps
+  (SS). Every pin over the limit is a tile output (``out_data``), as in
+  route-16.
 
 The floorplan check
 -------------------
@@ -129,14 +275,12 @@ final tile to their targets::
    check_floorplan vsa_top: 19 targets met, 0 missed, 0 left to the placed design
    check_floorplan vsa_tile: 13 targets met, 0 missed, 0 left to the placed design
 
-The top's final database was not checked, because the run did not reach
-it.
+The final top was checked later, see *Project checks of the final top*.
 
 What did not run
 ----------------
 
-The ECO stage's route pass, the final stage, the top's views and the top's
-sign-off had not finished when this record was written, so route-20 has no sign-off verdict for the
-top, no routed picture, and no flat timing or own checks of the top. Its
-pictures are the placement (``vsa_top_route20_place.png``) and the final
-global route's overflow (``vsa_top_route20_congestion.png``).
+DRC of the top, and ``signoff run --release``. ``make signoff`` as a whole
+did not run in one piece: the ECO stage's route pass was resumed by hand,
+so route-20 is not a release and its figures are not written to
+``runs/signoff.csv``.

@@ -38,8 +38,13 @@ registers' spread (73.9 ps against 47 ps) and the static IR drop (2.32%
 against 1.5%) stay open (record *Route-18* in `runs/`). The route pass now
 starts every attempt from the repaired database (commit 2f0aca8). The
 tile's views now carry an early copy of each clock-to-output arc (views-2,
-record *Early clock-to-output in the tile views*), which no top has been
-built with yet. The run table and one record per deciding run are in
+record *Early clock-to-output in the tile views*). Route-20 built both
+levels from RTL with views-2 (commit c55475f) and finished the top from its
+ECO stage's repaired database in a later session (commit 6a40f0a). Its
+sign-off, run without DRC, reads setup -50.7 ps at SS on 42 endpoints and
+hold -7.1 ps at FF on 2, and leaves routing, LVS (one short), slew (94
+pins), the port registers' spread (78.7 ps) and the IR drop (2.31%) open
+(record *Route-20*). The run table and one record per deciding run are in
 `runs/` (`runs/README.rst`).
 
 Closed: function, bench, coverage, mutants, equivalence, gate-level
@@ -53,8 +58,9 @@ The open items are listed below and in `signoff/pending`.
 ## Targets and results
 
 Each figure names its run, and each run the commit its flow came from:
-route-20 c55475f (clean `make signoff` from RTL, both levels; the top
-reached detailed routing),
+route-20 c55475f (clean `make signoff` from RTL, both levels, to the top's
+ECO stage) and 6a40f0a (the top's ECO route pass, resumed from its repaired
+database, the final stage, views and sign-off without DRC),
 release-1 f23fcb4 (clean `make signoff`, both levels; its tile equals
 route-2's and its top route-7's routes with the ECO stage's swaps),
 route-18 ea90c9e (top, from the global-route stage on, over route-15's
@@ -89,18 +95,18 @@ tree), lanes-8b 9aa172e, trip-1 76b7ca2 (bench) on the RTL of f0815f6.
 | top power, workload | reported | 252.6 mW (sign-off's figure for the top with its tiles; 198.9 mW with the SRAMs at the requirements' figures only, see *Release 1.0*) | `signoff run`, vsa_top, release-1 |
 | tile die area | 8,600 um2 | 8,280 um2 (112.75 x 73.44 um) | `signoff run` goals, release-1 |
 | top die area | 152,000 um2 | 150,977 um2 (550.37 x 274.32 um) | `signoff run` goals, release-1 |
-| top setup slack, SS | 0 ps | -47.9 ps on 40 endpoints (route-18, the same path as route-16's); -97.0 ps on 58 endpoints (route-16, through a slew repeater of the ECO stage's buffering round); -27.4 ps on 23 endpoints, outputs met (route-15, `u_tile_3/out_valid` to a result slice's gate enable); -22.0 ps on 2 endpoints (route-14, `rret_data[177]` to its port register), output setup -3.1 ps on 2; -45.3 ps on 33 endpoints (route-13, `core_rst_n` to a band clock gate's enable), met at TT; -104.1 ps on 110 (route-11); -101.4 ps on 96 endpoints (route-10, `cfg_n` through the address adder to the V buffers' addresses), met at TT; -99.4 ps on 125 (route-9); -121.5 ps on 126 (route-8); release-1 -131.6 ps on 228 (`u_tile_3/out_valid` to the result assembly in the west column), -30.6 ps at TT; -258.4 ps (route-4) | `signoff run`, route-18, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8, release-1 and route-4 |
-| top hold slack | 0 ps | met at SS, TT and FF (route-18); -14.2 ps at FF on 5 endpoints, -5.8 ps at TT on 1, met at SS (route-16, hold repaired again in the ECO stage); -16.8 ps at FF on 574 endpoints, -7.9 ps at SS on 4, -7.2 ps at TT on 7 (route-15, hold repaired on the final global routes); -60.2 ps at FF on 2,234 endpoints, -60.7 ps at SS on 79 (route-14, a band register to a tile's held operand input); -71.2 ps at FF on 1,016 endpoints (route-13, `scan_in[8]` to a result slice's scan input); -66.6 ps on 2,461 (route-11); -69.0 ps at FF on 1,852 endpoints (route-10); -48.3 ps on 2,002 (route-9); -57.2 ps on 2,218 (route-8); -73.5 ps on 3,797 (release-1; the clock stage's repair stops on its buffer budget); -234.1 ps (route-4, not repaired) | `signoff run`, route-18, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8, release-1 and route-4 |
-| clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 687.9 ps / 152.5 ps (554.7 / 131.0 ps at TT, 484.7 / 120.8 ps at FF; route-16); 688.2 ps / 152.8 ps (555.1 / 131.4 ps at TT, 484.8 / 121.0 ps at FF; route-15); 655.6 ps / 161.3 ps (531.6 / 139.0 ps at TT, 468.9 / 130.4 ps at FF; route-14); 726.2 ps / 192.7 ps (593.6 / 163.8 ps at TT, 526.4 / 153.8 ps at FF; route-13); 626.4 ps / 111.8 ps (502.6 / 91.9 ps at TT and 443.9 / 93.2 ps at FF pass; route-10); 670.1 / 132.6 ps (route-9); 691.5 / 155.1 ps (route-8); 654.0 ps / 171.5 ps (release-1); 986.0 ps / 455.2 ps (route-4) | `make check-flat`, `make check-clocks`, route-16, route-15, route-14, route-13, route-10, route-9, route-8 and release-1 |
-| top port registers from their mean | 47 ps | 73.9 ps at SS, 68.4 at TT, 65.9 at FF (route-18, fail); 74.3 ps at SS, 68.7 at TT, 66.1 at FF (92 of 1,347 over at SS, all result output registers; route-16, fail); 74.4 ps at SS, 68.8 at TT, 66.2 at FF (`res_data[58]_reg`, 92 of 1,347 over at SS; route-15, fail); 77.3 ps at SS, 71.7 at TT, 69.4 at FF (`res_data[86]_reg`, 135 of 1,347 over at SS; route-14, fail); 98.2 ps at SS, 91.3 at TT, 90.0 at FF (`res_data[103]_reg`, 50 of 1,347 over at SS; route-13, fail); 49.9 ps (route-11, pass); 46.0 ps at SS, 34.4 at TT, 28.6 at FF (`clk`, `res_data[120]_reg`, 0 of 1,347 over), 2.2 ps (`pclk`) (route-10, pass); 62.6 ps (route-9); 76.9 ps (route-8); 44.2 ps (release-1) | `signoff run`, vsa_top, route-18, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8 and release-1 |
+| top setup slack, SS | 0 ps | -50.7 ps on 42 endpoints (route-20, `rret_data[774]` to its port register, a return net that crosses tile 7's west edge); -47.9 ps on 40 endpoints (route-18, the same path as route-16's); -97.0 ps on 58 endpoints (route-16, through a slew repeater of the ECO stage's buffering round); -27.4 ps on 23 endpoints, outputs met (route-15, `u_tile_3/out_valid` to a result slice's gate enable); -22.0 ps on 2 endpoints (route-14, `rret_data[177]` to its port register), output setup -3.1 ps on 2; -45.3 ps on 33 endpoints (route-13, `core_rst_n` to a band clock gate's enable), met at TT; -104.1 ps on 110 (route-11); -101.4 ps on 96 endpoints (route-10, `cfg_n` through the address adder to the V buffers' addresses), met at TT; -99.4 ps on 125 (route-9); -121.5 ps on 126 (route-8); release-1 -131.6 ps on 228 (`u_tile_3/out_valid` to the result assembly in the west column), -30.6 ps at TT; -258.4 ps (route-4) | `signoff run`, route-20, route-18, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8, release-1 and route-4 |
+| top hold slack | 0 ps | -7.1 ps at FF on 2 endpoints, SRAM write data (route-20); met at SS, TT and FF (route-18); -14.2 ps at FF on 5 endpoints, -5.8 ps at TT on 1, met at SS (route-16, hold repaired again in the ECO stage); -16.8 ps at FF on 574 endpoints, -7.9 ps at SS on 4, -7.2 ps at TT on 7 (route-15, hold repaired on the final global routes); -60.2 ps at FF on 2,234 endpoints, -60.7 ps at SS on 79 (route-14, a band register to a tile's held operand input); -71.2 ps at FF on 1,016 endpoints (route-13, `scan_in[8]` to a result slice's scan input); -66.6 ps on 2,461 (route-11); -69.0 ps at FF on 1,852 endpoints (route-10); -48.3 ps on 2,002 (route-9); -57.2 ps on 2,218 (route-8); -73.5 ps on 3,797 (release-1; the clock stage's repair stops on its buffer budget); -234.1 ps (route-4, not repaired) | `signoff run`, route-20, route-18, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8, release-1 and route-4 |
+| clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 682.5 ps / 155.4 ps (553.8 / 130.4 ps at TT, 485.9 / 119.8 ps at FF; route-20); 687.9 ps / 152.5 ps (554.7 / 131.0 ps at TT, 484.7 / 120.8 ps at FF; route-16); 688.2 ps / 152.8 ps (555.1 / 131.4 ps at TT, 484.8 / 121.0 ps at FF; route-15); 655.6 ps / 161.3 ps (531.6 / 139.0 ps at TT, 468.9 / 130.4 ps at FF; route-14); 726.2 ps / 192.7 ps (593.6 / 163.8 ps at TT, 526.4 / 153.8 ps at FF; route-13); 626.4 ps / 111.8 ps (502.6 / 91.9 ps at TT and 443.9 / 93.2 ps at FF pass; route-10); 670.1 / 132.6 ps (route-9); 691.5 / 155.1 ps (route-8); 654.0 ps / 171.5 ps (release-1); 986.0 ps / 455.2 ps (route-4) | `make check-flat`, `make check-clocks`, route-20, route-16, route-15, route-14, route-13, route-10, route-9, route-8 and release-1 |
+| top port registers from their mean | 47 ps | 78.7 ps at SS, 69.9 at TT, 65.1 at FF (`res_data[94]_reg`, 62 / 47 / 38 of 1,347 over; route-20, fail); 73.9 ps at SS, 68.4 at TT, 65.9 at FF (route-18, fail); 74.3 ps at SS, 68.7 at TT, 66.1 at FF (92 of 1,347 over at SS, all result output registers; route-16, fail); 74.4 ps at SS, 68.8 at TT, 66.2 at FF (`res_data[58]_reg`, 92 of 1,347 over at SS; route-15, fail); 77.3 ps at SS, 71.7 at TT, 69.4 at FF (`res_data[86]_reg`, 135 of 1,347 over at SS; route-14, fail); 98.2 ps at SS, 91.3 at TT, 90.0 at FF (`res_data[103]_reg`, 50 of 1,347 over at SS; route-13, fail); 49.9 ps (route-11, pass); 46.0 ps at SS, 34.4 at TT, 28.6 at FF (`clk`, `res_data[120]_reg`, 0 of 1,347 over), 2.2 ps (`pclk`) (route-10, pass); 62.6 ps (route-9); 76.9 ps (route-8); 44.2 ps (release-1) | `signoff run`, vsa_top, route-20, route-18, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8 and release-1 |
 | top clock slew, TT | 60 ps | 56.2 ps (route-13, pass); 46.9 ps (route-11); 43.7 ps, 0 of 14,510 clock pins over (route-10, pass); 91.2 ps on 108 (route-9); 102.4 ps on 180 (route-8); 116.9 ps on 203 (release-1) | `signoff run`, vsa_top, route-13, route-11, route-10, route-9, route-8 and release-1 |
-| top slew | 0.32 ns | 0.694 ns, 125 pins over at SS, 52 at TT, 59 at FF (route-18); 0.700 ns, 108 pins over at SS, 37 at TT, 59 at FF, no capacitance pin (route-16); 0.461 ns, 335 pins over at SS, 109 at TT, 138 at FF, no capacitance pin (route-15); 0.480 ns, 366 pins over at SS, 167 at TT, 180 at FF, no capacitance pin (route-14); 0.499 ns, 316 pins over at SS, 76 at TT, 70 at FF (route-13); 0.452 ns, 231 pins (route-11); 0.575 ns, 796 pins over at SS (route-10); 0.525 ns, 703 pins (route-9); 0.519 ns, 695 pins (route-8); 0.535 ns, 849 pins (release-1) | `signoff run`, vsa_top, route-18, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8 and release-1 |
+| top slew | 0.32 ns | 0.655 ns at `wire35881/A`, 94 pins over at SS, 40 at TT, 39 at FF, no capacitance pin (route-20); 0.694 ns, 125 pins over at SS, 52 at TT, 59 at FF (route-18); 0.700 ns, 108 pins over at SS, 37 at TT, 59 at FF, no capacitance pin (route-16); 0.461 ns, 335 pins over at SS, 109 at TT, 138 at FF, no capacitance pin (route-15); 0.480 ns, 366 pins over at SS, 167 at TT, 180 at FF, no capacitance pin (route-14); 0.499 ns, 316 pins over at SS, 76 at TT, 70 at FF (route-13); 0.452 ns, 231 pins (route-11); 0.575 ns, 796 pins over at SS (route-10); 0.525 ns, 703 pins (route-9); 0.519 ns, 695 pins (route-8); 0.535 ns, 849 pins (release-1) | `signoff run`, vsa_top, route-20, route-18, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8 and release-1 |
 | top channels (tiles, band, stacked SRAMs) | 10 um | tiles 8.64 um, tile rows to the band 4.35 to 4.57 um, back-to-back SRAMs 2.12 to 2.17 um, stacked 8.40 um | `make check-channels`, release-1 |
 | keep-out, cells and wiring below M6 | none | none | `make check-keepout`, release-1 (routed) |
-| top global-route overflow | 0 | 439 before the hold repair, the same as route-15's (route-18); 1,317 before the hold repair, 1,263 on the first pass (route-17, IR-2's band order and grid); 439 before the hold repair, 480 on the first pass (route-15); 2,135 (route-14, the return data's nets beside tile 7); 447 (route-13); 469 (route-11); 3,119 (route-12, hold buffers at the result assembly); 325 (route-10); 369 (route-9 and route-8); 402 (route-7 and release-1, five router iterations); 209 with twenty (grt-2, setup -331.7 ps); route-4 142,610 | runs route-18, route-17, route-15, route-14, route-13, route-12, route-11, route-10, route-9, route-8, route-7, grt-2 |
-| top routing and DRC | clean | 57 router markers after detailed routing, 741 after the ECO stage's restarted route pass; sign-off's routing check 34 misses and 1 LVS short at tile 7's and tile 0's west edges; DRC not run (route-18); 72 router markers after the ECO stage's 20 route iterations; sign-off's routing misses (shorts on M2 to M6, 12 supply shorts) and 1 LVS short, all at tile 7's west edge; DRC clean on the 314 windows judged (route-16); 95 router markers after 21 iterations; sign-off's routing misses (14 shorts and cut-spacing misses) and 1 LVS short, all at tile 7's west edge; DRC clean on the windows judged (route-15); 270 router markers after 20 iterations, 246 in the west column beside tile 7; 1 LVS short; 9 DRC markers (M2.S.6, M6.AUX.3) at tile 7's west edge (route-14); 55 router markers after 20 iterations, 41 against a tile's obstruction at its pins; 1 LVS short (route-13); 64 markers, 8 LVS shorts (route-11); 43 router markers after 20 iterations, at the tiles' edges; 10 LVS shorts (route-10); 31 markers, 3 LVS shorts (route-9); 34 markers, 4 LVS shorts (route-8); 87 markers, 9 LVS shorts (release-1); DRC clean on the windows judged in all (route-4: 144,270 markers, 519 shorts, 9,860 DRC markers) | `signoff run`, route-18, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8 and release-1 |
-| top static IR drop | 1.5% | 2.32% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-18 and route-16), 2.61% and 2.53% through the hierarchy; 10.25 / 10.27 mV (1.46%) at placement with the row statistics files in columns of their own, wide M5 and six more M7 pairs (ir-2, not routed); 2.32% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-15), 2.61% and 2.52% through the hierarchy; 13 of its 16.2 mV on the M7 straps over a column of four register files (ir-1); 2.31% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-14), 2.61% and 2.52% through the hierarchy; 2.31% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-13), 2.61% and 2.52% through the hierarchy against 2%; 2.34% (VDD), 2.30% (VSS) at `u_rowstat_1` (7.84 mW), each tile drawing 11.23 mW; 2.64% and 2.55% through the hierarchy against 2% (route-10); 2.33% and 2.28% (release-1, route-8, route-9) | `signoff run`, `make check-ir`, route-18, route-16, route-15, route-14, route-13, route-10 and release-1 |
-| tile views against flat timing | 10 ps | views-2: setup over on 5 / 7 / 9, hold over on 1 / 2 / 2 (worst 11.0 ps, view pessimistic) in route-16's top; views-1: setup over on 5 / 7 / 9, hold over on 1,007 / 625 / 16 (worst 21.6 ps) in route-16's top; setup over on 5 / 8 / 8, hold over on 1,009 / 607 / 16 (worst 21.7 ps) in route-15's top; setup over on 6 / 6 / 16, hold over on 1,043 / 675 / 20 (worst 22.7 ps) in route-14's top; setup over on 1 / 4 / 9 of 4,459 tile pins at SS / TT / FF (worst 13.2 ps), hold over on 1,050 / 521 / 14 (worst 21.0 ps) in route-13's top; setup within 10 ps at SS (worst 9.3 ps), over on 7 / 11 of 4,459 tile pins at TT / FF (worst 13.8 ps), hold over on 1,001 / 416 / 20 at SS / TT / FF (worst 20.1 ps, outputs) in route-10's top; route-9: setup 10 / 6 / 16, hold 1,043 / 556 / 23; release-1: 0 / 7 / 10 and 1,011 / 473 / 3 | `make check-flat`, views-2 and views-1 on route-16, route-15, route-14, route-13, route-10, route-9 and release-1 (views-1) |
+| top global-route overflow | 0 | 548 (route-20, a clean build); 439 before the hold repair, the same as route-15's (route-18); 1,317 before the hold repair, 1,263 on the first pass (route-17, IR-2's band order and grid); 439 before the hold repair, 480 on the first pass (route-15); 2,135 (route-14, the return data's nets beside tile 7); 447 (route-13); 469 (route-11); 3,119 (route-12, hold buffers at the result assembly); 325 (route-10); 369 (route-9 and route-8); 402 (route-7 and release-1, five router iterations); 209 with twenty (grt-2, setup -331.7 ps); route-4 142,610 | runs route-20, route-18, route-17, route-15, route-14, route-13, route-12, route-11, route-10, route-9, route-8, route-7, grt-2 |
+| top routing and DRC | clean | 76 router markers after detailed routing and 62 after the ECO stage's route pass, 61 of them at tile 7's west edge; sign-off's routing check 4 of 12 items with 12 supply shorts, and 1 LVS short; DRC not run (route-20); 57 router markers after detailed routing, 741 after the ECO stage's restarted route pass; sign-off's routing check 34 misses and 1 LVS short at tile 7's and tile 0's west edges; DRC not run (route-18); 72 router markers after the ECO stage's 20 route iterations; sign-off's routing misses (shorts on M2 to M6, 12 supply shorts) and 1 LVS short, all at tile 7's west edge; DRC clean on the 314 windows judged (route-16); 95 router markers after 21 iterations; sign-off's routing misses (14 shorts and cut-spacing misses) and 1 LVS short, all at tile 7's west edge; DRC clean on the windows judged (route-15); 270 router markers after 20 iterations, 246 in the west column beside tile 7; 1 LVS short; 9 DRC markers (M2.S.6, M6.AUX.3) at tile 7's west edge (route-14); 55 router markers after 20 iterations, 41 against a tile's obstruction at its pins; 1 LVS short (route-13); 64 markers, 8 LVS shorts (route-11); 43 router markers after 20 iterations, at the tiles' edges; 10 LVS shorts (route-10); 31 markers, 3 LVS shorts (route-9); 34 markers, 4 LVS shorts (route-8); 87 markers, 9 LVS shorts (release-1); DRC clean on the windows judged in all (route-4: 144,270 markers, 519 shorts, 9,860 DRC markers) | `signoff run`, route-20, route-18, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8 and release-1 |
+| top static IR drop | 1.5% | 2.31% (VDD), 2.26% (VSS) at `u_rowstat_1` (route-20); 2.32% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-18 and route-16), 2.61% and 2.53% through the hierarchy; 10.25 / 10.27 mV (1.46%) at placement with the row statistics files in columns of their own, wide M5 and six more M7 pairs (ir-2, not routed); 2.32% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-15), 2.61% and 2.52% through the hierarchy; 13 of its 16.2 mV on the M7 straps over a column of four register files (ir-1); 2.31% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-14), 2.61% and 2.52% through the hierarchy; 2.31% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-13), 2.61% and 2.52% through the hierarchy against 2%; 2.34% (VDD), 2.30% (VSS) at `u_rowstat_1` (7.84 mW), each tile drawing 11.23 mW; 2.64% and 2.55% through the hierarchy against 2% (route-10); 2.33% and 2.28% (release-1, route-8, route-9) | `signoff run`, `make check-ir`, route-20, route-18, route-16, route-15, route-14, route-13, route-10 and release-1 |
+| tile views against flat timing | 10 ps | views-2 in route-20's top: setup over on 0 / 5 / 10 of 4,459 tile pins at SS / TT / FF (worst +12.1 ps), hold over on 0 / 1 / 3 (worst -10.5 ps), all tile outputs; views-2: setup over on 5 / 7 / 9, hold over on 1 / 2 / 2 (worst 11.0 ps, view pessimistic) in route-16's top; views-1: setup over on 5 / 7 / 9, hold over on 1,007 / 625 / 16 (worst 21.6 ps) in route-16's top; setup over on 5 / 8 / 8, hold over on 1,009 / 607 / 16 (worst 21.7 ps) in route-15's top; setup over on 6 / 6 / 16, hold over on 1,043 / 675 / 20 (worst 22.7 ps) in route-14's top; setup over on 1 / 4 / 9 of 4,459 tile pins at SS / TT / FF (worst 13.2 ps), hold over on 1,050 / 521 / 14 (worst 21.0 ps) in route-13's top; setup within 10 ps at SS (worst 9.3 ps), over on 7 / 11 of 4,459 tile pins at TT / FF (worst 13.8 ps), hold over on 1,001 / 416 / 20 at SS / TT / FF (worst 20.1 ps, outputs) in route-10's top; route-9: setup 10 / 6 / 16, hold 1,043 / 556 / 23; release-1: 0 / 7 / 10 and 1,011 / 473 / 3 | `make check-flat`, views-2 on route-20, views-2 and views-1 on route-16, route-15, route-14, route-13, route-10, route-9 and release-1 (views-1) |
 | SLVT share | 35% at most | 6.1% (top, route-16); 6.3% (top, route-15); 7.2% (top, route-14); 2.8% (tile), 6.6% (top, routed, after the ECO's swaps; route-13), 8.5% (route-10), 7.5% (route-9), 7.9% (release-1) | `make check-slvt`, route-16, route-15, route-14, route-13, route-10, route-9 and release-1 |
 | block period, full 256-key lists | 17,200 cycles | 16,909 cycles | bench `+test=workload`, `signoff run` bench of release-1 |
 | block period at a round trip of exactly `LEAD` (128) | 17,200 cycles | 16,918 cycles; 16,909 up to `LEAD` - 6, 16,940 at `LEAD` + 8 | bench `+test=gaps`, run trip-1 |
@@ -206,15 +212,20 @@ The main ones:
 
 - Route-20 (record *Route-20* in `runs/`), a clean build of c55475f with
   the views-2 tile, signed off the tile again (PASS; LEF and GDS as
-  release-1's, Liberty views as views-2's, byte for byte) and took the top to
-  detailed routing: setup -57.7 ps on 46 endpoints and hold -4.4 ps on 8
-  at global route (overflow 548), and 76 router markers, 69 of them at
-  tile 7's west edge. The ECO stage's route pass, the final stage and the
-  top's sign-off had not finished when this was written. `make
-  check-floorplan` passed on its placed top (19 targets met) and final
-  tile (13), but has not yet run on a final top.
-- Route-18 (record *Route-18* in `runs/`), the latest top with a sign-off
-  run, ends PARTIAL
+  release-1's, Liberty views as views-2's, byte for byte). Its top's ECO
+  stage was finished from the stage's repaired database in a later session
+  with the route script of commit eb9a7c7, which takes out every signal
+  net of a macro on which an attempt stopped with `DRT-1231`. The top's
+  sign-off without DRC ends PARTIAL on routing, ir, lvs, slack, clocks,
+  electrical and record: setup -50.7 ps at SS on 42 endpoints (the worst two
+  are return ports, `rret_data[774]` and `[546]`), hold -7.1 ps at FF on
+  two SRAM write-data pins, 94 slew pins at SS, the port registers' spread
+  78.7 ps at SS, 2.31% of IR drop, 61 of the route pass's 62 markers and
+  the one LVS short at tile 7's west edge. `make check-floorplan` (19
+  targets met), `make check-scan-top` and the tile's views against flat
+  timing at SS pass on its final top; flat timing reads 682.5 / 155.4 ps of
+  clock insertion and skew at SS.
+- Route-18 (record *Route-18* in `runs/`) ends PARTIAL
   (sign-off without DRC) on routing, ir, lvs, slack, clocks and
   electrical. Hold is met at every corner. Setup misses by 47.9 ps at SS
   on 40 endpoints, on the path of route-16's worst miss, where a repeater
@@ -232,7 +243,10 @@ The main ones:
   the global router leaves M7 over the tile for these few nets was not
   found. The hold buffers that stood beside tile 7 are gone (route-18).
   In route-20 the detailed router left 69 of its 76 markers at that edge,
-  on nine return-data nets and the supply.
+  on nine return-data nets and the supply, and the ECO stage's route pass
+  61 of its 62. Those nets' ports lie on the south edge under tile 7, and
+  each port's only load is a repeater north of the tile, so each net must
+  cross the tile's 85 um on M7 or run round its west edge.
 - Clocks: the port registers' spread (73.9 ps at SS against 47 ps) comes
   only from the result assembly's output registers, two of whose leaf
   buffers hang 122 um from their driver in the north-west corner (106 ps
@@ -266,8 +280,9 @@ The main ones:
   hold at SS / TT / FF), because the view's table sees the top's net as a
   lumped load behind the tile pin. Views-1 carried only the late
   clock-to-output delay and read hold up to 21.6 ps better on every
-  output-launched path. Route-20 built a top with views-2 up to detailed
-  routing, and no top with views-2 has been signed off or timed flat.
+  output-launched path. In route-20's top, the first built with views-2, flat
+  timing reads 0 / 5 / 10 pins over in setup (worst +12.1 ps at FF) and
+  0 / 1 / 3 in hold (worst -10.5 ps), all tile outputs.
 - With a round trip of exactly `LEAD`, the block period misses its limit at
   `LEAD` of 5 or less: 17,219 cycles at `LEAD` = 5, 17,290 at 4, 17,674 at 2
   and 18,952 at 1 (round trip 2), and at `LANES` = 8 33,602, 33,673, 34,057
