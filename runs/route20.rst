@@ -187,10 +187,20 @@ net                  port (um)  its load (um)
 
 Each net must cross the tile's 85 um on M7, the only layer that the tile
 leaves to the top, or run round its west edge on M2 to M6. The markers
-show that some of them take the west edge, where the west column's logic
-leaves no room. The same nets lead setup: ``rret_data[774]`` has 40.2 fF on
-its port and arrives with 328 ps of slew. Why the global router sends them
-to the west edge and not over the tile was not traced.
+show that some of them take the west edge. The global-route stage's guide
+of ``rret_data[774]`` (``5_1_grt.guide``) runs on M6 west from the port
+through the strip under the tile (y 1.1 to 1.7 um) to x = 40.5 um, up M7
+in the one gcell column left of the tile's edge (x 40.47 to 41.04 um) to
+y = 70.7 um, then east on M6 into the tile's outline to x = 45.6 um, up M7
+to y = 82 um and west on M6 to its repeater. The congestion report of that
+stage lists 130 overflowing gcells at x below 60 um and y below 95 um, most
+of them horizontal gcells at x 41 to 46 um and y 63 to 78 um with a
+capacity of 0 and a usage of 1 or 2, most on return-data nets. The top's
+M6 supply straps stop at x = 40.3 to 40.5 um there, and its M7 supply pair
+over the tile's west end stands at x = 47.1 to 48.3 um. The same nets lead
+setup: ``rret_data[774]`` has 40.2 fF on its port and arrives with 328 ps
+of slew. Why the global router takes the tile's west edge and not M7 over
+the tile, which would be about 40 um shorter for this net, was not traced.
 
 Sign-off
 --------

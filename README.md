@@ -105,9 +105,9 @@ tree), lanes-8b 9aa172e, trip-1 76b7ca2 (bench) on the RTL of f0815f6.
 | keep-out, cells and wiring below M6 | none | none | `make check-keepout`, release-1 (routed) |
 | top global-route overflow | 0 | 548 (route-20, a clean build); 439 before the hold repair, the same as route-15's (route-18); 1,317 before the hold repair, 1,263 on the first pass (route-17, IR-2's band order and grid); 439 before the hold repair, 480 on the first pass (route-15); 2,135 (route-14, the return data's nets beside tile 7); 447 (route-13); 469 (route-11); 3,119 (route-12, hold buffers at the result assembly); 325 (route-10); 369 (route-9 and route-8); 402 (route-7 and release-1, five router iterations); 209 with twenty (grt-2, setup -331.7 ps); route-4 142,610 | runs route-20, route-18, route-17, route-15, route-14, route-13, route-12, route-11, route-10, route-9, route-8, route-7, grt-2 |
 | top routing and DRC | clean | 76 router markers after detailed routing and 62 after the ECO stage's route pass, 61 of them at tile 7's west edge; sign-off's routing check 4 of 12 items with 12 supply shorts, and 1 LVS short; DRC not run (route-20); 57 router markers after detailed routing, 741 after the ECO stage's restarted route pass; sign-off's routing check 34 misses and 1 LVS short at tile 7's and tile 0's west edges; DRC not run (route-18); 72 router markers after the ECO stage's 20 route iterations; sign-off's routing misses (shorts on M2 to M6, 12 supply shorts) and 1 LVS short, all at tile 7's west edge; DRC clean on the 314 windows judged (route-16); 95 router markers after 21 iterations; sign-off's routing misses (14 shorts and cut-spacing misses) and 1 LVS short, all at tile 7's west edge; DRC clean on the windows judged (route-15); 270 router markers after 20 iterations, 246 in the west column beside tile 7; 1 LVS short; 9 DRC markers (M2.S.6, M6.AUX.3) at tile 7's west edge (route-14); 55 router markers after 20 iterations, 41 against a tile's obstruction at its pins; 1 LVS short (route-13); 64 markers, 8 LVS shorts (route-11); 43 router markers after 20 iterations, at the tiles' edges; 10 LVS shorts (route-10); 31 markers, 3 LVS shorts (route-9); 34 markers, 4 LVS shorts (route-8); 87 markers, 9 LVS shorts (release-1); DRC clean on the windows judged in all (route-4: 144,270 markers, 519 shorts, 9,860 DRC markers) | `signoff run`, route-20, route-18, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8 and release-1 |
-| top static IR drop | 1.5% | 2.31% (VDD), 2.26% (VSS) at `u_rowstat_1` (route-20); 2.32% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-18 and route-16), 2.61% and 2.53% through the hierarchy; 10.25 / 10.27 mV (1.46%) at placement with the row statistics files in columns of their own, wide M5 and six more M7 pairs (ir-2, not routed); 2.32% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-15), 2.61% and 2.52% through the hierarchy; 13 of its 16.2 mV on the M7 straps over a column of four register files (ir-1); 2.31% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-14), 2.61% and 2.52% through the hierarchy; 2.31% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-13), 2.61% and 2.52% through the hierarchy against 2%; 2.34% (VDD), 2.30% (VSS) at `u_rowstat_1` (7.84 mW), each tile drawing 11.23 mW; 2.64% and 2.55% through the hierarchy against 2% (route-10); 2.33% and 2.28% (release-1, route-8, route-9) | `signoff run`, `make check-ir`, route-20, route-18, route-16, route-15, route-14, route-13, route-10 and release-1 |
+| top static IR drop | 1.5% | 2.31% (VDD), 2.26% (VSS) at `u_rowstat_1` (route-20), 2.60% and 2.52% through the hierarchy; 2.32% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-18 and route-16), 2.61% and 2.53% through the hierarchy; 10.25 / 10.27 mV (1.46%) at placement with the row statistics files in columns of their own, wide M5 and six more M7 pairs (ir-2, not routed); 2.32% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-15), 2.61% and 2.52% through the hierarchy; 13 of its 16.2 mV on the M7 straps over a column of four register files (ir-1); 2.31% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-14), 2.61% and 2.52% through the hierarchy; 2.31% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-13), 2.61% and 2.52% through the hierarchy against 2%; 2.34% (VDD), 2.30% (VSS) at `u_rowstat_1` (7.84 mW), each tile drawing 11.23 mW; 2.64% and 2.55% through the hierarchy against 2% (route-10); 2.33% and 2.28% (release-1, route-8, route-9) | `signoff run`, `make check-ir`, route-20, route-18, route-16, route-15, route-14, route-13, route-10 and release-1 |
 | tile views against flat timing | 10 ps | views-2 in route-20's top: setup over on 0 / 5 / 10 of 4,459 tile pins at SS / TT / FF (worst +12.1 ps), hold over on 0 / 1 / 3 (worst -10.5 ps), all tile outputs; views-2: setup over on 5 / 7 / 9, hold over on 1 / 2 / 2 (worst 11.0 ps, view pessimistic) in route-16's top; views-1: setup over on 5 / 7 / 9, hold over on 1,007 / 625 / 16 (worst 21.6 ps) in route-16's top; setup over on 5 / 8 / 8, hold over on 1,009 / 607 / 16 (worst 21.7 ps) in route-15's top; setup over on 6 / 6 / 16, hold over on 1,043 / 675 / 20 (worst 22.7 ps) in route-14's top; setup over on 1 / 4 / 9 of 4,459 tile pins at SS / TT / FF (worst 13.2 ps), hold over on 1,050 / 521 / 14 (worst 21.0 ps) in route-13's top; setup within 10 ps at SS (worst 9.3 ps), over on 7 / 11 of 4,459 tile pins at TT / FF (worst 13.8 ps), hold over on 1,001 / 416 / 20 at SS / TT / FF (worst 20.1 ps, outputs) in route-10's top; route-9: setup 10 / 6 / 16, hold 1,043 / 556 / 23; release-1: 0 / 7 / 10 and 1,011 / 473 / 3 | `make check-flat`, views-2 on route-20, views-2 and views-1 on route-16, route-15, route-14, route-13, route-10, route-9 and release-1 (views-1) |
-| SLVT share | 35% at most | 6.1% (top, route-16); 6.3% (top, route-15); 7.2% (top, route-14); 2.8% (tile), 6.6% (top, routed, after the ECO's swaps; route-13), 8.5% (route-10), 7.5% (route-9), 7.9% (release-1) | `make check-slvt`, route-16, route-15, route-14, route-13, route-10, route-9 and release-1 |
+| SLVT share | 35% at most | 6.3% (top, 4,549 of 72,160 cells, route-20); 6.1% (top, route-16); 6.3% (top, route-15); 7.2% (top, route-14); 2.8% (tile), 6.6% (top, routed, after the ECO's swaps; route-13), 8.5% (route-10), 7.5% (route-9), 7.9% (release-1) | `make check-slvt`, route-20, route-16, route-15, route-14, route-13, route-10, route-9 and release-1 |
 | block period, full 256-key lists | 17,200 cycles | 16,909 cycles | bench `+test=workload`, `signoff run` bench of release-1 |
 | block period at a round trip of exactly `LEAD` (128) | 17,200 cycles | 16,918 cycles; 16,909 up to `LEAD` - 6, 16,940 at `LEAD` + 8 | bench `+test=gaps`, run trip-1 |
 | block period at `LANES` = 8 | 33,600 cycles | 33,292 cycles (12 of 12 bench runs pass) | `make sim-lanes8`, run lanes-8b |
