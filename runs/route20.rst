@@ -199,8 +199,16 @@ capacity of 0 and a usage of 1 or 2, most on return-data nets. The top's
 M6 supply straps stop at x = 40.3 to 40.5 um there, and its M7 supply pair
 over the tile's west end stands at x = 47.1 to 48.3 um. The same nets lead
 setup: ``rret_data[774]`` has 40.2 fF on its port and arrives with 328 ps
-of slew. Why the global router takes the tile's west edge and not M7 over
-the tile, which would be about 40 um shorter for this net, was not traced.
+of slew. Over the tile the router has no horizontal layer (M2 to M6 are taken out
+of the tiles' outlines, and M8 has no capacity), so a return net whose
+repeater does not stand above its port must jog in the strip under the
+tile row, in the channel above it or in the west column. In the same
+stage's guides, M7 carries at most 3 of the about 9 tracks of a gcell
+column across the middle of tile 7, and the congestion report shows no
+overflow in the strip under the tiles, but 51 vertical gcells over their
+capacity in the west column, 37 of them with return nets. Why the global
+router takes the tile's west edge and not M7 over the tile, which would be
+about 40 um shorter for this net, was not found.
 
 Sign-off
 --------
