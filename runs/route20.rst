@@ -298,7 +298,10 @@ The final top was checked later, see *Project checks of the final top*.
 What did not run
 ----------------
 
-DRC of the top, and ``signoff run --release``. ``make signoff`` as a whole
+DRC of the top, and ``signoff run --release``. A ``--only drc`` run was
+started at 11:53 and stopped at 12:08, after about 20 of its 314 windows,
+because at that rate it would not have ended before this record; the
+command judged nothing. ``make signoff`` as a whole
 did not run in one piece: the ECO stage's route pass was resumed by hand,
 so route-20 is not a release and its figures are not written to
 ``runs/signoff.csv``.
