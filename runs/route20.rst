@@ -266,6 +266,13 @@ Run in the same clone on the final databases:
   missed, 0 left to the placed design`` (utilization 74.1%) and the tile's
   13.
 * ``make check-scan-top``: ``scan_shift: vsa_top PASS in 265 s``.
+* ``make -k check-own``: 37 lines pass and 5 fail. Utilization (tile
+  62.5%), channels, keep-out, the tile's clocks, SLVT (tile 2.8%, top 6.3%,
+  4,549 of 72,160 cells), the K read latency (17 cycles), landing, requests
+  and configuration copies pass. The top's clocks fail as in flat timing
+  below (check_clocks ss 2 failed, ff 1 failed), and the IR drop through
+  the hierarchy fails at 2.6% (VDD: 2.31% top, 0.294% tile) and 2.52% (VSS)
+  against 2.0%. The bench-based checks ran the testbench of commit 6a40f0a.
 * ``make check-flat`` (views-2 against route-20's top, the first flat timing
   of a top built with views-2):
 
