@@ -199,7 +199,11 @@ capacity of 0 and a usage of 1 or 2, most on return-data nets. The top's
 M6 supply straps stop at x = 40.3 to 40.5 um there, and its M7 supply pair
 over the tile's west end stands at x = 47.1 to 48.3 um. The same nets lead
 setup: ``rret_data[774]`` has 40.2 fF on its port and arrives with 328 ps
-of slew. Over the tile the router has no horizontal layer (M2 to M6 are taken out
+of slew. Their port registers stand in the band, not by their pins:
+``kbuf_wdata[774]_reg`` at (148.4, 128.2) um for a pin at x = 80.3 um,
+``kbuf_wdata[915]_reg`` at (48.8, 156.1) for 42.9, and
+``kbuf_wdata[546]_reg``, the second worst path, at (238.6, 133.9) for a pin
+at x = 523.2 um. Over the tile the router has no horizontal layer (M2 to M6 are taken out
 of the tiles' outlines, and M8 has no capacity), so a return net whose
 repeater does not stand above its port must jog in the strip under the
 tile row, in the channel above it or in the west column. In the same
