@@ -248,7 +248,7 @@ The main ones:
   each port's only load is a repeater north of the tile, so each net must
   cross the tile's 85 um on M7 or run round its west edge. The return
   ports' registers stand in the band, not by their pins (`rret_data[546]`'s
-  285 um east of it), and the two worst setup paths are such ports.
+  285 um west of its pin), and the two worst setup paths are such ports.
 - Clocks: the port registers' spread (73.9 ps at SS against 47 ps) comes
   only from the result assembly's output registers, two of whose leaf
   buffers hang 122 um from their driver in the north-west corner (106 ps
