@@ -6,8 +6,8 @@ clone of commit c55475f with an empty build folder, started at 01:41 UTC on
 2026-12-27 on the 15-core machine of this project. It is the first top
 built from synthesis with the tile views of views-2, and the first since
 release-1 whose every stage comes from one commit up to the ECO stage's
-repair. The session ended during the ECO stage's route pass; the next
-session found the build folder intact and finished the top from the
+repair. The run was stopped at 07:07 during the ECO stage's route pass;
+its build folder was kept, and the top was finished later that day from the
 stage's repaired database (see *Route pass*) in a clone of commit 6a40f0a,
 whose flow differs from c55475f's only in ``flow/eco_route_top.tcl``.
 
@@ -124,9 +124,9 @@ Each attempt is a session of its own from the repaired database
 
    eco: route attempt 1 stopped on DRT-1231 at u_colsum.u_macro/rd_out[100]
 
-The second attempt had just started when the session of 2026-12-27 01:40
-ended. In the next session the build folder was still there, and the route
-pass was resumed by hand (``flow/eco_route_top.tcl`` with
+The second attempt had just started when the run was stopped at 07:07.
+From 07:47 on, with the build folder kept, the route pass was resumed by
+hand (``flow/eco_route_top.tcl`` with
 ``ECO_ROUTE_PINS`` set, 8 threads, then the stage's extraction and report
 in a session of their own) rather than by ``make``, which would have run the
 whole stage again. With the pin's own net taken out, the attempts walked up

@@ -40,7 +40,7 @@ starts every attempt from the repaired database (commit 2f0aca8). The
 tile's views now carry an early copy of each clock-to-output arc (views-2,
 record *Early clock-to-output in the tile views*). Route-20 built both
 levels from RTL with views-2 (commit c55475f) and finished the top from its
-ECO stage's repaired database in a later session (commit 6a40f0a). Its
+ECO stage's repaired database later that day (commit 6a40f0a). Its
 sign-off, run without DRC, reads setup -50.7 ps at SS on 42 endpoints and
 hold -7.1 ps at FF on 2, and leaves routing, LVS (one short), slew (94
 pins), the port registers' spread (78.7 ps) and the IR drop (2.31%) open
@@ -213,7 +213,7 @@ The main ones:
 - Route-20 (record *Route-20* in `runs/`), a clean build of c55475f with
   the views-2 tile, signed off the tile again (PASS; LEF and GDS as
   release-1's, Liberty views as views-2's, byte for byte). Its top's ECO
-  stage was finished from the stage's repaired database in a later session
+  stage was finished from the stage's repaired database later that day
   with the route script of commit eb9a7c7, which takes out every signal
   net of a macro on which an attempt stopped with `DRT-1231`. The top's
   sign-off without DRC ends PARTIAL on routing, ir, lvs, slack, clocks,
