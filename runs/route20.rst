@@ -203,7 +203,11 @@ of slew. Their port registers stand in the band, not by their pins:
 ``kbuf_wdata[774]_reg`` at (148.4, 128.2) um for a pin at x = 80.3 um,
 ``kbuf_wdata[915]_reg`` at (48.8, 156.1) for 42.9, and
 ``kbuf_wdata[546]_reg``, the second worst path, at (238.6, 133.9) for a pin
-at x = 523.2 um. Over the tile the router has no horizontal layer (M2 to M6 are taken out
+at x = 523.2 um. Each drives its bank's K and V buffer write pins and one
+gate near the middle of the band (``_67388_`` at (229.4, 138.5) um for
+``[546]``, whose SRAMs stand at x = 461 and 515 um; ``_67568_`` at
+(226.0, 132.3) for ``[774]``, whose SRAMs stand at x = 11 and 64 um), and
+the placer put it between the two. Over the tile the router has no horizontal layer (M2 to M6 are taken out
 of the tiles' outlines, and M8 has no capacity), so a return net whose
 repeater does not stand above its port must jog in the strip under the
 tile row, in the channel above it or in the west column. In the same
