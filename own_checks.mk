@@ -39,7 +39,7 @@ clock_check = { test -n "$(1)" || { echo "FAIL  $(2) at $(3): no database with a
         check-slvt-fault check-ir-fault check-latency-fault check-round-trip-fault
 
 check-own: check-util check-channels check-keepout check-clocks check-slvt check-ir check-latency check-landing check-requests \
-  check-config
+  check-config check-gaps
 
 check-util:
 	@status=0; \
@@ -101,7 +101,7 @@ fault_run = $(5) $(CHECK_OPENROAD) -db $(3) scripts/$(2) > $(CHECKS_DIR)/$(1).go
 
 check-own-faults: check-util-fault check-channels-fault check-channels-band-fault check-keepout-fault check-clocks-fault \
   check-clocks-wire-fault check-slvt-fault check-ir-fault check-latency-fault check-landing-fault check-release-sdc-fault \
-  check-round-trip-fault check-config-fault
+  check-round-trip-fault check-config-fault check-gaps-fault
 
 check-util-fault:
 	@$(call fault_edit,util_tall_core,$(call placed_db,vsa_tile))
@@ -233,3 +233,30 @@ check-config-fault:
 	  --patch tests/cases/checks/config_copy_stale.patch --tests short --jobs $(CHECK_THREADS) \
 	  > $(CHECKS_DIR)/config_copy_stale.bad.log 2>&1 || { echo "fault config_copy_stale: the check passed"; exit 1; }; \
 	$(call fault_verdict,config_copy_stale,$(CHECKS_DIR)/config_copy_stale.good.log,$(CHECKS_DIR)/config_copy_stale.bad.log,config)
+
+# METAL GAPS AT SHORT EDGES
+# The flow's deck judges no gap between a short metal edge and a long one on
+# M2 and M3 (see scripts/check_gaps.py), and sign-off reads it on windows
+# only. This measures every such gap of a level's final GDS, or GDS=FILE with
+# LEVEL=NAME.
+GAPS_GDS = $(or $(GDS),$(BUILD)/$(1)/6_final.gds)
+.PHONY: check-gaps check-gaps-fault
+check-gaps:
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS),echo "check_gaps.py on $(call GAPS_GDS,$(level))"; \
+	  $(PYTHON_EXE) scripts/check_gaps.py $(call GAPS_GDS,$(level)) --top $(level) || status=1;) \
+	exit $$status
+
+# bad.gds breaks each rule on M2 and M3 by one grid step, good.gds holds the
+# same shapes at the rules' spacings.
+check-gaps-fault:
+	@mkdir -p $(CHECKS_DIR)/gaps
+	@$(PYTHON_EXE) tests/cases/gaps/make_cases.py $(CHECKS_DIR)/gaps
+	@$(PYTHON_EXE) scripts/check_gaps.py $(CHECKS_DIR)/gaps/good.gds > $(CHECKS_DIR)/gaps/good.log 2>&1 \
+	  || { cat $(CHECKS_DIR)/gaps/good.log; echo "fault gaps: the check fails on the good case"; exit 1; }
+	@! $(PYTHON_EXE) scripts/check_gaps.py $(CHECKS_DIR)/gaps/bad.gds > $(CHECKS_DIR)/gaps/bad.log 2>&1 \
+	  || { echo "fault gaps: the check passed on the bad case"; exit 1; }
+	@missed=""; for layer in M2 M3; do for rule in S.1 S.2 S.3 S.4 S.5 S.6; do \
+	  grep -q "^FAIL  gaps_case $$layer.$$rule " $(CHECKS_DIR)/gaps/bad.log || missed="$$missed $$layer.$$rule"; done; done; \
+	  test -z "$$missed" || { echo "fault gaps: not caught:$$missed"; exit 1; }; \
+	  echo "fault gaps: caught M2 and M3, S.1 to S.6"
