@@ -152,7 +152,7 @@ $(BUILD)/$(1)/2_1_floorplan.odb: $(BUILD)/$(1)/2_1_floorplan.key | $(BUILD)/$(1)
 	  || { tail -20 $(BUILD)/$(1)/2_1_floorplan.log; exit 1; }
 
 $(BUILD)/$(1)/2_2_pdn.key: $(BUILD)/$(1)/2_1_floorplan.key FORCE
-	$$(call key_recipe,,$$(FLOW_COMMON) flow/pdn_$(1).tcl,$$<)
+	$$(call key_recipe,,$$(FLOW_COMMON) flow/pdn_$(1).tcl flow/pdn_pads.tcl,$$<)
 
 $(BUILD)/$(1)/2_2_pdn.odb: $(BUILD)/$(1)/2_2_pdn.key | $(BUILD)/$(1)/2_1_floorplan.odb
 	@echo "$(1): $$(@F)"

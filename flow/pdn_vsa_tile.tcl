@@ -19,6 +19,7 @@ add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
 pdngen
+source flow/pdn_pads.tcl
 
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -41,6 +41,7 @@ add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
+source flow/pdn_pads.tcl
 
 check_power_grid -net VDD
 check_power_grid -net VSS
