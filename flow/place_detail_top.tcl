@@ -12,6 +12,102 @@ estimate_parasitics -placement
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell BUFx4f_ASAP7_75t_L
 
+# RETURN PORT LOADS
+# The return bits' pins lie on the south edge, most of them under a tile of
+# the south row, whose edge strip holds no rows. buffer_ports puts a port's
+# buffer on its pin, and the legalizer then takes the nearest free row, which
+# for a pin under tile 7 is the west column's south-west corner (commit
+# 024bd38: 59 of the 345 return ports under tile 7 had their load west of the
+# tile, 75 um from the pin for rret_data[145]), and the timing-driven
+# placement had put some of the ports' repeaters in the west column too. The
+# nets then ran west under the tile and up beside its west edge, where the
+# global router overflowed into the tile's outline and the detailed router
+# left shorts and spacing faults against the tile. Each load of an input port
+# whose pin lies under a south-row tile is therefore moved, ahead of the
+# legalizer, into the band's south strip straight above its pin, so that its
+# net crosses the tile on M7 without a jog.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set south_tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R180" && [[$inst getMaster] getName] eq "vsa_tile"} {
+    lappend south_tiles [$inst getBBox]
+  }
+}
+
+# The input ports whose pins lie under a south-row tile, each with its tile.
+proc south_ports {} {
+  set ports {}
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    foreach box $::south_tiles {
+      if {$x > [$box xMin] && $x < [$box xMax] && [$pin yMax] <= [$box yMin]} {
+        lappend ports [list $bterm $x $box]
+      }
+    }
+  }
+  return $ports
+}
+
+proc move_south_port_loads {} {
+  set above [expr {round(5.0 * $::dbu)}]
+  set moved 0
+  foreach entry [south_ports] {
+    lassign $entry bterm x tile
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+      }
+      $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {[$tile yMax] + $above}]
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "place: $moved loads of input ports under a south-row tile moved above their pins"
+}
+move_south_port_loads
+
+# The repair would buffer these nets again near the pin, inside the tile's
+# outline, and the legalizer would take the buffer back to the west column
+# (23 such repeaters in a trial on the placement of commit 024bd38), so the
+# nets are left untouched by the
+# repairs of this stage.
+set south_port_nets [lmap entry [south_ports] {[lindex $entry 0] getNet}]
+foreach net $south_port_nets {
+  $net setDoNotTouch 1
+}
+
+# After legalization: loads of those ports that stand outside their tile's
+# span in x or more than 10 um from their pin.
+proc return_port_loads_report {} {
+  set beside 0
+  set off 0
+  set count 0
+  foreach entry [south_ports] {
+    lassign $entry bterm x tile
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      incr count
+      lassign [$inst getLocation] lx ly
+      if {$lx < [$tile xMin] || $lx > [$tile xMax]} {
+        incr beside
+      }
+      if {abs($lx - $x) > 10 * $::dbu} {
+        incr off
+      }
+    }
+  }
+  puts "place: $count loads of input ports under a south-row tile, $beside beside their tile, $off more than 10 um from their pin in x"
+}
+
 # The scan enable gets a tree of its own before the repair (see the script).
 source flow/scan_enable_tree.tcl
 
@@ -25,6 +121,7 @@ set_case_analysis 0 [get_ports scan_en]
 # route-5: port registers among the input buffers in the south edge strip and
 # flops of the diagonal window.
 detailed_placement -max_displacement {2000 400}
+return_port_loads_report
 
 # SETUP REPAIR
 estimate_parasitics -placement
@@ -32,6 +129,10 @@ repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement
+return_port_loads_report
+foreach net $south_port_nets {
+  $net setDoNotTouch 0
+}
 
 # CHECKPOINT
 global_connect
