@@ -120,6 +120,10 @@ views-2     vsa_tile    views, flat                                             
 eco-6       vsa_top     ECO trials        -17.2                  -5.5                          route-15 database
 route-18    vsa_top     global route      -59.8                  -3.2       439                10,635 (74.0%)
 cts-w1      vsa_top     clock tree        -134.4     -395.1      -71.5                         not kept
+gaps-1      vsa_tile    GDS, gap check                                                         4,893 (62.5%)
+pads-1      vsa_tile    GDS, sign-off     +11.5      0.0         +5.4       0         0        4,893 (62.5%)
+place-10    vsa_top     global route      +4.3       0.0                    102                not kept
+route-21    vsa_tile    GDS, sign-off     +11.5      0.0         +5.4       0         0        4,893 (62.5%)
 route-18    vsa_top     ECO, buffers      -47.9      -420.4      -2.2       439       741      10,813 (74.1%)
 route-18    vsa_top     GDS, sign-off     -47.9      -448        met        439       741      10,813 (74.1%)
 route-19    vsa_top     GDS, sign-off     -47.9      -450        met        439       73       10,813 (74.1%)
@@ -160,6 +164,7 @@ Records:
 * *Early clock-to-output in the tile views (views-2)*
 * *Route-18: new cells beside their chain's pins, and the ECO repair on estimated nets* (also eco-6, cts-w1 and route-19)
 * *Route-20: a clean build of both levels with the views-2 tile*
+* *Gaps at short edges, the rail via pads, and the return ports' loads* (gaps-1, pads-1, place-10, route-21)
 
 The layout pictures (drawn by ``scripts/layout_image.py``) of the placed
 levels are ``vsa_tile_place.png`` (route-2) and ``vsa_top_place.png``

@@ -19,8 +19,13 @@ in the west column.*
 Release 1.0 is commit f23fcb4 (record *Release 1.0* in `runs/`). The design
 is **not signed off**. A clean `make signoff` of that commit (run release-1)
 builds both levels from RTL to GDS and their hand-off views. The tile passes
-its whole sign-off (SIGNOFF PASS, also under `signoff run --release`), and
-its views have not changed since. The top does not pass (release-1:
+its whole sign-off (SIGNOFF PASS, also under `signoff run --release`). Its
+views did not change until commit f6fe8e0, which stretches the grid's M3
+via pads to 38 nm, since the router ran M3 wires 21 nm beside their 34 nm
+edges where the design rule manual asks 25 nm (1,015 gaps, which the
+sign-off's DRC deck does not judge); the tile rebuilt with it passes its
+sign-off again (route-21: SIGNOFF PASS, 29 passed, setup +11.5 ps at SS,
+hold +5.4 ps at FF) and `make check-gaps`. The top does not pass (release-1:
 SIGNOFF OPEN, and SIGNOFF FAIL under `--release`).
 
 Since the release, each run took the flow of its commit from one stage on
@@ -91,6 +96,7 @@ tree), lanes-8b 9aa172e, trip-1 76b7ca2 (bench) on the RTL of f0815f6.
 | tile utilization | 60% | 62.5% (57.1% placed) | `make check-util`, release-1 (route-2 for the placed share) |
 | tile static IR drop | 0.5% | 0.29% (VDD), 0.26% (VSS) | `signoff run`, vsa_tile, release-1 |
 | tile DRC, LVS, antennas, routing | clean | clean | `signoff run`, vsa_tile, release-1 |
+| metal gaps at short edges, M2 and M3 (design rule manual, S.1 to S.6) | none | tile: none (route-21, the grid's M3 via pads stretched to 38 nm); 1,015 M3.S.2 gaps, signal wires 21 nm beside the 34 nm edges of those pads, while sign-off's DRC passed (gaps-1, the tile of 024bd38's flow); top: not yet measured on a GDS with the stretched pads | `make check-gaps`, route-21 and gaps-1 |
 | tile power, workload | reported | 11.2 mW | `signoff run`, vsa_tile, release-1 |
 | top power, workload | reported | 252.6 mW (sign-off's figure for the top with its tiles; 198.9 mW with the SRAMs at the requirements' figures only, see *Release 1.0*) | `signoff run`, vsa_top, release-1 |
 | tile die area | 8,600 um2 | 8,280 um2 (112.75 x 73.44 um) | `signoff run` goals, release-1 |
@@ -153,6 +159,16 @@ The project needs the machine's `signoff` command (the sign-off), Yosys with
 Verilator, Icarus Verilog, Python 3 with pytest, and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`.
 
+The sign-off's `drc` runs the flow's KLayout deck, whose M1 to M3 spacing
+rules judge no gap between a metal edge of at most 36 nm and a longer one
+(on the fault case of `make check-gaps-fault` it flags 2 of the 6 rules that
+the case breaks on each layer), and at the top it reads a fifth of the die's
+windows. That item stays open in `signoff/pending` (rows `vsa_tile:drc` and
+`vsa_top:drc`, reason `tool:`), and `make check-gaps`
+(`scripts/check_gaps.py`) stands in for the gap rules: it holds every pair
+of facing M2 and M3 edges of a level's whole GDS to the design rule
+manual's M1-M3 spacing table (record *Gaps at short edges* in `runs/`).
+
 ## Use
 
     make tile-final           # the tile from synthesis to GDS (tile-place, tile-cts, tile-route stop earlier)
@@ -173,6 +189,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
     make check-reset-x        # four-state reset simulation of both levels
     make check-probe-go       # the top's surviving mutant proved equivalent (Yosys, SymbiYosys)
     make check-units          # unit benches of the top's units and of the softmax and probe units (Verilator)
+    make check-gaps           # M2 and M3 gaps at short edges on each level's whole final GDS (also in check-own)
     make sim-lanes8           # the top's bench at LANES = 8 (synth-lanes8 synthesizes both levels)
 
 Each own check has a target ending in `-fault` that runs it on a bad input
@@ -185,7 +202,9 @@ abstract of the placed tile with the same check on their database (and that
 check failing on a south-row tile turned to R0), the model's tests, the
 reset simulation with its fault, `make check-probe-go` with its fault, and
 the unit benches (`make check-units`) with theirs, the softmax benches on an
-RTL copy whose exponent table has one threshold moved by one code. It ends
+RTL copy whose exponent table has one threshold moved by one code, and the
+gap check's fault (`make check-gaps-fault`, a GDS that breaks each of its
+rules on M2 and M3 by one grid step, and one that meets them). It ends
 with a line `N passed, N failed, N skipped`. The reset fault took 6 s, the
 probe_go proof 8 s and its fault 1 s; the unit benches took 195 s and
 their fault 17 s, beside a layout run. The top's floorplan step took 3.4 minutes at four threads.
