@@ -16,16 +16,22 @@ buffer_ports -outputs -buffer_cell BUFx4f_ASAP7_75t_L
 # The return bits' pins lie on the south edge, most of them under a tile of
 # the south row, whose edge strip holds no rows. buffer_ports puts a port's
 # buffer on its pin, and the legalizer then takes the nearest free row, which
-# for a pin under tile 7 is the west column's south-west corner (commit
+# for many pins under tile 7 is the west column's south-west corner (commit
 # 024bd38: 59 of the 345 return ports under tile 7 had their load west of the
-# tile, 75 um from the pin for rret_data[145]), and the timing-driven
-# placement had put some of the ports' repeaters in the west column too. The
-# nets then ran west under the tile and up beside its west edge, where the
-# global router overflowed into the tile's outline and the detailed router
-# left shorts and spacing faults against the tile. Each load of an input port
-# whose pin lies under a south-row tile is therefore moved, ahead of the
-# legalizer, into the band's south strip straight above its pin, so that its
-# net crosses the tile on M7 without a jog.
+# tile, 75 um from the pin for rret_data[145]). Those nets then ran west
+# under the tile and up beside its west edge, where the global router
+# overflowed into the tile's outline and the detailed router left shorts and
+# spacing faults against the tile (route-15 to route-20). After the first
+# legalization, each load of an input port whose pin lies under a south-row
+# tile and which stands beside that tile is moved into the band's south
+# strip straight above its pin, so that its net crosses the tile on M7
+# without a jog, and the repairs of this stage leave those nets alone (the
+# repair would buffer them again at the pin, and the legalizer would take the
+# repeater back to the corner). Loads are moved only where the legalizer put
+# them beside the tile: moving every load (commit 6951743) made each return
+# path short and straight, and on the final global routes the return port
+# registers then missed hold on 3,817 endpoints (route-21), which the
+# global-route stage's hold repair could not work through.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set south_tiles {}
@@ -53,8 +59,10 @@ proc south_ports {} {
   return $ports
 }
 
+# Moves the loads that stand beside their tile and returns their ports' nets.
 proc move_south_port_loads {} {
   set above [expr {round(5.0 * $::dbu)}]
+  set nets {}
   set moved 0
   foreach entry [south_ports] {
     lassign $entry bterm x tile
@@ -63,27 +71,24 @@ proc move_south_port_loads {} {
       if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
         continue
       }
+      lassign [$inst getLocation] lx ly
+      if {$lx >= [$tile xMin] && $lx <= [$tile xMax]} {
+        continue
+      }
       $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {[$tile yMax] + $above}]
       $inst setPlacementStatus PLACED
       incr moved
+      if {[lsearch -exact $nets [$bterm getNet]] < 0} {
+        lappend nets [$bterm getNet]
+      }
     }
   }
-  puts "place: $moved loads of input ports under a south-row tile moved above their pins"
-}
-move_south_port_loads
-
-# The repair would buffer these nets again near the pin, inside the tile's
-# outline, and the legalizer would take the buffer back to the west column
-# (23 such repeaters in a trial on the placement of commit 024bd38), so the
-# nets are left untouched by the
-# repairs of this stage.
-set south_port_nets [lmap entry [south_ports] {[lindex $entry 0] getNet}]
-foreach net $south_port_nets {
-  $net setDoNotTouch 1
+  puts "place: $moved loads of input ports under a south-row tile stood beside it and were moved above their pins"
+  return $nets
 }
 
-# After legalization: loads of those ports that stand outside their tile's
-# span in x or more than 10 um from their pin.
+# Loads of those ports that stand outside their tile's span in x or more
+# than 10 um from their pin.
 proc return_port_loads_report {} {
   set beside 0
   set off 0
@@ -120,6 +125,12 @@ set_case_analysis 0 [get_ports scan_en]
 # With the stock reach of 500 sites and 100 rows, 74 cells found no place in
 # route-5: port registers among the input buffers in the south edge strip and
 # flops of the diagonal window.
+detailed_placement -max_displacement {2000 400}
+return_port_loads_report
+set south_port_nets [move_south_port_loads]
+foreach net $south_port_nets {
+  $net setDoNotTouch 1
+}
 detailed_placement -max_displacement {2000 400}
 return_port_loads_report
 
