@@ -33,14 +33,39 @@ place_pin -pin_name clk -layer M4 -location [list 0 $clock_y] -pin_size {0.240 0
 set_io_pin_constraint -pin_names [get_ports {rst_n pclk presetn apb_* scan_*}] -region left:$band_low-$band_high
 
 # SOUTH EDGE
-# Read return bits of bank b enter below the bank's K and V buffers, and the
-# rest of the memory port below the middle of the band.
+# Read return bits of bank b enter below the middle of the bank's K and V
+# buffers, in a span of their own as wide as the pins need at their
+# spacing, and never west of the south tile row: a return pin in the west
+# column sends its net up the column and east across tile 7's north-west
+# corner to the bank's registers, and there the global router overflowed
+# into the tile's outline (route-21's first pass: 22 gcells, on 52 return
+# nets among 230 that cross the column there). Banks are taken west to
+# east, and a span that would start west of the row's edge or overlap the
+# span before it moves east.
+set row_low 1e9
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "vsa_tile" && [$inst getOrient] eq "R180"} {
+    set row_low [expr {min($row_low, double([[$inst getBBox] xMin]) / $dbu)}]
+  }
+}
+set m7_pitch [expr {double([[[ord::get_db_tech] findLayer M7] getPitch]) / $dbu}]
+set span_width [expr {256 * 5 * $m7_pitch + 1.0}]
+set banks {}
 for {set bank 0} {$bank < 4} {incr bank} {
   lassign [macro_span [list *u_kbuf_$bank* *u_vbuf_$bank*]] low high
+  lappend banks [list $bank [expr {($low + $high) / 2.0}]]
+}
+set next [expr {$row_low + 0.5}]
+foreach entry [lsort -real -index 1 $banks] {
+  lassign $entry bank middle
+  set low [expr {max($middle - $span_width / 2.0, $next)}]
+  set high [expr {$low + $span_width}]
+  set next $high
   set bits {}
   for {set bit [expr {256 * $bank}]} {$bit < 256 * ($bank + 1)} {incr bit} {
     lappend bits [get_ports "rret_data\[$bit\]"]
   }
+  puts [format "pins: return bits of bank %d at x %.2f to %.2f um" $bank $low $high]
   set_io_pin_constraint -pin_names $bits -region bottom:$low-$high
 }
 
