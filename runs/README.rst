@@ -124,6 +124,14 @@ gaps-1      vsa_tile    GDS, gap check                                          
 pads-1      vsa_tile    GDS, sign-off     +11.5      0.0         +5.4       0         0        4,893 (62.5%)
 place-10    vsa_top     global route      +4.3       0.0                    102                not kept
 route-21    vsa_tile    GDS, sign-off     +11.5      0.0         +5.4       0         0        4,893 (62.5%)
+route-21    vsa_top     clock tree        -94.9      -124.9      -49.9                         10,251 (73.8%)
+route-21    vsa_top     GRT, stopped                             open       356                not kept
+route-22    vsa_top     clock tree        -69.0      -136.7                                    not kept
+route-22    vsa_top     GRT, stopped                             open       424                not kept
+route-23    vsa_top     clock tree        -90.6      -118.8      -60.7                         10,380 (73.8%)
+route-23    vsa_top     GRT, stopped                             open       363                not kept
+route-24    vsa_top     clock tree        -70.4      -156.0      -45.5                         10,358 (73.8%)
+route-24    vsa_top     GRT first pass                           open       437                not kept
 route-18    vsa_top     ECO, buffers      -47.9      -420.4      -2.2       439       741      10,813 (74.1%)
 route-18    vsa_top     GDS, sign-off     -47.9      -448        met        439       741      10,813 (74.1%)
 route-19    vsa_top     GDS, sign-off     -47.9      -450        met        439       73       10,813 (74.1%)
@@ -164,7 +172,7 @@ Records:
 * *Early clock-to-output in the tile views (views-2)*
 * *Route-18: new cells beside their chain's pins, and the ECO repair on estimated nets* (also eco-6, cts-w1 and route-19)
 * *Route-20: a clean build of both levels with the views-2 tile*
-* *Gaps at short edges, the rail via pads, and the return ports' loads* (gaps-1, pads-1, place-10, route-21)
+* *Gaps at short edges, the rail via pads, and the return ports' loads* (gaps-1, pads-1, place-10, route-21 to route-24)
 
 The layout pictures (drawn by ``scripts/layout_image.py``) of the placed
 levels are ``vsa_tile_place.png`` (route-2) and ``vsa_top_place.png``
@@ -191,7 +199,10 @@ global-route overflow, ``vsa_top_route20_place.png`` and
 ``vsa_top_route20_congestion.png`` route-20's placement and final
 global-route overflow, ``vsa_top_route20.png`` route-20's routed top
 (route-20's tile drew route-2's two tile pictures
-byte for byte)
+byte for byte), ``vsa_tile_route21.png`` route-21's routed tile (the
+grid's M3 pads stretched), ``vsa_top_route24_place.png`` and
+``vsa_top_route24_congestion.png`` route-24's placement and the overflow
+of its first global-route pass (drawn over its tree's DEF)
 (route-9 drew route-8's
 picture and congestion map byte for byte). The
 route-1 tile figures come from its whole sign-off run (extracted, SS for

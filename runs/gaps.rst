@@ -1,7 +1,7 @@
 Gaps at short edges, the rail via pads, and the return ports' loads
 ====================================================================
 
-This record covers gaps-1, pads-1, place-10 and route-21, all run on the
+This record covers gaps-1, pads-1, place-10 and route-21 to route-24, all run on the
 15-core machine of this project on 2026-12-27 from 21:47 UTC on. Each
 stage ran at 8 threads unless a thread count is given.
 
@@ -127,3 +127,118 @@ Top
 
 The placement stage moved 813 loads; after legalization all stand within
 10 um of their pin in x (6 beside their tile, at pins near a tile's edge).
+Setup read -76.2 ps after placement on one endpoint (``rret_data[577]`` to
+its port register, whose register stands near the middle of the band) and
+-94.9 ps on 6 after the tree (route-20: +3.1 ps and -39.2 ps on 7); the
+tree's hold repair stopped on its cap as in route-20 (-49.9 ps on 429
+endpoints left).
+
+The global-route stage's first pass (23:59) overflowed by 356 (M6 220).
+22 gcells overflowed at tile 7's west end (x below 60 um, y below 95 um),
+20 of them inside the tile's outline at x 41.0 to 43.9 um and y 67.8 to
+79.2 um, with a capacity of 0 and a usage of 1 or 2, on tile 7's chain
+nets (``chain_sum[392]``, ``[395]`` and others, whose pins lie on the
+tile's west edge near its north-west corner), on return nets and on
+``net19228``, a repeater's net from the west column's south-west corner up
+to a port register in the band. The guides of the first pass show why
+the return nets still cross the corner: ``rret_data[865]``, whose pin at
+x = 58.9 um lies under an M7 supply pair (57.888 to 59.104 um) and whose
+load stands straight above it, runs west under the tile, up the west
+column to y = 68 um, into the tile's outline on M6 and up M7 to its load;
+``rret_data[857]`` (pin at 61.5 um, not under a strap) takes the same
+way. 117 of the 1,024 return pins lie under an M7 supply pair, 40 of
+them under tile 7. A probe of the first-pass guides counted 230 nets that
+cross the west column upward at y = 72 um between x = 34 um and the tile,
+52 of them return nets.
+
+On the final routes, hold before the stage's repair read -68.4 ps on
+3,817 endpoints (scan enable free; route-20: -50.7 ps on 737). A probe of
+the first pass's routes (global-route parasitics, scan enable free) read
+-67.4 ps on 1,936 endpoints, 837 of them paths from return ports to their
+port registers. With every load straight above its pin, the return paths
+are short and fast, and the port registers, whose clocks come up to about
+60 ps after the mean at which the inputs' minimum delay of 0 is set, miss
+hold. The stage's hold repair, which reroutes with the live router after
+each buffer, had not printed its first progress line 70 minutes after it
+started, and the run was stopped at 01:15.
+
+route-22: no return pin in the west column
+------------------------------------------
+
+A trial of a pin plan in which each bank's return pins take a span of
+their own, as wide as they need at five M7 tracks and centred under the
+bank's K and V buffers, moved east so that none stands west of the south
+tile row (bank 3 then spans x 41.56 to 124.48 um and bank 0 124.48 to
+207.40 um), on route-21's tile and flow (commit b3722c3, floorplan to
+tree at 6 threads, the global-route stage at 8):
+
+==================================================  ============  ============
+first global-route pass                             route-21      route-22
+==================================================  ============  ============
+overflow                                            356           424
+gcells overflowing at tile 7's west end             22            1
+gcells overflowing inside tile 7's / tile 0's       20 / 12       2 / 2
+outline
+gcells overflowing inside tile 1's outline (its     65            82
+south-west corner)
+setup after the tree                                -94.9 ps (6)  -69.0 ps (4)
+hold on the final routes before repair              -68.4 ps      -119.2 ps
+                                                    (3,817)       (3,098)
+==================================================  ============  ============
+
+Its hold repair stalled as route-21's did, and the run was stopped at
+01:15. The pin plan was taken back (commit 64b74f7) until the loads' hold
+was settled, and restored with route-24's placement (commit 53a8238).
+
+route-23: only the loads beside their tile
+------------------------------------------
+
+The placement stage now moves only the loads that the first legalization
+put beside their tile (commit b4aaa5e), and leaves
+the rest where the legalizer put them, most of them in the band's strip
+above the tile at the x of their registers, with the longer wires that
+route-20's return paths had. On route-21's global placement (``make -k
+THREADS=8 top-grt`` from 01:17): 291 of the 813 loads stood beside their
+tile after the first legalization and were moved; after legalization 3
+stand beside their tile and 65 more than 10 um from their pin in x. Setup
+read -90.6 ps on 5 endpoints after the tree, and the tree's hold repair
+left -60.7 ps on 507. The first global-route pass (01:46) overflowed by
+363, with 26 gcells at tile 7's west end, 24 of them inside the tile's
+outline, on return nets (39 of the gcells' net entries) and tile 7's chain
+nets (25): the moved loads alone do not clear the corner. Hold on the final
+routes before the stage's repair read -70.6 ps on 1,278 endpoints. The run
+was stopped at 02:28 during that repair.
+
+route-24: both
+--------------
+
+Route-22's pin plan with route-23's placement (commit 53a8238), on
+route-22's floorplan, grid and global placement (6 threads) from the
+placement stage on (``make -k THREADS=6 top-grt``, 01:53): 305 loads that
+stood beside their tile were moved (after legalization 4 beside their
+tile, 92 more than 10 um from their pin in x); setup -70.4 ps on 4
+endpoints after the tree, whose hold repair left -45.5 ps on 339.
+
+==============================================  =========  =========  =========
+first global-route pass                         route-21   route-23   route-24
+==============================================  =========  =========  =========
+overflow                                        356        363        437
+gcells overflowing at tile 7's west end         22         26         1
+gcells overflowing inside tile 7 / 0 / 1 / 4    20 / 12 /  24 / 11 /  4 / 6 /
+                                                65 / 3     34 / 13    50 / 13
+hold on the final routes before repair          -68.4 ps   -70.6 ps   -48.5 ps
+                                                (3,817)    (1,278)    (1,505)
+==============================================  =========  =========  =========
+
+Route-20's final global route had 130 overflowing gcells at tile 7's west
+end; its first pass was not recorded. ``vsa_top_route24_congestion.png``
+maps route-24's first pass and ``vsa_top_route24_place.png`` its
+placement: tile 7's north-west corner is clear, and the hottest bins are
+north of the band between tiles 0 and 1, as in route-20, and at tile 4's
+north-west corner (the gap between tiles 5 and 4, under which bank 1's
+span now begins). The stage's hold repair was still running when this
+record was written; route-24 did not reach detailed routing, so whether
+the detailed router now leaves tile 7's west edge clean, and how long the
+hold repair takes on 1,505 endpoints (route-20: 69 minutes on 737), is not
+known. No top GDS of this flow exists, so ``make check-gaps`` and the DRC
+deck have not been run on a top with the stretched pads.

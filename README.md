@@ -49,8 +49,17 @@ ECO stage's repaired database later that day (commit 6a40f0a). Its
 sign-off, run without DRC, reads setup -50.7 ps at SS on 42 endpoints and
 hold -7.1 ps at FF on 2, and leaves routing, LVS (one short), slew (94
 pins), the port registers' spread (78.7 ps) and the IR drop (2.31%) open
-(record *Route-20*). The run table and one record per deciding run are in
-`runs/` (`runs/README.rst`).
+(record *Route-20*). Route-20's router shorts lie at tile 7's west edge,
+and so do M2 spacing and M6 bend faults that the flow's DRC deck finds in
+a GDS of commit 024bd38 built elsewhere, in the windows of `signoff run
+--only drc --seed 25` (not rerun here). Two flow changes address them (record *Gaps at short edges* in
+`runs/`): no return pin stands in the west column, and a return port's
+load that the legalizer puts beside its tile is moved above its pin
+(commit 53a8238). Run route-24, which takes the top of that flow to the
+global-route stage's first pass, has 1 overflowing gcell at tile 7's west
+end where route-21 had 22; no top of the current flow has been routed, so
+the change is judged at global routing only. The run table and one record
+per deciding run are in `runs/` (`runs/README.rst`).
 
 Closed: function, bench, coverage, mutants, equivalence, gate-level
 simulation, crossings, placement, macros, grid, power, constraints and
@@ -109,8 +118,8 @@ tree), lanes-8b 9aa172e, trip-1 76b7ca2 (bench) on the RTL of f0815f6.
 | top slew | 0.32 ns | 0.655 ns at `wire35881/A`, 94 pins over at SS, 40 at TT, 39 at FF, no capacitance pin (route-20); 0.694 ns, 125 pins over at SS, 52 at TT, 59 at FF (route-18); 0.700 ns, 108 pins over at SS, 37 at TT, 59 at FF, no capacitance pin (route-16); 0.461 ns, 335 pins over at SS, 109 at TT, 138 at FF, no capacitance pin (route-15); 0.480 ns, 366 pins over at SS, 167 at TT, 180 at FF, no capacitance pin (route-14); 0.499 ns, 316 pins over at SS, 76 at TT, 70 at FF (route-13); 0.452 ns, 231 pins (route-11); 0.575 ns, 796 pins over at SS (route-10); 0.525 ns, 703 pins (route-9); 0.519 ns, 695 pins (route-8); 0.535 ns, 849 pins (release-1) | `signoff run`, vsa_top, route-20, route-18, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8 and release-1 |
 | top channels (tiles, band, stacked SRAMs) | 10 um | tiles 8.64 um, tile rows to the band 4.35 to 4.57 um, back-to-back SRAMs 2.12 to 2.17 um, stacked 8.40 um | `make check-channels`, release-1 |
 | keep-out, cells and wiring below M6 | none | none | `make check-keepout`, release-1 (routed) |
-| top global-route overflow | 0 | 548 (route-20, a clean build); 439 before the hold repair, the same as route-15's (route-18); 1,317 before the hold repair, 1,263 on the first pass (route-17, IR-2's band order and grid); 439 before the hold repair, 480 on the first pass (route-15); 2,135 (route-14, the return data's nets beside tile 7); 447 (route-13); 469 (route-11); 3,119 (route-12, hold buffers at the result assembly); 325 (route-10); 369 (route-9 and route-8); 402 (route-7 and release-1, five router iterations); 209 with twenty (grt-2, setup -331.7 ps); route-4 142,610 | runs route-20, route-18, route-17, route-15, route-14, route-13, route-12, route-11, route-10, route-9, route-8, route-7, grt-2 |
-| top routing and DRC | clean | 76 router markers after detailed routing and 62 after the ECO stage's route pass, 61 of them at tile 7's west edge; sign-off's routing check 4 of 12 items with 12 supply shorts, and 1 LVS short; DRC not run (route-20); 57 router markers after detailed routing, 741 after the ECO stage's restarted route pass; sign-off's routing check 34 misses and 1 LVS short at tile 7's and tile 0's west edges; DRC not run (route-18); 72 router markers after the ECO stage's 20 route iterations; sign-off's routing misses (shorts on M2 to M6, 12 supply shorts) and 1 LVS short, all at tile 7's west edge; DRC clean on the 314 windows judged (route-16); 95 router markers after 21 iterations; sign-off's routing misses (14 shorts and cut-spacing misses) and 1 LVS short, all at tile 7's west edge; DRC clean on the windows judged (route-15); 270 router markers after 20 iterations, 246 in the west column beside tile 7; 1 LVS short; 9 DRC markers (M2.S.6, M6.AUX.3) at tile 7's west edge (route-14); 55 router markers after 20 iterations, 41 against a tile's obstruction at its pins; 1 LVS short (route-13); 64 markers, 8 LVS shorts (route-11); 43 router markers after 20 iterations, at the tiles' edges; 10 LVS shorts (route-10); 31 markers, 3 LVS shorts (route-9); 34 markers, 4 LVS shorts (route-8); 87 markers, 9 LVS shorts (release-1); DRC clean on the windows judged in all (route-4: 144,270 markers, 519 shorts, 9,860 DRC markers) | `signoff run`, route-20, route-18, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8 and release-1 |
+| top global-route overflow | 0 | 437 on the stage's first pass, 1 gcell at tile 7's west end (route-24, no return pin in the west column, stopped in the stage's hold repair); 363 on the first pass, 26 gcells at tile 7's west end (route-23); 356 on the first pass, 22 gcells at tile 7's west end (route-21); 548 (route-20, a clean build); 439 before the hold repair, the same as route-15's (route-18); 1,317 before the hold repair, 1,263 on the first pass (route-17, IR-2's band order and grid); 439 before the hold repair, 480 on the first pass (route-15); 2,135 (route-14, the return data's nets beside tile 7); 447 (route-13); 469 (route-11); 3,119 (route-12, hold buffers at the result assembly); 325 (route-10); 369 (route-9 and route-8); 402 (route-7 and release-1, five router iterations); 209 with twenty (grt-2, setup -331.7 ps); route-4 142,610 | runs route-24, route-23, route-21, route-20, route-18, route-17, route-15, route-14, route-13, route-12, route-11, route-10, route-9, route-8, route-7, grt-2 |
+| top routing and DRC | clean | not routed since route-20 (route-21 to route-24 stopped at or before the global-route stage's hold repair); 76 router markers after detailed routing and 62 after the ECO stage's route pass, 61 of them at tile 7's west edge; sign-off's routing check 4 of 12 items with 12 supply shorts, and 1 LVS short; DRC not run (route-20); 57 router markers after detailed routing, 741 after the ECO stage's restarted route pass; sign-off's routing check 34 misses and 1 LVS short at tile 7's and tile 0's west edges; DRC not run (route-18); 72 router markers after the ECO stage's 20 route iterations; sign-off's routing misses (shorts on M2 to M6, 12 supply shorts) and 1 LVS short, all at tile 7's west edge; DRC clean on the 314 windows judged (route-16); 95 router markers after 21 iterations; sign-off's routing misses (14 shorts and cut-spacing misses) and 1 LVS short, all at tile 7's west edge; DRC clean on the windows judged (route-15); 270 router markers after 20 iterations, 246 in the west column beside tile 7; 1 LVS short; 9 DRC markers (M2.S.6, M6.AUX.3) at tile 7's west edge (route-14); 55 router markers after 20 iterations, 41 against a tile's obstruction at its pins; 1 LVS short (route-13); 64 markers, 8 LVS shorts (route-11); 43 router markers after 20 iterations, at the tiles' edges; 10 LVS shorts (route-10); 31 markers, 3 LVS shorts (route-9); 34 markers, 4 LVS shorts (route-8); 87 markers, 9 LVS shorts (release-1); DRC clean on the windows judged in all (route-4: 144,270 markers, 519 shorts, 9,860 DRC markers) | `signoff run`, route-20, route-18, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8 and release-1 |
 | top static IR drop | 1.5% | 2.31% (VDD), 2.26% (VSS) at `u_rowstat_1` (route-20), 2.60% and 2.52% through the hierarchy; 2.32% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-18 and route-16), 2.61% and 2.53% through the hierarchy; 10.25 / 10.27 mV (1.46%) at placement with the row statistics files in columns of their own, wide M5 and six more M7 pairs (ir-2, not routed); 2.32% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-15), 2.61% and 2.52% through the hierarchy; 13 of its 16.2 mV on the M7 straps over a column of four register files (ir-1); 2.31% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-14), 2.61% and 2.52% through the hierarchy; 2.31% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-13), 2.61% and 2.52% through the hierarchy against 2%; 2.34% (VDD), 2.30% (VSS) at `u_rowstat_1` (7.84 mW), each tile drawing 11.23 mW; 2.64% and 2.55% through the hierarchy against 2% (route-10); 2.33% and 2.28% (release-1, route-8, route-9) | `signoff run`, `make check-ir`, route-20, route-18, route-16, route-15, route-14, route-13, route-10 and release-1 |
 | tile views against flat timing | 10 ps | views-2 in route-20's top: setup over on 0 / 5 / 10 of 4,459 tile pins at SS / TT / FF (worst +12.1 ps), hold over on 0 / 1 / 3 (worst -10.5 ps), all tile outputs; views-2: setup over on 5 / 7 / 9, hold over on 1 / 2 / 2 (worst 11.0 ps, view pessimistic) in route-16's top; views-1: setup over on 5 / 7 / 9, hold over on 1,007 / 625 / 16 (worst 21.6 ps) in route-16's top; setup over on 5 / 8 / 8, hold over on 1,009 / 607 / 16 (worst 21.7 ps) in route-15's top; setup over on 6 / 6 / 16, hold over on 1,043 / 675 / 20 (worst 22.7 ps) in route-14's top; setup over on 1 / 4 / 9 of 4,459 tile pins at SS / TT / FF (worst 13.2 ps), hold over on 1,050 / 521 / 14 (worst 21.0 ps) in route-13's top; setup within 10 ps at SS (worst 9.3 ps), over on 7 / 11 of 4,459 tile pins at TT / FF (worst 13.8 ps), hold over on 1,001 / 416 / 20 at SS / TT / FF (worst 20.1 ps, outputs) in route-10's top; route-9: setup 10 / 6 / 16, hold 1,043 / 556 / 23; release-1: 0 / 7 / 10 and 1,011 / 473 / 3 | `make check-flat`, views-2 on route-20, views-2 and views-1 on route-16, route-15, route-14, route-13, route-10, route-9 and release-1 (views-1) |
 | SLVT share | 35% at most | 6.3% (top, 4,549 of 72,160 cells, route-20); 6.1% (top, route-16); 6.3% (top, route-15); 7.2% (top, route-14); 2.8% (tile), 6.6% (top, routed, after the ECO's swaps; route-13), 8.5% (route-10), 7.5% (route-9), 7.9% (release-1) | `make check-slvt`, route-20, route-16, route-15, route-14, route-13, route-10, route-9 and release-1 |
@@ -255,12 +264,26 @@ The main ones:
   route-19, the same ECO stage with that route pass over route-18's
   routes, the second attempt ended at 73 markers with the same timing,
   but LVS reads 5 shorts (route-18: 1).
-- Routing and LVS: sign-off's routing misses and the LVS short lie at tile
-  7's west edge and tile 0's, on return-data nets whose global routes run
-  from pins under tile 7 through the south strip and the west column and
-  then through the tile's outline, where M2 to M6 have no capacity. Why
-  the global router leaves M7 over the tile for these few nets was not
-  found. The hold buffers that stood beside tile 7 are gone (route-18).
+- Routing, LVS and DRC at tile 7's west edge: sign-off's routing misses,
+  the LVS short and the deck's M2 spacing and M6 bend faults lie at tile
+  7's west edge and tile 0's, on return-data nets and tile 7's chain nets
+  whose global routes run through the tile's outline, where M2 to M6 have
+  no capacity. Two causes were found (record *Gaps at short edges*): the
+  legalizer put the loads of return ports under tile 7 in the west
+  column's south-west corner, so their nets ran west under the tile and
+  up beside its edge, and 79 return pins of bank 3 stood in the west
+  column, whose nets climbed it and turned east across tile 7's
+  north-west corner, beside tile 7's chain pins. Commit 53a8238 moves the
+  loads that stand beside their tile above their pins and keeps every
+  return pin under the south row; on route-24's first global-route pass
+  one gcell overflows at tile 7's west end (route-21: 22). The return
+  port registers then miss hold on the final global routes on 1,505
+  endpoints (route-20: 737), which the global-route stage's hold repair
+  has to work through; moving every load (route-21) made it 3,817, and the
+  repair made no visible progress in 70 minutes. Route-24 was not routed,
+  so its detailed routing, DRC and LVS are not known, and tile 4's
+  north-west corner became one of the hottest spots of its first pass.
+  The hold buffers that stood beside tile 7 are gone (route-18).
   In route-20 the detailed router left 69 of its 76 markers at that edge,
   on nine return-data nets and the supply, and the ECO stage's route pass
   61 of its 62. Those nets' ports lie on the south edge under tile 7, and
