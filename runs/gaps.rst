@@ -242,3 +242,24 @@ the detailed router now leaves tile 7's west edge clean, and how long the
 hold repair takes on 1,505 endpoints (route-20: 69 minutes on 737), is not
 known. No top GDS of this flow exists, so ``make check-gaps`` and the DRC
 deck have not been run on a top with the stretched pads.
+
+A probe: the flow's detailed routing script (``flow/detail_route_top.tcl``,
+8 threads, 02:32 to 04:07) run on route-24's first global-route pass
+(``5_1_grt.first.odb``, so without the stage's setup repair, tile balance
+buffers after it and hold buffers). It ended its 20 iterations at 50
+markers (route-20's detailed routing, on its final global routes: 76)::
+
+   iteration  0      1     2     3    4    5    ...  16   17   18   19
+   markers    33202  6296  5029  862  326  265  ...  55   63   55   50
+
+One of them lies at tile 7's west edge, a short on M6 of
+``chain_sum[391]`` against the tile at (41.064, 73.664) um (route-20: 69).
+The others are shorts on M2 to M6 against the tiles at the gaps between
+tiles 7 and 6 (x 150 to 160 um, y 70 to 80 um: 5), tiles 0 and 1 (x 150
+to 160 um, y 200 to 220 um: 15) and tiles 5 and 4 (x 400 to 410 um, y 70
+um: 8), 14 shorts and spacing faults on M1 among cells (west column and
+band), five M2 faults near the north-west corner (20, 270 um; a short and
+end-of-line rules), one M4 spacing at (360, 140) um and one M6 short at
+(410, 110) um. So the same class of
+fault, wires of the top pressed into a tile's outline, now lies at the
+gaps between tiles instead of at tile 7's west edge.

@@ -280,9 +280,13 @@ The main ones:
   port registers then miss hold on the final global routes on 1,505
   endpoints (route-20: 737), which the global-route stage's hold repair
   has to work through; moving every load (route-21) made it 3,817, and the
-  repair made no visible progress in 70 minutes. Route-24 was not routed,
-  so its detailed routing, DRC and LVS are not known, and tile 4's
-  north-west corner became one of the hottest spots of its first pass.
+  repair made no visible progress in 70 minutes. Route-24 was not routed
+  through its stages, and tile 4's north-west corner became one of the
+  hottest spots of its first pass. A probe that ran the detailed router
+  on route-24's first global-route pass (without the stage's repairs)
+  ended at 50 markers, 1 at tile 7's west edge (route-20: 69 of 76), and
+  28 shorts of top wires against tiles at the gaps between tiles 7 and 6,
+  0 and 1, and 5 and 4: the class of fault has moved, not gone.
   The hold buffers that stood beside tile 7 are gone (route-18).
   In route-20 the detailed router left 69 of its 76 markers at that edge,
   on nine return-data nets and the supply, and the ECO stage's route pass
