@@ -132,6 +132,9 @@ route-23    vsa_top     clock tree        -90.6      -118.8      -60.7          
 route-23    vsa_top     GRT, stopped                             open       363                not kept
 route-24    vsa_top     clock tree        -70.4      -156.0      -45.5                         10,358 (73.8%)
 route-24    vsa_top     GRT first pass                           open       437                not kept
+route-24    vsa_top     global route      -68.9      -969.8      -13.0      377                10,695 (74.1%)
+grt-10      vsa_top     GRT first pass                           open       37                 not kept
+route-24    vsa_top     GDS, sign-off     -289.1     -14,620     met        377       50       10,841 (74.2%)
 route-18    vsa_top     ECO, buffers      -47.9      -420.4      -2.2       439       741      10,813 (74.1%)
 route-18    vsa_top     GDS, sign-off     -47.9      -448        met        439       741      10,813 (74.1%)
 route-19    vsa_top     GDS, sign-off     -47.9      -450        met        439       73       10,813 (74.1%)
@@ -173,6 +176,7 @@ Records:
 * *Route-18: new cells beside their chain's pins, and the ECO repair on estimated nets* (also eco-6, cts-w1 and route-19)
 * *Route-20: a clean build of both levels with the views-2 tile*
 * *Gaps at short edges, the rail via pads, and the return ports' loads* (gaps-1, pads-1, place-10, route-21 to route-24)
+* *Route-24 to GDS: the router's shorts at the tiles' edges* (also grt-10)
 
 The layout pictures (drawn by ``scripts/layout_image.py``) of the placed
 levels are ``vsa_tile_place.png`` (route-2) and ``vsa_top_place.png``
@@ -202,7 +206,8 @@ global-route overflow, ``vsa_top_route20.png`` route-20's routed top
 byte for byte), ``vsa_tile_route21.png`` route-21's routed tile (the
 grid's M3 pads stretched), ``vsa_top_route24_place.png`` and
 ``vsa_top_route24_congestion.png`` route-24's placement and the overflow
-of its first global-route pass (drawn over its tree's DEF)
+of its first global-route pass (drawn over its tree's DEF),
+``vsa_top_route24.png`` route-24's routed top
 (route-9 drew route-8's
 picture and congestion map byte for byte). The
 route-1 tile figures come from its whole sign-off run (extracted, SS for

@@ -25,7 +25,11 @@ via pads to 38 nm, since the router ran M3 wires 21 nm beside their 34 nm
 edges where the design rule manual asks 25 nm (1,015 gaps, which the
 sign-off's DRC deck does not judge); the tile rebuilt with it passes its
 sign-off again (route-21: SIGNOFF PASS, 29 passed, setup +11.5 ps at SS,
-hold +5.4 ps at FF) and `make check-gaps`. The top does not pass (release-1:
+hold +5.4 ps at FF) and `make check-gaps`. Its sign-off's DRC reads 36 of
+the tile's 96 windows: the flow's deck, run by hand on clips of route-24's
+top GDS, finds 8 M4.W.5 faults (M4 under 44 nm) beside the chain pins at the
+tile's east edge, in a window that the sign-off does not draw (record
+*Route-24 to GDS*). The top does not pass (release-1:
 SIGNOFF OPEN, and SIGNOFF FAIL under `--release`).
 
 Since the release, each run took the flow of its commit from one stage on
@@ -55,11 +59,22 @@ a GDS of commit 024bd38 built elsewhere, in the windows of `signoff run
 --only drc --seed 25` (not rerun here). Two flow changes address them (record *Gaps at short edges* in
 `runs/`): no return pin stands in the west column, and a return port's
 load that the legalizer puts beside its tile is moved above its pin
-(commit 53a8238). Run route-24, which takes the top of that flow to the
-global-route stage's first pass, has 1 overflowing gcell at tile 7's west
-end where route-21 had 22; no top of the current flow has been routed, so
-the change is judged at global routing only. The run table and one record
-per deciding run are in `runs/` (`runs/README.rst`).
+(commit 53a8238). Route-24 took the top of that flow to GDS (record
+*Route-24 to GDS* in `runs/`): the detailed router left 58 markers and
+the ECO stage's route pass 50, of which 4 lie at tile 7's west edge
+(route-20: 61 of 62) and 45 more at the other tiles' edges facing the gaps
+between tiles; every net they name has a global route on M2 to M6 inside
+a tile's outline, where the router has no capacity. `signoff run --only
+drc --seed 25` passes on that GDS and reads the window of the first place
+named at tile 7's west edge, but none of the router's marker places;
+`make check-gaps` finds 1 M2.S.4 gap at such a short and 2 M3.S.2 gaps
+(24 nm against 25 nm) beside grid via pads. Its sign-off without DRC reads
+setup -289.1 ps at SS on 75 endpoints, caused by one net of the ECO
+stage's buffering round (85.1 fF), hold met at every corner, 4 LVS shorts
+and 11 routing misses. Thirty global-route iterations in place of five
+(grt-10) take the overflow inside tile outlines from 104 to 13 for 23%
+more wire; they are not in the flow. The run table and one record per
+deciding run are in `runs/` (`runs/README.rst`).
 
 Closed: function, bench, coverage, mutants, equivalence, gate-level
 simulation, crossings, placement, macros, grid, power, constraints and
@@ -105,7 +120,7 @@ tree), lanes-8b 9aa172e, trip-1 76b7ca2 (bench) on the RTL of f0815f6.
 | tile utilization | 60% | 62.5% (57.1% placed) | `make check-util`, release-1 (route-2 for the placed share) |
 | tile static IR drop | 0.5% | 0.29% (VDD), 0.26% (VSS) | `signoff run`, vsa_tile, release-1 |
 | tile DRC, LVS, antennas, routing | clean | clean | `signoff run`, vsa_tile, release-1 |
-| metal gaps at short edges, M2 and M3 (design rule manual, S.1 to S.6) | none | tile: none (route-21, the grid's M3 via pads stretched to 38 nm); 1,015 M3.S.2 gaps, signal wires 21 nm beside the 34 nm edges of those pads, while sign-off's DRC passed (gaps-1, the tile of 024bd38's flow); top: not yet measured on a GDS with the stretched pads | `make check-gaps`, route-21 and gaps-1 |
+| metal gaps at short edges, M2 and M3 (design rule manual, S.1 to S.6) | none | tile: none (route-21, the grid's M3 via pads stretched to 38 nm); 1,015 M3.S.2 gaps, signal wires 21 nm beside the 34 nm edges of those pads, while sign-off's DRC passed (gaps-1, the tile of 024bd38's flow); top: 1 M2.S.4 gap of 13 nm at a router short inside tile 1, and 2 M3.S.2 gaps of 24 nm between a via's M3 end and a grid via pad's 90 nm edge (route-24) | `make check-gaps`, route-24, route-21 and gaps-1 |
 | tile power, workload | reported | 11.2 mW | `signoff run`, vsa_tile, release-1 |
 | top power, workload | reported | 252.6 mW (sign-off's figure for the top with its tiles; 198.9 mW with the SRAMs at the requirements' figures only, see *Release 1.0*) | `signoff run`, vsa_top, release-1 |
 | tile die area | 8,600 um2 | 8,280 um2 (112.75 x 73.44 um) | `signoff run` goals, release-1 |
@@ -118,8 +133,8 @@ tree), lanes-8b 9aa172e, trip-1 76b7ca2 (bench) on the RTL of f0815f6.
 | top slew | 0.32 ns | 0.655 ns at `wire35881/A`, 94 pins over at SS, 40 at TT, 39 at FF, no capacitance pin (route-20); 0.694 ns, 125 pins over at SS, 52 at TT, 59 at FF (route-18); 0.700 ns, 108 pins over at SS, 37 at TT, 59 at FF, no capacitance pin (route-16); 0.461 ns, 335 pins over at SS, 109 at TT, 138 at FF, no capacitance pin (route-15); 0.480 ns, 366 pins over at SS, 167 at TT, 180 at FF, no capacitance pin (route-14); 0.499 ns, 316 pins over at SS, 76 at TT, 70 at FF (route-13); 0.452 ns, 231 pins (route-11); 0.575 ns, 796 pins over at SS (route-10); 0.525 ns, 703 pins (route-9); 0.519 ns, 695 pins (route-8); 0.535 ns, 849 pins (release-1) | `signoff run`, vsa_top, route-20, route-18, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8 and release-1 |
 | top channels (tiles, band, stacked SRAMs) | 10 um | tiles 8.64 um, tile rows to the band 4.35 to 4.57 um, back-to-back SRAMs 2.12 to 2.17 um, stacked 8.40 um | `make check-channels`, release-1 |
 | keep-out, cells and wiring below M6 | none | none | `make check-keepout`, release-1 (routed) |
-| top global-route overflow | 0 | 437 on the stage's first pass, 1 gcell at tile 7's west end (route-24, no return pin in the west column, stopped in the stage's hold repair); 363 on the first pass, 26 gcells at tile 7's west end (route-23); 356 on the first pass, 22 gcells at tile 7's west end (route-21); 548 (route-20, a clean build); 439 before the hold repair, the same as route-15's (route-18); 1,317 before the hold repair, 1,263 on the first pass (route-17, IR-2's band order and grid); 439 before the hold repair, 480 on the first pass (route-15); 2,135 (route-14, the return data's nets beside tile 7); 447 (route-13); 469 (route-11); 3,119 (route-12, hold buffers at the result assembly); 325 (route-10); 369 (route-9 and route-8); 402 (route-7 and release-1, five router iterations); 209 with twenty (grt-2, setup -331.7 ps); route-4 142,610 | runs route-24, route-23, route-21, route-20, route-18, route-17, route-15, route-14, route-13, route-12, route-11, route-10, route-9, route-8, route-7, grt-2 |
-| top routing and DRC | clean | not routed since route-20 (route-21 to route-24 stopped at or before the global-route stage's hold repair); 76 router markers after detailed routing and 62 after the ECO stage's route pass, 61 of them at tile 7's west edge; sign-off's routing check 4 of 12 items with 12 supply shorts, and 1 LVS short; DRC not run (route-20); 57 router markers after detailed routing, 741 after the ECO stage's restarted route pass; sign-off's routing check 34 misses and 1 LVS short at tile 7's and tile 0's west edges; DRC not run (route-18); 72 router markers after the ECO stage's 20 route iterations; sign-off's routing misses (shorts on M2 to M6, 12 supply shorts) and 1 LVS short, all at tile 7's west edge; DRC clean on the 314 windows judged (route-16); 95 router markers after 21 iterations; sign-off's routing misses (14 shorts and cut-spacing misses) and 1 LVS short, all at tile 7's west edge; DRC clean on the windows judged (route-15); 270 router markers after 20 iterations, 246 in the west column beside tile 7; 1 LVS short; 9 DRC markers (M2.S.6, M6.AUX.3) at tile 7's west edge (route-14); 55 router markers after 20 iterations, 41 against a tile's obstruction at its pins; 1 LVS short (route-13); 64 markers, 8 LVS shorts (route-11); 43 router markers after 20 iterations, at the tiles' edges; 10 LVS shorts (route-10); 31 markers, 3 LVS shorts (route-9); 34 markers, 4 LVS shorts (route-8); 87 markers, 9 LVS shorts (release-1); DRC clean on the windows judged in all (route-4: 144,270 markers, 519 shorts, 9,860 DRC markers) | `signoff run`, route-20, route-18, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8 and release-1 |
+| top global-route overflow | 0 | 377 on the final routes, 157 of the congestion report's 433 inside tile outlines (route-24, no return pin in the west column); 37 on a first pass with thirty iterations, 13 inside tile outlines, for 23% more wire (grt-10, not in the flow); 437 on the stage's first pass, 1 gcell at tile 7's west end (route-24); 363 on the first pass, 26 gcells at tile 7's west end (route-23); 356 on the first pass, 22 gcells at tile 7's west end (route-21); 548 (route-20, a clean build); 439 before the hold repair, the same as route-15's (route-18); 1,317 before the hold repair, 1,263 on the first pass (route-17, IR-2's band order and grid); 439 before the hold repair, 480 on the first pass (route-15); 2,135 (route-14, the return data's nets beside tile 7); 447 (route-13); 469 (route-11); 3,119 (route-12, hold buffers at the result assembly); 325 (route-10); 369 (route-9 and route-8); 402 (route-7 and release-1, five router iterations); 209 with twenty (grt-2, setup -331.7 ps); route-4 142,610 | runs route-24, grt-10, route-23, route-21, route-20, route-18, route-17, route-15, route-14, route-13, route-12, route-11, route-10, route-9, route-8, route-7, grt-2 |
+| top routing and DRC | clean | 58 router markers after detailed routing and 50 after the ECO stage's route pass, 49 of them at the tiles' edges (4 at tile 7's west edge); sign-off's routing check 4 of 15 items, 4 LVS shorts; DRC clean on the 314 windows of `--seed 25`, which hold none of the marker places, and the flow's deck by hand on four clips at the tiles' edges finds M6.AUX.3 twice and V6.S.1-2-3 once at tile 1's west edge, and the tile's own M4.W.5 faults (route-24); 76 router markers after detailed routing and 62 after the ECO stage's route pass, 61 of them at tile 7's west edge; sign-off's routing check 4 of 12 items with 12 supply shorts, and 1 LVS short; DRC not run (route-20); 57 router markers after detailed routing, 741 after the ECO stage's restarted route pass; sign-off's routing check 34 misses and 1 LVS short at tile 7's and tile 0's west edges; DRC not run (route-18); 72 router markers after the ECO stage's 20 route iterations; sign-off's routing misses (shorts on M2 to M6, 12 supply shorts) and 1 LVS short, all at tile 7's west edge; DRC clean on the 314 windows judged (route-16); 95 router markers after 21 iterations; sign-off's routing misses (14 shorts and cut-spacing misses) and 1 LVS short, all at tile 7's west edge; DRC clean on the windows judged (route-15); 270 router markers after 20 iterations, 246 in the west column beside tile 7; 1 LVS short; 9 DRC markers (M2.S.6, M6.AUX.3) at tile 7's west edge (route-14); 55 router markers after 20 iterations, 41 against a tile's obstruction at its pins; 1 LVS short (route-13); 64 markers, 8 LVS shorts (route-11); 43 router markers after 20 iterations, at the tiles' edges; 10 LVS shorts (route-10); 31 markers, 3 LVS shorts (route-9); 34 markers, 4 LVS shorts (route-8); 87 markers, 9 LVS shorts (release-1); DRC clean on the windows judged in all (route-4: 144,270 markers, 519 shorts, 9,860 DRC markers) | `signoff run`, route-24, route-20, route-18, route-16, route-15, route-14, route-13, route-11, route-10, route-9, route-8 and release-1 |
 | top static IR drop | 1.5% | 2.31% (VDD), 2.26% (VSS) at `u_rowstat_1` (route-20), 2.60% and 2.52% through the hierarchy; 2.32% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-18 and route-16), 2.61% and 2.53% through the hierarchy; 10.25 / 10.27 mV (1.46%) at placement with the row statistics files in columns of their own, wide M5 and six more M7 pairs (ir-2, not routed); 2.32% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-15), 2.61% and 2.52% through the hierarchy; 13 of its 16.2 mV on the M7 straps over a column of four register files (ir-1); 2.31% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-14), 2.61% and 2.52% through the hierarchy; 2.31% (VDD), 2.27% (VSS) at `u_rowstat_1` (route-13), 2.61% and 2.52% through the hierarchy against 2%; 2.34% (VDD), 2.30% (VSS) at `u_rowstat_1` (7.84 mW), each tile drawing 11.23 mW; 2.64% and 2.55% through the hierarchy against 2% (route-10); 2.33% and 2.28% (release-1, route-8, route-9) | `signoff run`, `make check-ir`, route-20, route-18, route-16, route-15, route-14, route-13, route-10 and release-1 |
 | tile views against flat timing | 10 ps | views-2 in route-20's top: setup over on 0 / 5 / 10 of 4,459 tile pins at SS / TT / FF (worst +12.1 ps), hold over on 0 / 1 / 3 (worst -10.5 ps), all tile outputs; views-2: setup over on 5 / 7 / 9, hold over on 1 / 2 / 2 (worst 11.0 ps, view pessimistic) in route-16's top; views-1: setup over on 5 / 7 / 9, hold over on 1,007 / 625 / 16 (worst 21.6 ps) in route-16's top; setup over on 5 / 8 / 8, hold over on 1,009 / 607 / 16 (worst 21.7 ps) in route-15's top; setup over on 6 / 6 / 16, hold over on 1,043 / 675 / 20 (worst 22.7 ps) in route-14's top; setup over on 1 / 4 / 9 of 4,459 tile pins at SS / TT / FF (worst 13.2 ps), hold over on 1,050 / 521 / 14 (worst 21.0 ps) in route-13's top; setup within 10 ps at SS (worst 9.3 ps), over on 7 / 11 of 4,459 tile pins at TT / FF (worst 13.8 ps), hold over on 1,001 / 416 / 20 at SS / TT / FF (worst 20.1 ps, outputs) in route-10's top; route-9: setup 10 / 6 / 16, hold 1,043 / 556 / 23; release-1: 0 / 7 / 10 and 1,011 / 473 / 3 | `make check-flat`, views-2 on route-20, views-2 and views-1 on route-16, route-15, route-14, route-13, route-10, route-9 and release-1 (views-1) |
 | SLVT share | 35% at most | 6.3% (top, 4,549 of 72,160 cells, route-20); 6.1% (top, route-16); 6.3% (top, route-15); 7.2% (top, route-14); 2.8% (tile), 6.6% (top, routed, after the ECO's swaps; route-13), 8.5% (route-10), 7.5% (route-9), 7.9% (release-1) | `make check-slvt`, route-20, route-16, route-15, route-14, route-13, route-10, route-9 and release-1 |
@@ -280,13 +295,16 @@ The main ones:
   port registers then miss hold on the final global routes on 1,505
   endpoints (route-20: 737), which the global-route stage's hold repair
   has to work through; moving every load (route-21) made it 3,817, and the
-  repair made no visible progress in 70 minutes. Route-24 was not routed
-  through its stages, and tile 4's north-west corner became one of the
-  hottest spots of its first pass. A probe that ran the detailed router
-  on route-24's first global-route pass (without the stage's repairs)
-  ended at 50 markers, 1 at tile 7's west edge (route-20: 69 of 76), and
-  28 shorts of top wires against tiles at the gaps between tiles 7 and 6,
-  0 and 1, and 5 and 4: the class of fault has moved, not gone.
+  repair made no visible progress in 70 minutes. Route-24, routed to
+  GDS with the global-route stage's hold repair done (98 minutes for the
+  stage), leaves 4 router markers at tile 7's west edge (`chain_sum[395]`
+  and `rret_data[901]`) and 45 at the other tiles' edges that face the
+  gaps between tiles 0 and 1, 7 and 6, and 5 and 4: the class of fault
+  has moved, not gone. Each of those nets has a global route on M2 to M6
+  in a gcell inside a tile's outline (157 of the final route's 433
+  overflow lie there), taken when the strips between the band and the
+  tile rows are full. Thirty extra global-route iterations (grt-10) leave
+  13 such gcells, for 23% more wire (record *Route-24 to GDS*).
   The hold buffers that stood beside tile 7 are gone (route-18).
   In route-20 the detailed router left 69 of its 76 markers at that edge,
   on nine return-data nets and the supply, and the ECO stage's route pass
