@@ -1,7 +1,7 @@
 Route-24 to GDS: the router's shorts at the tiles' edges
 =========================================================
 
-This record covers route-24's last stages and grt-10, run on the
+This record covers route-24's last stages, grt-10 and route-25, run on the
 15-core machine of this project on 2026-12-28 from 04:51 UTC on, and the
 checks of route-24's GDS. Each stage ran at 8 threads unless a thread count
 is given.
@@ -75,8 +75,10 @@ example, ``net23163`` joins a buffer at (156.28, 185.22) um, in the gap
 between tiles 0 and 1, to tile 1's pin ``opnd_held_data[38]``, and its
 global route runs 18 um east on M6 inside tile 1 at y = 217.2 um, where
 the detailed router shorts it against the tile. Those gcells are taken
-when the strips between the band and the tile rows are full: most of the final
-route's other overflow lies within 2 um of the band's SRAMs (u_vbuf_0 86,
+when the strips between the band and the tile rows are full (``vsa_top_route24_final_congestion.png``: the hottest
+bins stand where the gap between tiles 0 and 1 meets the band above
+u_vbuf_0, and where the gap between tiles 5 and 4 meets it beside
+u_kbuf_1); most of the final route's other overflow lies within 2 um of the band's SRAMs (u_vbuf_0 86,
 u_kbuf_1 49, u_colsum 15, u_qrow 13, u_kbuf_0 11) and 42 in open rows.
 
 Checks of route-24's GDS
@@ -141,7 +143,12 @@ alone next to a chain pin on the tile's east edge (tile frame x 112.50 um,
 y 2.5 to 6.1 um), drawn by the tile's own router. The tile's sign-off
 passes because its draw of 36 of 96 windows does not hold that corner
 (window x 103.36 to 112.75, y 0 to 9.18 um, not among the cut files of its
-run). So every tile instance carries eight M4.W.5 faults.
+run). The same deck over the route-21 tile's whole GDS, cut into 12 flat
+clips with 1.5 um of overlap and counting each marker in one clip only
+(four clips at a time, up to 13.4 minutes and 3.0 GB each), finds these
+eight M4.W.5 markers and no other of a judged rule. So every tile instance
+carries eight M4.W.5 faults, and the tile has no other fault of the deck's
+judged rules.
 
 A whole-die run of that deck is out of reach on this machine: on the
 tile's GDS alone it ran single-threaded (the deck's ``deep`` mode) for 93
@@ -209,10 +216,36 @@ overflowing gcells                     319         14
   of those at capacity 0               95          13
 =====================================  ==========  ===========
 
-The 13 left are single gcells just inside a tile's edge (tiles 0, 2, 4,
+The 13 left (``vsa_top_grt10_congestion.png``) are single gcells just inside a tile's edge (tiles 0, 2, 4,
 5, 6 and 7, on ``rret_data[107]``, ``[140]``, ``[337]``, ``[1006]`` and nine
 other nets). The price is wire: 23% more of it (the demand summed over the
 layers rose by 585,887, of which M7, the layer that crosses the tile
 rows, took 246,236), so the extra iterations clear the tiles' edges with
 detours whose timing this pass does not show. The iterations grew
 slower as they went, from about 1.5 to over 5 minutes each.
+
+route-25: route-24's final global route with thirty iterations
+--------------------------------------------------------------
+
+A probe, not the flow: route-24's global-route stage database
+(``5_1_grt.odb``, with the stage's repairs and hold buffers) had every
+guide cleared and was routed again with the stage's layers, adjustments
+and tile regions and 30 extra iterations (6 threads, 8,015 s, beside
+route-24's ECO stage and sign-off). On global-route parasitics:
+
+===================================  ===================  ====================
+final global route                   route-24 (5 extra)   route-25 (30 extra)
+===================================  ===================  ====================
+overflow (the router's total line)   377                  17
+inside tile outlines (report)        157 (148 at          13 (13 at
+                                     capacity 0)          capacity 0)
+wirelength                           1,778,418 um         2,226,872 um
+setup, SS                            -68.9 ps (55)        -1,035.0 ps (3,884)
+hold                                 -13.0 ps (17)        -400.6 ps (5,555)
+===================================  ===================  ====================
+
+The extra iterations clear the tiles' outlines by detours that the
+timing cannot carry: 25% more wire, and a hold miss of that size suggests
+that the clock nets, routed again with the rest, lost the balance that
+the stage had made on their earlier routes (the paths were not read). The
+flow keeps five iterations.
