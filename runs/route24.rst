@@ -37,7 +37,11 @@ driver ``wire37378`` (BUFx6f at 362.50, 90.45 um) and its three loads
 (x 405.0 to 407.2 um, y 90 um) stand 43 um apart in the strip between
 tile 5's and tile 4's north edges and the band, and the routed net loads
 the buffer with 85.1 fF, so ``_48067_/A`` sees 159.6 ps of slew and the
-NOR2 takes 486.9 ps. The route of that net was not traced further. The
+NOR2 takes 486.9 ps. In the final DEF the net has 529 um of wire (M7
+179, M5 155, M6 101, M2 52, M3 30, M4 13 um), spanning x 308.8 to 407.4 um
+and y 6.7 to 179.3 um: the ECO stage's route pass took it across tile 5
+and up to the band's north edge for a 43 um connection. Why its global
+route went that way was not traced. The
 final stage wrote the GDS (73,734 cells, 10,841.4 um2, 74.2%).
 ``vsa_top_route24.png`` is the routed top.
 
