@@ -19,7 +19,7 @@ endif
 CI_FLOW_STEPS := tile-place tile-early floorplan-tile floorplan-fault scan-tile top-build top-early top-floorplan \
   floorplan-top-fault
 CI_BENCH_STEPS := tile-bench top-bench tile-mutants top-mutants tile-coverage top-coverage model reset-x reset-x-fault \
-  probe-go probe-go-fault units units-fault gaps-fault
+  probe-go probe-go-fault units units-fault gaps-fault deck-fault
 ifeq ($(CI_TOP_PLACE),1)
 CI_FLOW_STEPS += floorplan-top
 endif
@@ -151,3 +151,4 @@ ci-bench:
 	@$(call ci_step,units,$(MAKE) --no-print-directory check-units)
 	@$(call ci_step,units-fault,$(MAKE) --no-print-directory check-units-fault)
 	@$(call ci_step,gaps-fault,$(MAKE) --no-print-directory check-gaps-fault)
+	@$(call ci_step,deck-fault,$(MAKE) --no-print-directory check-deck-fault)

@@ -101,7 +101,7 @@ fault_run = $(5) $(CHECK_OPENROAD) -db $(3) scripts/$(2) > $(CHECKS_DIR)/$(1).go
 
 check-own-faults: check-util-fault check-channels-fault check-channels-band-fault check-keepout-fault check-clocks-fault \
   check-clocks-wire-fault check-slvt-fault check-ir-fault check-latency-fault check-landing-fault check-release-sdc-fault \
-  check-round-trip-fault check-config-fault check-gaps-fault
+  check-round-trip-fault check-config-fault check-gaps-fault check-deck-fault
 
 check-util-fault:
 	@$(call fault_edit,util_tall_core,$(call placed_db,vsa_tile))
@@ -260,3 +260,35 @@ check-gaps-fault:
 	  grep -q "^FAIL  gaps_case $$layer.$$rule " $(CHECKS_DIR)/gaps/bad.log || missed="$$missed $$layer.$$rule"; done; done; \
 	  test -z "$$missed" || { echo "fault gaps: not caught:$$missed"; exit 1; }; \
 	  echo "fault gaps: caught M2 and M3, S.1 to S.6"
+
+# THE FLOW'S DECK OVER THE WHOLE GDS
+# Sign-off's drc reads a share of a level's windows. This runs the same deck
+# over clips that cover the level's whole final GDS, or GDS=FILE with
+# LEVEL=NAME, or a part of it with DECK_BOX="x0 y0 x1 y1" (um). The rules
+# that sign-off counts but does not judge, since stock blocks break them too
+# (signoff help decks, ASAP7), are counted and do not fail.
+DECK_NOT_JUDGED := GATE.ACTIVE.S.4 GATE.S.1 LIG.LISD.S.7 LIG.S.4-5 LIG.SDT.S.8 NSELECT.W.1 PSELECT.W.1 \
+  V0.S.1 V1.S.4 M1.S.2 M1.S.4-5 M1.S.6 $(foreach n,4 5 6 7,$(foreach rule,3 4 5,M$(n).S.$(rule))) \
+  $(foreach n,8 9,$(foreach rule,S.3 S.6 S.7 S.8 W.2 W.3 W.4,M$(n).$(rule))) V8.M8.EN.1 V8.M9.EN.2 \
+  V1.M2.AUX.2 V2.M3.AUX.2 V3.M4.AUX.2 V4.M5.AUX.2 V5.M6.AUX.2 V6.M7.AUX.2 V7.M8.AUX.2 M5.W.2
+DECK_CLIP ?= 20
+DECK_JOBS ?= 4
+.PHONY: check-deck check-deck-fault
+check-deck:
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS),echo "deck_clips.py on $(call GAPS_GDS,$(level))"; \
+	  $(PYTHON_EXE) scripts/deck_clips.py $(call GAPS_GDS,$(level)) $(level) $(CHECKS_DIR)/deck_$(level) \
+	    --clip $(DECK_CLIP) --jobs $(DECK_JOBS) $(if $(DECK_BOX),--box $(DECK_BOX)) --not-judged '$(DECK_NOT_JUDGED)' || status=1;) \
+	exit $$status
+
+check-deck-fault:
+	@mkdir -p $(CHECKS_DIR)/deck
+	@$(PYTHON_EXE) tests/cases/deck/make_cases.py $(CHECKS_DIR)/deck
+	@$(PYTHON_EXE) scripts/deck_clips.py $(CHECKS_DIR)/deck/good.gds deck_case $(CHECKS_DIR)/deck/good --clip 5 \
+	  --not-judged '$(DECK_NOT_JUDGED)' > $(CHECKS_DIR)/deck/good.log 2>&1 \
+	  || { cat $(CHECKS_DIR)/deck/good.log; echo "fault deck: the check fails on the good case"; exit 1; }
+	@! $(PYTHON_EXE) scripts/deck_clips.py $(CHECKS_DIR)/deck/bad.gds deck_case $(CHECKS_DIR)/deck/bad --clip 5 \
+	  --not-judged '$(DECK_NOT_JUDGED)' > $(CHECKS_DIR)/deck/bad.log 2>&1 \
+	  || { echo "fault deck: the check passed on the bad case"; exit 1; }
+	@grep -q "^FAIL  M4.W.5: " $(CHECKS_DIR)/deck/bad.log || { cat $(CHECKS_DIR)/deck/bad.log; echo "fault deck: M4.W.5 not caught"; exit 1; }
+	@echo "fault deck: caught M4.W.5"

@@ -36,6 +36,26 @@ for cell in layout.each_cell():
 for gds in gds_files:
     layout.read(gds)
 
+# PIN METAL
+# The DEF reader puts the shapes of the design's own pins on the pin purpose
+# only (datatype 251), which the design rule deck, the level above and the
+# masks do not read as metal. A pin that the router reaches with a via and no
+# wire then has no metal beyond the via's enclosure (the tile's east chain
+# pins: a V3's M4 enclosure 40 nm long, under M4.W.5's 44 nm). Each pin shape
+# is drawn on its layer's drawing purpose too.
+design_cell = layout.cell(design)
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.datatype != 251:
+        continue
+    drawing = design_cell.shapes(layout.layer(info.layer, 0))
+    count = 0
+    for shape in design_cell.shapes(index).each():
+        if not shape.is_text():
+            drawing.insert(shape)
+            count += 1
+    print(f"pin metal: {count} shapes of {info.layer}/251 drawn on {info.layer}/0")
+
 merged = pya.Layout()
 merged.dbu = layout.dbu
 top = merged.create_cell(design)
