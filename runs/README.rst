@@ -136,6 +136,9 @@ route-24    vsa_top     global route      -68.9      -969.8      -13.0      377 
 grt-10      vsa_top     GRT first pass                           open       37                 not kept
 route-25    vsa_top     global route      -1,035.0               -400.6     17                 not kept
 route-24    vsa_top     GDS, sign-off     -289.1     -14,620     met        377       50       10,841 (74.2%)
+route-26    vsa_tile    GDS, sign-off     +11.5      0.0         +5.4       0         0        4,893 (62.5%)
+route-26    vsa_top     clock tree        -70.4      -156.0      -45.3                         10,358 (73.8%)
+route-26    vsa_top     GRT first pass                           open       437                not kept
 route-18    vsa_top     ECO, buffers      -47.9      -420.4      -2.2       439       741      10,813 (74.1%)
 route-18    vsa_top     GDS, sign-off     -47.9      -448        met        439       741      10,813 (74.1%)
 route-19    vsa_top     GDS, sign-off     -47.9      -450        met        439       73       10,813 (74.1%)
@@ -178,6 +181,7 @@ Records:
 * *Route-20: a clean build of both levels with the views-2 tile*
 * *Gaps at short edges, the rail via pads, and the return ports' loads* (gaps-1, pads-1, place-10, route-21 to route-24)
 * *Route-24 to GDS: the router's shorts at the tiles' edges* (also grt-10 and route-25)
+* *Route-26: both levels again, with the tile's pin shapes drawn as metal*
 
 The layout pictures (drawn by ``scripts/layout_image.py``) of the placed
 levels are ``vsa_tile_place.png`` (route-2) and ``vsa_top_place.png``
@@ -211,7 +215,8 @@ of its first global-route pass (drawn over its tree's DEF),
 ``vsa_top_route24.png`` route-24's routed top,
 ``vsa_top_route24_final_congestion.png`` the overflow of its final global
 route and ``vsa_top_grt10_congestion.png`` that of grt-10's first pass
-(both drawn over route-24's tree's DEF)
+(both drawn over route-24's tree's DEF), ``vsa_top_route26_first_congestion.png``
+the overflow of route-26's first global-route pass (over its tree's DEF)
 (route-9 drew route-8's
 picture and congestion map byte for byte). The
 route-1 tile figures come from its whole sign-off run (extracted, SS for
