@@ -72,21 +72,83 @@ Top
 ---
 
 The top's synthesis gave 51,335 cells. The floorplan and grid, placement
-and the clock stage ran from 00:09 to 00:33, and the clock stage ended at
-setup -70.4 ps on 4 endpoints (TNS -156.0 ps), as route-24's did. The
-global-route stage's first pass reproduced route-24's exactly (overflow
-437, 1,778,396 um of wire).
+and the clock stage ran from 00:09 to 00:33, the global-route stage to
+02:06, detailed routing to 03:09, and the ECO stage and the final stage to
+03:56. Every figure of the top's flow equals route-24's (record *Route-24
+to GDS*):
+
+========================================  ==========================================
+stage                                     route-26 (the same in route-24)
+========================================  ==========================================
+clock stage                               setup -70.4 ps, 4 endpoints
+first global-route pass                   overflow 437, 1,778,396 um
+global-route stage                        setup -68.9 ps (55), hold -13.0 ps
+                                          (17), overflow 377
+detailed routing (54 minutes)             58 markers after 20 iterations, by the
+                                          same sequence (34,692, 7,540, 6,104, ...)
+ECO stage                                 1,889 cells added; its route pass 50
+                                          markers in one attempt; setup -289.1 ps
+                                          on 70 endpoints, hold -0.9 ps, 160 slew
+                                          pins and 1 capacitance pin on its
+                                          extraction
+final                                     cell area 10,841.4 um2 (74.2%)
+========================================  ==========================================
+
+The layout pictures of both levels (placed top, routed top, routed tile)
+are those of route-24 and route-21 byte for byte, so none is added. The
+top's GDS differs from route-24's in the pin metal that the GDS writer now
+draws, at the top's ports and inside each tile.
+
+The top's GDS
+-------------
+
+``make check-gaps`` on the top's GDS finds what it found on route-24's:
+M2.S.4 once (13 nm at (163.506, 217.657) um, at a router short inside tile
+1) and M3.S.2 twice (24 nm between a via's 18 nm M3 end and a rail via
+pad's 90 nm edge, at (99.660, 185.791) and (385.860, 92.911) um).
+
+``scripts/deck_clips.py`` on the four clips of route-24's record, each
+cut into clips of at most 12 um:
+
+=======================================  ==================================  =======================
+clip (um)                                route-24 (pins on datatype 251)     route-26
+=======================================  ==================================  =======================
+A: x 34 to 50, y 38 to 82                M4.W.5: 8                           none
+(tile 7's west edge)
+B: x 148 to 172, y 188 to 226            M4.W.5: 8, M6.AUX.3: 2, V6.S.1-2-3  M6.AUX.3: 2 at
+(gap of tiles 0 and 1)                   1                                   (163.511, 217.663),
+                                                                             V6.S.1-2-3: 1 at
+                                                                             (167.584, 201.536)
+C: x 148 to 170, y 62 to 84              M4.W.5: 8                           none
+(gap of tiles 7 and 6)
+D: x 390 to 412, y 68 to 84              M4.W.5: 8                           none
+(gap of tiles 5 and 4)
+=======================================  ==================================  =======================
+
+So the tiles' M4.W.5 markers are gone at the top too, and the router's
+shorts at tile 1's west edge remain, as the routing does. A first run of
+clips A and C counted markers that lay in the margin beyond the area,
+where shapes are cut off (GCUT.AUX.1, M2.A.1 and a lone M4 via enclosure
+at x 51.0 and 171.0 um); the script now counts only markers inside the
+area, and A and C were run again.
 
 Where the global routes enter the tiles
 ---------------------------------------
 
-On the first pass's guides, 579 signal nets have a guide on M2 to M6 that
-reaches more than 0.3 um (past the depth of the tiles' pins) inside a
-tile's outline, where the tile obstructs those layers. Most run along the
-tiles' edges that face the band, on M4 (tiles 6, 0 and 7 hold 113, 111 and
-108 such guides) and M6 (tile 4 holds 92). The congestion report puts the
-overflow here (summed over the report's gcells, by row; the tile rows'
-horizontal overflow lies in gcells of capacity 0, inside the tiles):
+On the first pass's guides, 37 signal nets (94 guides) have a guide on M2
+to M6 that reaches more than 0.6 um, one gcell (0.57 um) past the tiles'
+pins, inside a tile's outline, where the tile obstructs those layers. On
+the stage's final routes there are 43 (119 guides, 97 of them on M6), at
+tiles 4 and 5 (41 guides on M6) and tiles 0, 1 and 7 (33). A count at
+0.3 um also takes in the gcells of the tiles' pins and reads 579 and 591.
+Among the 43 is ``_07389_``, the net from
+``u_softmax.u_buffer.done_max[17]_reg`` (x 344 um, y 90 um) to
+``_48067_`` and ``_48118_`` (x 405 um), whose global route runs inside
+tile 5's north edge. It is the net that route-24's ECO buffering round
+split into ``net37361``, the worst setup path of route-24's sign-off. The
+congestion report of the first pass puts the overflow here (summed over
+the report's gcells by row; the tile rows' horizontal overflow lies in
+gcells of capacity 0, inside the tiles):
 
 =============================================  ==========  ============
 gcell rows (y)                                 horizontal  vertical
@@ -108,30 +170,41 @@ west, and the nets that the strips cannot hold spill into the tiles' edge
 rows, where the region adjustments give M2 to M6 no capacity but the
 router may still overflow. For example, ``_02641_`` joins two registers and
 a gate of the band at y 173 to 175 um, yet its guide runs 8 um east on M4
-at y 196.7 um, 2.5 um inside tile 1.
+at y 196.7 um, 2.5 um inside tile 1 (first pass).
 
-Probes, none of them kept (each from route-26's tree, 4 threads, with the
-first pass's layers and adjustments unless stated):
+Probes, none of them kept (4 threads, with the stage's layers and
+adjustments unless stated; nets counted at 0.6 um inside a tile):
 
-=========================================  =====================  ==========  ===========  ============
-probe                                      nets with guides        overflow    wire (um)    setup, SS
-                                           inside a tile                                    (estimate)
-=========================================  =====================  ==========  ===========  ============
-the first pass as in the flow              579                    437         1,778,396    -94.9 ps
-CUGR (``global_route -use_cugr``)          732                    97,450      2,285,665    -1,290.9 ps
-                                                                  (its own
-                                                                  measure)
-M2 and M4 reserves only outside the        611                    7,244       1,780,210    -109.5 ps
-channels
-no M2 to M5 reserve in the channels and    589                    728         1,775,127    -144.6 ps
-the gaps between tiles
-=========================================  =====================  ==========  ===========  ============
+==========================================  ==============  ==========  ===========  ============  =========
+probe                                       nets (guides)   overflow    wire (um)    setup, SS     hold
+                                            inside a tile                            (estimate)    (estimate)
+==========================================  ==============  ==========  ===========  ============  =========
+first pass as in the flow, on the tree      37 (94)         437         1,778,396    -94.9 ps      -60.4 ps
+CUGR (``global_route -use_cugr``), tree     150 (609)       97,450      2,285,665    -1,290.9 ps   -109.2 ps
+                                                            (its own
+                                                            measure)
+M2 and M4 reserves only outside the         71 (242)        7,244       1,780,210    -109.5 ps     -67.7 ps
+channels, tree
+no M2 to M5 reserve in the channels and     53 (138)        728         1,775,127    -144.6 ps     (not read)
+the gaps between tiles, tree
+the stage's final routes                    43 (119)        377         1,778,418    -68.9 ps      -13.0 ps
+signal guides cleared on the stage's        65 (179)        17          2,226,872    -1,035.0 ps   -400.6 ps
+database, 30 extra iterations (sig-30)
+==========================================  ==============  ==========  ===========  ============  =========
 
-The region adjustments of the last two probes did not act as planned: the
-third raised the routing resource from 9,978,568 to 17,554,913, which
-means that its regions replaced the tiles' own, and the fourth lowered it
+Sig-30 kept the guides of the 3,506 clock and other non-signal nets, to
+test whether route-25's loss came from the clock nets' new routes. It
+reproduced route-25 in every figure, and those nets' guides went from
+130,185 to 133,501, so the router routed them again all the same. Its 17
+overflow leave 65 nets inside the tiles, which the overflow count does
+not show. The count at 0.6 um has not been held against the detailed
+router's markers.
+
+The region adjustments of the channel probes did not act as planned: the
+first raised the routing resource from 9,978,568 to 17,554,913, which
+means that its regions replaced the tiles' own, and the second lowered it
 to 9,851,535. How ``set_global_routing_region_adjustment`` combines with
 the layer adjustments and with other regions was not found. A reroute of
-the 579 nets alone (``global_route -start_incremental``, each net's
+the 579 nets counted at 0.3 um alone (``global_route -start_incremental``, each net's
 driver pin disconnected and connected again, ``-end_incremental``) routed
 no net again, so it gave no result.

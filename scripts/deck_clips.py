@@ -102,10 +102,11 @@ def run(index, clip):
             return index, None, f"a marker of {rule} without a place in {report}"
         xs, ys = zip(*points)
         box = pya.DBox(min(xs), min(ys), max(xs), max(ys))
-        # A marker belongs to the clip that holds its lower left corner.
+        # A marker belongs to the clip that holds its lower left corner. One
+        # in the margin beyond the area can stem from a shape cut off there.
         corner = box.p1
-        east = corner.x < clip.right or clip.right >= area.right
-        north = corner.y < clip.top or clip.top >= area.top
+        east = corner.x < clip.right or (clip.right >= area.right and corner.x <= area.right)
+        north = corner.y < clip.top or (clip.top >= area.top and corner.y <= area.top)
         if clip.left <= corner.x and clip.bottom <= corner.y and east and north:
             markers.append((rule, box))
     path.unlink()
