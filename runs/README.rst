@@ -139,6 +139,8 @@ route-24    vsa_top     GDS, sign-off     -289.1     -14,620     met        377 
 route-26    vsa_tile    GDS, sign-off     +11.5      0.0         +5.4       0         0        4,893 (62.5%)
 route-26    vsa_top     clock tree        -70.4      -156.0      -45.3                         10,358 (73.8%)
 route-26    vsa_top     GRT first pass                           open       437                not kept
+route-26    vsa_top     global route      -68.9      -969.8      -13.0      377                10,695 (74.1%)
+route-26    vsa_top     GDS, sign-off     -289.1     -14,620     met        377       50       10,841 (74.2%)
 route-18    vsa_top     ECO, buffers      -47.9      -420.4      -2.2       439       741      10,813 (74.1%)
 route-18    vsa_top     GDS, sign-off     -47.9      -448        met        439       741      10,813 (74.1%)
 route-19    vsa_top     GDS, sign-off     -47.9      -450        met        439       73       10,813 (74.1%)

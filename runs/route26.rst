@@ -132,6 +132,24 @@ where shapes are cut off (GCUT.AUX.1, M2.A.1 and a lone M4 via enclosure
 at x 51.0 and 171.0 um); the script now counts only markers inside the
 area, and A and C were run again.
 
+Sign-off of the top without DRC
+-------------------------------
+
+``signoff run signoff/vsa_top.toml --only placement,macros,grid,routing,
+antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical -j 6``
+(PARTIAL, 2,314 s) on the final database, beside the top's views
+(``make THREADS=2 top-views``, whose ``check-release-sdc`` passed) and
+the deck runs. Every figure equals route-24's: setup -289.1 ps at SS on
+75 of 37,063 endpoints (through ``net37361``), -101.2 ps at TT and
+-48.0 ps at FF; hold met; slew over on 132 / 71 / 89 pins (worst 1.153 ns
+at ``_48118_/A1``); 1 capacitance pin at each corner; the port registers
+88.2 / 79.5 / 75.3 ps from their mean; IR drop 2.32% / 2.28%; routing 4 of
+15 items; LVS 4 shorts (``chain_sum[333]`` to ``rret_data[168]``, VDD to
+``chain_sum[71]``, ``chain_sum[73]`` and ``net21021``, VSS to ``net148``
+and ``net26924``, ``chain_sum[348]`` to tile 6's ``d[16]``). The function
+checks and the project's own checks other than ``check-gaps`` were not
+run on this top.
+
 Where the global routes enter the tiles
 ---------------------------------------
 

@@ -36,7 +36,9 @@ tile's outline. `signoff run --only drc --seed 25` passes on its GDS but
 reads none of those places. The function checks and the project's own
 checks were not run on this top. Its routed layout is
 `runs/vsa_top_route24.png`. Route-26 builds the same top flow against
-route-26's tile, and its first global-route pass equals route-24's.
+route-26's tile to GDS, and every figure of its top equals route-24's, from
+the clock stage to the sign-off without DRC. In its GDS the deck no longer
+finds the tiles' M4.W.5 markers.
 
 Function, bench, coverage, mutants, equivalence, gate-level simulation,
 crossings, placement, macros, grid, power, constraints and exceptions, die
@@ -68,22 +70,22 @@ eight lanes) and lanes-8b 9aa172e (bench at eight lanes).
 | tile utilization | 60% | 62.5% | `make check-util`, route-26 |
 | tile static IR drop | 0.5% | 0.294% | `signoff run`, vsa_tile, route-26 |
 | tile DRC, LVS, antennas, routing | clean | clean: sign-off's DRC on the 36 of 96 windows it reads, LVS and routing pass (antennas not applicable), and the flow's deck over the whole GDS in 24 clips finds no marker of a judged rule | `signoff run`, vsa_tile, and `make check-deck`, route-26 |
-| metal gaps at short edges, M2 and M3 (design rule manual, S.1 to S.6) | none | tile none (route-26). Top 1 M2.S.4 gap of 13 nm at a router short inside tile 1, and 2 M3.S.2 gaps of 24 nm between a via's M3 end and a grid via pad's 90 nm edge (route-24) | `make check-gaps`, route-26 and route-24 |
+| metal gaps at short edges, M2 and M3 (design rule manual, S.1 to S.6) | none | tile none (route-26). Top 1 M2.S.4 gap of 13 nm at a router short inside tile 1, and 2 M3.S.2 gaps of 24 nm between a via's M3 end and a grid via pad's 90 nm edge (route-24) | `make check-gaps`, route-26 (both levels) and route-24 |
 | tile power, workload | reported | 11.23 mW | `signoff run`, vsa_tile, route-26 |
 | top power, workload | reported | 253.74 mW | `signoff run`, vsa_top, route-20 |
 | tile die area | 8,600 um2 | 8,280 um2 (112.75 x 73.44 um) | `signoff run` goals, release-1 |
 | top die area | 152,000 um2 | 150,977 um2 (550.37 x 274.32 um) | `signoff run` goals, release-1 |
-| top setup slack, SS | 0 ps | -289.1 ps on 75 endpoints, worst path through `net37361`, a net of the ECO stage's buffering round (-101.2 ps at TT, -48.0 ps at FF) | `signoff run`, vsa_top, route-24 |
-| top hold slack | 0 ps | met at SS, TT and FF (+1.3 ps) | `signoff run`, vsa_top, route-24 |
+| top setup slack, SS | 0 ps | -289.1 ps on 75 endpoints, worst path through `net37361`, a net of the ECO stage's buffering round (-101.2 ps at TT, -48.0 ps at FF) | `signoff run`, vsa_top, route-24 and route-26 |
+| top hold slack | 0 ps | met at SS, TT and FF (+1.3 ps) | `signoff run`, vsa_top, route-24 and route-26 |
 | clock insertion / skew through the hierarchy, SS | 595 ps / 100 ps | 682.5 ps / 155.4 ps (553.8 / 130.4 ps at TT, 485.9 / 119.8 ps at FF) | `make check-flat`, route-20 |
-| top port registers from their mean | 47 ps | 88.2 ps at SS, 79.5 at TT, 75.3 at FF, on 37 / 18 / 15 of 1,347 (`res_data[71]_reg`) | `signoff run`, vsa_top, route-24 |
+| top port registers from their mean | 47 ps | 88.2 ps at SS, 79.5 at TT, 75.3 at FF, on 37 / 18 / 15 of 1,347 (`res_data[71]_reg`) | `signoff run`, vsa_top, route-24 and route-26 |
 | top clock slew, TT | 60 ps | 56.2 ps | `signoff run`, vsa_top, route-13 |
-| top slew | 0.32 ns | 1.153 ns at `_48118_/A1`, 132 pins over at SS, 71 at TT, 89 at FF, and 1 pin over its capacitance at each corner (54.5 fF against 46.08 fF) | `signoff run`, vsa_top, route-24 |
+| top slew | 0.32 ns | 1.153 ns at `_48118_/A1`, 132 pins over at SS, 71 at TT, 89 at FF, and 1 pin over its capacitance at each corner (54.5 fF against 46.08 fF) | `signoff run`, vsa_top, route-24 and route-26 |
 | top channels (tiles, band, stacked SRAMs) | 10 um | tiles 8.64 um, tile rows to the band 4.35 to 4.57 um, back-to-back SRAMs 2.12 to 2.17 um, stacked 8.40 um | `make check-channels`, release-1 |
 | keep-out, cells and wiring below M6 | none | none | `make check-keepout`, release-1 (routed) |
-| top global-route overflow | 0 | 377 on the final routes, 157 of the congestion report's 433 inside tile outlines | global-route stage, route-24 |
-| top routing and DRC | clean | 58 router markers after detailed routing and 50 after the ECO stage's route pass, 49 of them at the tiles' edges. Sign-off's routing check passes 4 of 15 items, LVS finds 4 shorts. DRC passes on the 314 windows of `--seed 25`, which hold none of the marker places, and the flow's deck by hand on four clips at the tiles' edges finds M6.AUX.3 twice and V6.S.1-2-3 once at tile 1's west edge, besides 8 M4.W.5 markers at each tile's east chain pins, where route-21's tile GDS drew no pin metal. | `signoff run`, vsa_top, and the deck by hand, route-24 |
-| top static IR drop | 1.5% | 2.32% (VDD), 2.28% (VSS) at `u_rowstat_1` | `signoff run`, vsa_top, route-24 |
+| top global-route overflow | 0 | 377 on the final routes, 157 of the congestion report's 433 inside tile outlines | global-route stage, route-24 and route-26 |
+| top routing and DRC | clean | 58 router markers after detailed routing and 50 after the ECO stage's route pass, 49 of them at the tiles' edges. Sign-off's routing check passes 4 of 15 items, LVS finds 4 shorts. DRC passes on the 314 windows of `--seed 25`, which hold none of the marker places, and the flow's deck by hand on four clips at the tiles' edges finds M6.AUX.3 twice and V6.S.1-2-3 once at tile 1's west edge. Route-24's tile GDS also left 8 M4.W.5 markers at each tile's east chain pins, which route-26's does not. | `signoff run`, vsa_top, and the deck on clips, route-24 and route-26 |
+| top static IR drop | 1.5% | 2.32% (VDD), 2.28% (VSS) at `u_rowstat_1` | `signoff run`, vsa_top, route-24 and route-26 |
 | tile views against flat timing | 10 ps | views-2 in route-20's top, setup over on 0 / 5 / 10 of 4,459 tile pins at SS / TT / FF (worst +12.1 ps) and hold over on 0 / 1 / 3 (worst -10.5 ps), all tile outputs | `make check-flat`, route-20 |
 | SLVT share | 35% at most | tile 2.8%, top 6.3% (4,549 of 72,160 cells) | `make check-slvt`, route-20 |
 | block period, full 256-key lists | 17,200 cycles | 16,909 cycles | bench `+test=workload`, `signoff run` bench of release-1 |
@@ -229,14 +231,17 @@ figure. The open items are these:
   gcells inside tile outlines instead of 104 on the first pass, for 23%
   more wire (grt-10), but on the final route they give setup -1,035.0 ps
   and hold -400.6 ps on global-route parasitics (route-25), so the flow
-  keeps five (record *Route-24
-  to GDS*).
+  keeps five (record *Route-24 to GDS*). The congestion lies over the band
+  SRAMs that stand under the gaps between tiles 0 and 1 (`u_vbuf_0`) and
+  tiles 5 and 4 (`u_kbuf_1`), which only M6 crosses from east to west
+  (record *Route-26*).
 - **Setup and slew.** Route-24's worst setup path (-289.1 ps at SS) runs
   through `net37361`, a net of the ECO stage's buffering round whose driver
   and loads stand 43 um apart, but which the route pass left at 529 um of
-  wire and 85.1 fF. The same net holds the worst slew pin (1.153 ns). Why
-  its global route went that way was not traced (record *Route-24 to
-  GDS*).
+  wire and 85.1 fF. The same net holds the worst slew pin (1.153 ns).
+  Before the ECO stage split it, its net (`_07389_`) already had a global
+  route inside tile 5's north edge, so this miss belongs to the same fault
+  as the routing item (records *Route-24 to GDS* and *Route-26*).
 - **Clocks.** The port registers stand up to 88.2 ps at SS from their mean
   against 47 ps (route-24), and the clock through the hierarchy reads 682.5
   / 155.4 ps at SS against 595 / 100 ps (route-20). On route-20's first
@@ -253,9 +258,10 @@ figure. The open items are these:
 - **DRC (`tool:`).** Besides the deck's blind spot (see Tools), the
   sign-off reads 36 of the tile's 96 windows and 314 of the top's 1,568.
   `make check-deck` reads the rest. On route-26's tile it finds no marker
-  of a judged rule. It has not been run over the whole top: on route-24's
-  top the deck on four clips at the tiles' edges finds M6.AUX.3 twice and
-  V6.S.1-2-3 once at tile 1's west edge (record *Route-24 to GDS*).
+  of a judged rule. It has not been run over the whole top. On four clips
+  at the tiles' edges of route-26's top it finds M6.AUX.3 twice and
+  V6.S.1-2-3 once at tile 1's west edge, at the router's shorts (record
+  *Route-26*).
 - **Tile views against flat timing.** With views-2 in route-20's top, 10
   tile pins at FF read setup more than 10 ps apart from flat timing (worst
   +12.1 ps) and 3 read hold so (worst -10.5 ps), all on tile outputs, where
