@@ -132,6 +132,27 @@ where shapes are cut off (GCUT.AUX.1, M2.A.1 and a lone M4 via enclosure
 at x 51.0 and 171.0 um); the script now counts only markers inside the
 area, and A and C were run again.
 
+``make check-deck`` over the whole top (392 clips of 19.66 x 19.59 um,
+7 at a time, started at 04:07) had not ended when this record was
+written. At 05:10 it had read 150 clips, every clip of x 0 to 196.6 um and
+10 more. Read from the reports of those clips, the markers of judged rules
+are:
+
+=============  ======  =====================================================
+rule           count   places (um)
+=============  ======  =====================================================
+M6.AUX.3       4       (42.119, 201.087) and (42.119, 201.119) at tile 0's
+                       west edge, (163.511, 217.663) and (163.511, 217.695)
+                       at tile 1's west edge
+V6.S.1-2-3     2       (167.584, 201.536) and (179.552, 201.536), on
+                       ``net21021``, where sign-off's routing check reads
+                       two V6 cut spacings
+M5.W.5         2       (138.144, 253.696) and (138.144, 253.728), inside
+                       tile 0's outline, not traced
+=============  ======  =====================================================
+
+The other 242 clips were not read, so the top's DRC stays open.
+
 Sign-off of the top without DRC
 -------------------------------
 

@@ -258,7 +258,9 @@ figure. The open items are these:
 - **DRC (`tool:`).** Besides the deck's blind spot (see Tools), the
   sign-off reads 36 of the tile's 96 windows and 314 of the top's 1,568.
   `make check-deck` reads the rest. On route-26's tile it finds no marker
-  of a judged rule. It has not been run over the whole top. On four clips
+  of a judged rule. On route-26's top a run that had not ended had read
+  150 of 392 clips (x 0 to 196.6 um) and found M6.AUX.3, V6.S.1-2-3 and
+  M5.W.5 markers. On four clips
   at the tiles' edges of route-26's top it finds M6.AUX.3 twice and
   V6.S.1-2-3 once at tile 1's west edge, at the router's shorts (record
   *Route-26*).
